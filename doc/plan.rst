@@ -1,0 +1,624 @@
+==================================
+Scapolite-RBE Design Specification
+==================================
+
+.. sectnum::
+
+Design
+======
+
+The rbe macro is one instance of the fused reparameterized block engine of
+the vision NPU. Eight identical instances are stacked in one column and abut
+north to south, so consecutive network blocks run layer-fused on row strips
+32 pixels wide with up to 64 channels. Each instance computes one block: a
+k×k depthwise convolution (k = 3, 5 or 7), a requantization, a 1×1 pointwise
+convolution, and a final requantization with a scaled residual. The compiler
+has already folded the k×k, 1×1 and identity branches into one kernel.
+
+The macro is hardened in ASAP7 at 1.4 GHz at the SS corner (0.63 V, 100 C).
+It is implemented as one flat level named ``rbe``, whose top module is also
+``rbe``, so flat timing across a hierarchy does not apply. The planned size is about 80,000
+standard cells and 17 SRAM macros with four pixel lanes. What is seen at the
+ports and registers is given in the Scapolite-RBE Interface Specification,
+which this document does not repeat.
+
+The number of pixel lanes is the parameter ``LANES``. Four lanes are planned
+and two are supported, because a lane count must divide the 32-pixel tile.
+Two lanes remove about 29,000 of the 83,500 estimated cells (the lanes and
+part of the output buffer). The count is chosen after the first synthesis as
+the supported value nearest 80,000 cells, and it is recorded then with that
+run.
+
+Data flow
+=========
+
+Data move from north to south. An activation beat enters the north stage of
+the chain port and, when it is addressed to the instance, is written into the
+line buffer and, for the residual, into the residual store. Two fetch engines
+read windows of the line buffer into window registers, and the depthwise
+lanes apply one kernel row per cycle to them. The depthwise results are
+requantized and written into the ping-pong buffer, from which the pointwise
+lanes read one byte per lane and cycle against a weight word that is
+broadcast to every lane. The residual joins the pointwise accumulators before
+the final requantization, and the results enter the output buffer, which
+sends them as NHWC packets through the south stage. Weight-load packets are
+written into the kernel and pointwise memories. The APB registers in the
+``pclk`` domain hold the strip configuration and the status.
+
+Units
+=====
+
+The units are listed below with their estimated cell counts at four lanes.
+Each unit is one module in its own file, and SRAMs, clock gates and
+synchronizers are instantiated through wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 52 16
+
+   * - Unit
+     - Instance
+     - Function
+     - Cells (est.)
+   * - Chain port
+     - ``u_chain``
+     - ingress decode, pass-through, egress merge, skid buffers
+     - 2,500
+   * - Line buffer
+     - ``u_lbuf``
+     - 8 row banks, row rotation, two window fetch engines, window registers
+     - 7,000
+   * - Depthwise lane
+     - ``u_dw[i]``
+     - 7 MACs, adder tree, 8 channel accumulators, first requantization
+     - 4 × 6,500
+   * - Ping-pong buffer
+     - ``u_pp``
+     - two-port macro with byte mask, bank swap at pixel-group boundaries
+     - 800
+   * - Pointwise lane
+     - ``u_pw[i]``
+     - 8 MACs on the broadcast weight word, 8 accumulators, residual, final
+       requantization
+     - 4 × 7,000
+   * - Residual store
+     - ``u_res``
+     - 4 row banks, reuse of each pixel's slot
+     - 1,200
+   * - Weight store
+     - ``u_wts``
+     - kernel and pointwise memories, loads, broadcast register trees
+     - 2,500
+   * - Output buffer
+     - ``u_obuf``
+     - two pixel groups, reordered into NHWC beats
+     - 10,000
+   * - Strip sequencer
+     - ``u_seq``
+     - row, pixel-group, channel and row loops, flow control, issue credits,
+       two configuration banks
+     - 3,500
+   * - APB registers
+     - ``u_apb``
+     - register file, configuration and status crossings, interrupt
+     - 2,000
+   * - Reset and scan
+     - ``u_core_reset``, ``u_apb_reset``, ``u_scan``
+     - reset synchronizers, scan port retiming
+     - about 50
+   * - Total
+     -
+     -
+     - 83,500
+
+The estimate comes to about 9,600 µm² of standard-cell area, which sizes the
+floorplan in `Floorplan`_.
+
+Pipeline and schedule
+=====================
+
+The LANES lanes compute the adjacent output pixels x0 to x0+LANES−1 of one
+output row in lock-step. The depthwise stage takes Cin × k cycles and the
+pointwise stage Cin × Cout/8 cycles. The depthwise stage of pixel group n runs
+while the pointwise stage of group n−1 runs, so one group takes::
+
+    P = Cin * max(k, Cout/8)
+
+The period for some shapes is listed below, with four lanes and so eight
+pixel groups per row.
+
+=====  ======  ===  ==============  ==============  ====  ============
+Cin    Cout    k    Depthwise       Pointwise       P     Cycles/row
+=====  ======  ===  ==============  ==============  ====  ============
+64     64      7    448             512             512   4,096
+64     64      3    192             512             512   4,096
+64     32      7    448             256             448   3,584
+32     32      7    224             128             224   1,792
+8      64      7    56              64              64    512
+8      8       3    24              8               24    192
+=====  ======  ===  ==============  ==============  ====  ============
+
+The depthwise stage loops over channel groups j of 8 channels, then kernel
+rows r, then the 8 channels c of the group, one cycle each. Each cycle every
+lane applies one kernel row of channel c (seven taps) to seven pixels of row
+y+r−h and adds the sum to the accumulator of channel c. The window for (j, r)
+is the LANES+6 words of pixels x0−3 to x0+LANES+2 in the bank of row r, each
+word holding the 8 channels of group j. Two fetch engines read the windows of
+the next two rows from two different banks at once, one word a cycle each.
+A kernel row is in use for 8 cycles, so each engine has 16 cycles for the 10
+words of its window at four lanes. Three window
+registers of 640 bits hold the row in use and the two being fetched. After the
+last row of a channel group, the 8 results pass through the lane's
+requantizer in 8 cycles, and the LANES bytes of channel c are written
+together into the ping-pong buffer under the byte mask.
+
+The pointwise stage loops over output groups g of 8 channels, then input
+channels c. Each cycle one 64-bit weight word (the weights of output channels
+8g to 8g+7 for input channel c) is broadcast to every lane, and each lane
+multiplies it by its own byte a[c] from the ping-pong buffer. After Cin cycles
+the 8 accumulators move to shadow registers, and the residual word of the
+lane's pixel joins them one channel a cycle before the final requantizer. The
+resulting word enters the output buffer.
+
+The pointwise stage starts a fixed number of cycles after the ping-pong swap,
+longer than the depthwise tail (the last products, accumulation,
+requantization and write), and every ping-pong write carries its group's
+bank bit. Every pixel group also carries the bit of its configuration bank
+through depthwise, pointwise and the output buffer. A group is issued only
+when input row y+h has arrived far enough, which the sequencer tracks with an
+arrival pointer per row, and it enters the pointwise stage only when the
+output buffer has room for all its results. Each accumulator update is one
+32-bit add in one cycle, and the 32×16 requantization multipliers are
+pipelined in at least two stages.
+
+Memories
+========
+
+The 17 SRAM macros are listed below with their accesses per pixel group for
+the sustained workload (Cin = Cout = 64, k = 7, four lanes, P = 512). All are
+ASAP7 macros with typical-only timing (218 ps access, 50 ps setup and hold),
+which sign-off derates by 10%, so every figure resting on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 16 25 20 24
+
+   * - Instances
+     - Macro
+     - Contents
+     - Address
+     - Accesses per pixel group
+   * - ``lb_bank[0..7]``
+     - ``fakeram_256x64``
+     - one input row each, rows rotate modulo 8
+     - pixel × 8 + channel group
+     - 80 window reads in each of the 7 banks in use, about 32 ingress
+       writes (256 per row) into the newest rows
+   * - ``dwk_bank[0..1]``
+     - ``fakeram_256x64``
+     - kernel rows of channel parity 0 and 1, then one scale word per
+       channel pair
+     - 7 × (c div 2) + r, scale words at 224 + (c div 2)
+     - 224 kernel reads and 32 scale reads per bank, 256 free cycles
+   * - ``pww_bank[0..1]``
+     - ``fakeram_256x64``
+     - pointwise weights, 8 output channels per word, bank by output group
+       parity
+     - 64 × (g div 2) + c
+     - 256 reads per bank, in turns of Cin cycles
+   * - ``res_bank[0..3]``
+     - ``fakeram_256x64``
+     - block input rows y to y+3, rows rotate modulo 4
+     - pixel × 8 + channel group
+     - 32 residual reads, about 32 writes of row y+4 into freed slots
+   * - ``pp_ram``
+     - ``fakeregfile_64x64``
+     - depthwise results, two banks of Cin × LANES bytes
+     - bank × 32 + (c div 2), byte lane (c mod 2) × 4 + lane
+     - 64 masked writes, 256 reads
+
+The line buffer holds rows y−3 to y+3 for output row y and receives row y+4
+into the eighth bank. Row y+4 is admitted pixel by pixel as the residual
+slots of row y free, and a slot frees when its pixel's pointwise stage
+completes, whether or not the residual is enabled. The window fetch engines
+and the residual reader have priority on their banks, and an ingress beat
+that meets them waits. Weight loads take free cycles of their memory. A
+pointwise bank is busy for at most Cin cycles at a time, so a load waits at
+most Cin cycles. The kernel memories have the least slack at Cin = 8,
+Cout = 64, k = 7, where kernel and scale reads take 60 of the 64 cycles per
+bank, which is still schedulable.
+
+A single-port macro gives read data only in the cycle after an enabled
+access, and unknown data otherwise. The ping-pong buffer reads and writes
+different banks in one cycle, because a read of the word written on the same
+edge returns unknown data. The kit's simulation model of the two-port macro
+has the wrong ports, so the project keeps its own model of
+``fakeregfile_64x64`` with that behaviour. The macros are found in the flow
+by the hierarchical names ``lb_bank``, ``dwk_bank``, ``pww_bank``,
+``res_bank`` and ``pp_ram``.
+
+Clocks, modes and constraints
+=============================
+
+The clocks and modes are listed below. The constraints, the flow and the
+sign-off limits use these names.
+
+===========  ======================  ==============================================
+Name         Kind                    Value
+===========  ======================  ==============================================
+``clk``      core clock              714 ps (1.4 GHz) in func, 5 ns in shift
+``pclk``     APB clock               10 ns in func, 5 ns in shift, asynchronous
+                                     to ``clk``
+``rst_n``    core reset, active low  asynchronous, released on ``clk``
+``presetn``  APB reset, active low   asynchronous, released on ``pclk``
+func         functional mode         ``scan_en`` = 0, ``scan_mode`` = 0
+shift        scan shift mode         ``scan_en`` = 1, ``scan_mode`` = 1
+===========  ======================  ==============================================
+
+Timing holds at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold is
+also met at FF. Uncertainty is 20 ps for setup and 8 ps for hold. The port
+budgets are external delays from the mean register clock arrival and are
+listed below.
+
+===================  =====  ========  =========  ======  =====================================
+Ports                Mode   Input     Output     Load    Reason
+===================  =====  ========  =========  ======  =====================================
+``n_*``, ``s_*``     func   250 ps    250 ps     4 fF    the neighbours abut
+APB, ``irq``         func   5 ns      5 ns       10 fF   the bridge is distant
+``scan_*``           shift  5 ns      5 ns       10 fF   the tester is distant
+all others           shift  2.5 ns    2.5 ns     10 fF   no traffic, kept constrained
+===================  =====  ========  =========  ======  =====================================
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` cell. The chain budgets
+leave 714 − 250 − 20 = 444 ps for the wire and setup from a north pin to the
+north input register, which is placed at the pins, and the same for the
+clock-to-output and wire from the south output register to a south pin.
+``n_tready`` and ``s_tvalid`` come from registers, and ``s_tready`` drives
+only the control of the south stage.
+
+The timing exceptions are listed below, each with its reason. No other
+exception is used, and no multicycle path exists in the functional logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Exception
+     - Reason
+   * - Paths between ``clk`` and ``pclk`` carry a data-path maximum delay of
+       714 ps
+     - The clocks are asynchronous. Every crossing is a two-flop
+       synchronizer, or data that is held stable under a request and
+       acknowledge handshake until it is acknowledged, and the bound keeps
+       the held data well ahead of its synchronized request.
+   * - ``rst_n`` and ``presetn`` bounded by a maximum delay of 714 ps to the
+       reset synchronizers
+     - The resets are asynchronous inputs. Release is timed inside each
+       domain after the synchronizer.
+   * - Two-cycle setup multicycle, hold at the launch edge, from each
+       ``scan_in`` to its input retiming flop and from each output retiming
+       flop to its ``scan_out``, in mode shift
+     - A 5 ns budget on a 5 ns shift clock cannot be met in one cycle. The
+       falling-edge retiming flops and the tester window of the interface
+       specification make the two-cycle path safe, and the scan shift
+       simulation at both limits of the window is its proof.
+   * - ``scan_mode`` and ``scan_en`` held at 0 in func, at 1 in shift
+     - These define the modes. ``scan_in`` and ``scan_out`` are gated by
+       ``scan_mode``, so they have no timed path in func.
+
+Timing budgets
+==============
+
+The critical structures and their treatment are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Risk
+     - Treatment
+   * - The pointwise word and the 56-bit kernel row fan out to every lane
+     - SRAM output register at the macro, a central register, then one
+       register copy per lane inside the lane, which synthesis keeps.
+   * - Line-buffer data one cycle after a 218 ps access
+     - Capture register in the macro's pin channel with no logic before it,
+       then the window register.
+   * - The chain bus crosses between the SRAM rows
+     - A macro-free column at the centre, input registers at the north pins,
+       output registers at the south pins, one middle stage.
+   * - The south ``s_tready`` stall
+     - No global stall. Room in the output buffer is checked where a group
+       enters the pointwise stage, and the chain stages are skid buffers.
+   * - Clock latency around 17 macros with 18 clock pins
+     - Tree from the clock input buffer with a skew bound and SLVT clock
+       buffers, as `Clock tree`_ states.
+   * - Hold into the macros
+     - Hold delay cells in the pin channels. The macros are not clocked
+       early, because that would spend the skew budget.
+   * - 32-bit accumulation and 32×16 requantization products
+     - One 32-bit add per cycle, multipliers pipelined in at least two
+       stages.
+
+The SRAM read path is budgeted as follows. The 218 ps access is derated by
+10% to 240 ps. The setup uncertainty takes 20 ps, and 5% OCV on the launch
+and capture clock paths, of about 340 ps each, takes 34 ps. That leaves::
+
+    714 - 240 - 20 - 34 = 420 ps
+
+for the wire to the capture register and its setup, or about 405 ps for the
+wire alone. The capture register stands in the pin channel a few micrometres
+from the read data pins, so the path uses a small part of it, and the window
+register is a full cycle further on.
+
+Hold into the macros needs 50 ps derated to 55 ps, plus the 8 ps hold
+uncertainty, that is 63 ps. A register in the pin channel next to the macro
+reaches its pin faster than that at FF, so about one ``HB4xp67_ASAP7_75t_R``
+cell is planned per macro input. The 16 single-port macros have 74 inputs
+each and the two-port macro 142, so about 1,330 delay cells (about 135 µm²)
+are expected in the pin channels.
+
+Placed timing at SS with scan flops, clock gates, OCV and uncertainty must be
+within 5% of the period before the first full pass, and long paths are fixed
+in the RTL. SLVT cells are at most 32% of the cells, and LVT is unrestricted.
+
+Test
+====
+
+The design has full scan with 16 chains. Chains 0 to 14 hold the ``clk``
+domain, balanced in length, and chain 15 holds the ``pclk`` domain. The scan
+flops are swapped in after the floorplan and stitched by location after the
+first global placement. Each chain starts at a falling-edge input retiming
+flop and ends at a falling-edge output retiming flop in ``u_scan``, and
+``scan_in`` and ``scan_out`` are gated by ``scan_mode``. The tester window and
+the shift latency are given in the interface specification.
+
+ASAP7 scan flops have no asynchronous reset, so every register is reset
+synchronously by its domain's synchronized reset, and only the reset
+synchronizers use asynchronous clears. The reset synchronizer flops and the
+first stages of the synchronizers are kept out of the chains. While
+``scan_mode`` is high, each synchronized reset follows its reset pin, so the
+tester controls it. The clock gates are ASAP7 integrated clock gates behind a
+wrapper whose test enable is ``scan_en``, so every gated clock runs during
+shift. ``scan_en`` gets its own buffer tree.
+
+Clock domains and resets
+========================
+
+The APB registers, the interrupt and chain 15 are in the ``pclk`` domain, and
+everything else is in the ``clk`` domain. The crossings are listed below. All
+use two-flop synchronizers behind the synchronizer wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Crossing
+     - Direction
+     - Method
+   * - Strip configuration at START
+     - pclk to clk
+     - Request and acknowledge (four phases), held data. The core ignores a
+       request after its reset until it has seen it low.
+   * - ID copy (CHAIN write and fetch after a core reset)
+     - both
+     - Request and acknowledge, held data.
+   * - Status events
+     - clk to pclk
+     - Request and acknowledge, held event bits.
+   * - BUSY
+     - clk to pclk
+     - Level synchronizer.
+   * - Core reset flag
+     - clk to pclk
+     - Two-flop chain set asynchronously by ``rst_n``, so a short pulse is
+       still seen.
+
+Each reset passes through ``rbe_reset_sync``: asynchronous assertion, a
+two-flop release, then two ordinary flops of its domain. Its asynchronously
+asserted output forces ``n_tready``, ``s_tvalid`` and ``pready`` low, so no
+port completes a transfer while the logic behind it is in reset. Every
+register of the domain is reset synchronously from the last of the two
+ordinary flops, so assertion reaches all of them in the same cycle. The
+behaviour of each reset alone is given in the interface specification. Each
+reset is tested alone in mid-traffic, followed by an access in the first
+cycle after it ends.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is sized so that the standard cells and the macros fill 63% of it.
+The macros take 16 × 16.72 µm × 42 µm plus 8.36 µm × 28 µm, that is
+11,470 µm², and the cells about 9,600 µm². At a 3:2 aspect ratio with the
+long edges north and south::
+
+    area   = (9,600 + 11,470) / 0.63 = 33,440 um2
+    width  = sqrt(1.5 * 33,440)      = 224 um
+    height = 33,440 / 224            = 150 um
+
+The core is 224 µm × 150 µm (33,600 µm², 62.7% filled). The die outline is
+the core outline, so the aspect ratio and the pin positions hold for both.
+
+Drawing
+-------
+
+The plan follows the north to south data flow, as drawn below. The labels
+lbN, rsN, dkN and pwN are ``lb_bank[N]``, ``res_bank[N]``, ``dwk_bank[N]``
+and ``pww_bank[N]``, and pp is ``pp_ram``. The west edge, on the left, holds
+the clock, reset, APB, interrupt and scan pins.
+
+::
+
+                         north edge: chain in (M5)
+      +--------------------------------------------------------------+
+      |   +---+  +---+ +---+  +---+      +---+  +---+ +---+  +---+   |
+      |   |lb0|  |lb1| |lb2|  |lb3|chain |lb4|  |lb5| |lb6|  |lb7|   |
+      |   +---+  +---+ +---+  +---+      +---+  +---+ +---+  +---+   |
+      | fetch engines, window registers   north stage, ingress       |
+      | dw lane 0   dw lane 1      +--+  dw lane 2   dw lane 3       |
+      | pw lane 0   pw lane 1      |pp|  pw lane 2   pw lane 3       |
+      | APB         sequencer      +--+  middle stage                |
+      | residual store, weights   output buffer, egress, south stage |
+      |   +---+  +---+ +---+  +---+      +---+  +---+ +---+  +---+   |
+      |   |rs0|  |rs1| |dk0|  |dk1|chain |pw0|  |pw1| |rs2|  |rs3|   |
+      |   +---+  +---+ +---+  +---+      +---+  +---+ +---+  +---+   |
+      +--------------------------------------------------------------+
+                         south edge: chain out (M5)
+
+Macro rows and channels
+-----------------------
+
+The eight line-buffer banks form the north row and the kernel, pointwise and
+residual memories the south row. Each macro is 16.72 µm wide and 42 µm high
+with its pins on one long edge, and the clock pin at one end of that edge.
+Macros stand in pairs whose pin edges face a shared channel, which holds the
+SRAM interface registers and the hold delay cells. The north row is flipped
+(S and FS) and the south row is not (FN and N), so every clock pin faces the
+middle band. The positions along both rows are listed below with the
+orientation of each macro, from the west edge. The floorplan script snaps
+them to the site grid.
+
+============  ===================  ====================  ===========  =========
+Item          North row            South row             From x (µm)  To x (µm)
+============  ===================  ====================  ===========  =========
+Row end       cells                cells                 0.00         13.00
+Macro         ``lb_bank[0]`` (S)   ``res_bank[0]`` (FN)  13.00        29.72
+Pair channel  cells                cells                 29.72        39.72
+Macro         ``lb_bank[1]`` (FS)  ``res_bank[1]`` (N)   39.72        56.44
+Gap           halo only            halo only             56.44        58.44
+Macro         ``lb_bank[2]`` (S)   ``dwk_bank[0]`` (FN)  58.44        75.16
+Pair channel  cells                cells                 75.16        85.16
+Macro         ``lb_bank[3]`` (FS)  ``dwk_bank[1]`` (N)   85.16        101.88
+Chain column  chain stages         chain stages          101.88       122.12
+Macro         ``lb_bank[4]`` (S)   ``pww_bank[0]`` (FN)  122.12       138.84
+Pair channel  cells                cells                 138.84       148.84
+Macro         ``lb_bank[5]`` (FS)  ``pww_bank[1]`` (N)   148.84       165.56
+Gap           halo only            halo only             165.56       167.56
+Macro         ``lb_bank[6]`` (S)   ``res_bank[2]`` (FN)  167.56       184.28
+Pair channel  cells                cells                 184.28       194.28
+Macro         ``lb_bank[7]`` (FS)  ``res_bank[3]`` (N)   194.28       211.00
+Row end       cells                cells                 211.00       224.00
+============  ===================  ====================  ===========  =========
+
+The south row spans y = 0 to 42 µm and the north row y = 108 to 150 µm,
+which leaves a middle band of 66 µm. Every macro has a 2 µm halo, so a pair
+channel keeps 6 µm of rows, a row end 11 µm, the chain column 16.24 µm and
+the middle band 62 µm. A pair channel has 252 µm² of rows beside the 42 µm
+pin edges, and its two macros need about 116 µm² there (about 138 registers
+and 74 delay cells each), so it is less than half full. The stock tap
+insertion leaves rows shorter than 14 µm beside a macro without taps, so a
+script adds a tap to every such row segment in the channels and at the row
+ends, and the floorplan check counts them.
+
+The rows that remain give about 18,700 µm² for the 9,600 µm² of cells, about
+51% local density, which leaves room for the hold cells, the clock tree and
+the repair buffers.
+
+Chain column and pins
+---------------------
+
+The chain column is the macro-free gap of 20.24 µm at the centre of both
+macro rows, from x = 101.88 to 122.12 µm. The north input stage sits at the
+north pins, the middle stage in the middle band, and the south output stage at
+the south pins, so each hop is about 75 µm on M5 within one cycle. ``pp_ram``
+stands in the middle band on the centre line, from x = 107.82 to 116.18 µm
+and y = 61 to 89 µm, in orientation N. It blocks only M1 to M4, so the chain
+bus crosses it on M5.
+
+Each chain port has 75 pins on M5 at a pitch of 0.192 µm (four tracks),
+14.4 µm in all, centred on x = 112 µm inside the chain column. Each south pin
+has the x position, width and layer of its north partner (``s_tdata[i]``
+under ``n_tdata[i]``, and so on for ``tuser``, ``tlast``, ``tvalid`` and
+``tready``), so stacked instances connect by abutment and the pin check finds
+no mismatch. The 120 west pins are on M4 at a pitch of 0.336 µm (seven
+tracks), all within the height of the middle band: ``clk`` and ``rst_n`` at
+mid-height (y = 75 µm), APB and ``irq`` above them, and the scan pins below.
+Each lane takes a vertical slice of the middle band with its depthwise part on
+top and its pointwise part below, and the APB registers sit near the west
+pins.
+
+Clock tree
+==========
+
+The clock enters on the west edge at mid-height. The tree is built from the
+clock input buffer with a skew bound, SLVT clock buffers and clock wires
+estimated on M5. The macro clock pins are taken off the net before the tree is
+built and hung on the register tree afterwards, so the tree builder does not
+put them on a separate macro tree. The budgets count every register and all
+18 macro clock pins (``pp_ram`` has two) at SS, and are listed below.
+
+==================  =======  ========
+Quantity            Target   Limit
+==================  =======  ========
+Insertion delay     320 ps   380 ps
+Skew                45 ps    60 ps
+==================  =======  ========
+
+The farthest sinks are at the east end of the macro rows, about 300 µm of
+wire from the clock pin. An LVT tree with a 112 µm trunk reaches about 350 to
+380 ps, which leaves no margin, so the tree uses SLVT buffers. The 60 ps
+between target and limit covers the difference between the M5 estimate and
+the routed layers and the 5% late derate (about 16 ps at 320 ps). The 15 ps
+between the skew target and its limit covers 5% OCV on a 320 ps path. Clocking
+the macros about 30 ps early was rejected, because that adds directly to the
+skew between the macros and the registers that they talk to.
+
+Power grid
+==========
+
+The supply mesh is on M8 and M9, and signals route on M1 to M7. The M1 and M2
+rails follow the rows, and via stacks reach the mesh only at its nodes. M5
+straps over each macro reach its M4 supply pins. The M9 straps run north to
+south and are the block's supply pins, so they line up between stacked
+instances. The straps are listed below.
+
+=====  ==========  ======  =============  ===============================================
+Layer  Direction   Width   Pitch per net  Placement
+=====  ==========  ======  =============  ===============================================
+M8     horizontal  2 µm    5.94 µm        22 rows, so each strap is centred on a rail
+                                          of its own net
+M9     vertical    2 µm    6 µm           37 per net over the 224 µm width
+=====  ==========  ======  =============  ===============================================
+
+For IR analysis each rail is fed at points on its M9 straps on a 50 µm grid,
+standing for the bump array over the column. Each 256×64 macro adds 1.5 mW
+and the two-port macro 1.0 mW, which is 25 mW or about 40 mA at 0.63 V. With
+the logic the total is estimated at 105 mA. The limit is 2% of 0.63 V, that
+is 12.6 mV per rail. The mesh is estimated at about 9.5 mV per 100 mA per
+rail with these straps, so::
+
+    drop = 105 mA * 9.5 mV / 100 mA = 10.0 mV = 1.6%
+
+which leaves about 2.6 mV. Straps of 1.6 µm at a 10 µm pitch fail the limit
+in the same estimate. The sign-off IR figure is recorded with its run. The straps take two thirds of M8 and M9, which carry no
+signals. Because the design is one level, the whole 2% belongs to it.
+
+Verification and sign-off
+=========================
+
+The interface specification and a Python reference model come before the
+RTL. The self-checking testbench is written from the interface specification
+by an author other than the RTL's. Its sustained workload runs a 64-channel
+7×7 strip with residual and measures the steady-state cycles per output pixel
+per lane, which must be at most 512, and gives the activity for power. The
+pass-through latency is checked by assertion, and each reset is run alone in
+mid-traffic.
+
+Sign-off is the installed sign-off command with the project's configuration,
+which includes the locked limits. The project's own scripts cover what that
+command does not measure: the scan shift simulation through every chain, a
+four-state check that no control output is unknown after reset, utilization
+and aspect ratio, pin sides and the north to south pin match, macro
+orientation and keep-outs, clock insertion delay and skew over registers and
+macros, the SLVT share, and the Liberty models against full timing on the
+same paths (within 5 ps or 2%).
+
+Measured results
+================
+
+Measured figures are recorded in the run records and in the README, and each
+names the run that made it. This document gives only the planned values and
+their derivation.
