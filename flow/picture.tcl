@@ -1,0 +1,17 @@
+# ------------------------------------------------------------------------------
+# picture.tcl    Layout picture from a stage's DEF
+# ------------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(PICTURE_DEF)
+
+# The supply mesh would hide the cells.
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# setup.tcl    Kit views, corners and checkpoints of the layout flow
+# ------------------------------------------------------------------------------
+
+set platform   $::env(PLATFORM_DIR)
+set result_dir $::env(RESULT_DIR)
+set sdc_file   $::env(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Technology and cells
+# ------------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# The SRAM macros have a typical view only, which serves both corners.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {R L SL} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+}
+
+# ------------------------------------------------------------------------------
+# Checkpoints
+# ------------------------------------------------------------------------------
+
+proc load_checkpoint {name} {
+    read_db $::result_dir/$name.odb
+    read_sdc $::sdc_file
+    source $::platform/setRC.tcl
+}
+
+# The layout times scan_en as a live input, so that it gets a buffer tree and
+# the shift paths get hold repair. Sign-off holds it by the case analysis of
+# each mode.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk 0 [get_ports scan_en]
+}
+
+proc save_checkpoint {name} {
+    write_db  $::result_dir/$name.odb
+    write_def $::result_dir/$name.def
+}
