@@ -37,4 +37,29 @@ package rbe_pkg;
     logic done;
   } events_t;
 
+  // Pixel group carried through both stages and the output buffer
+  typedef struct packed {
+    logic       bank;
+    logic [2:0] row_slot;
+    logic [4:0] x0;
+    logic       strip_last;
+  } group_t;
+
+  // Window of one channel group and kernel row
+  typedef struct packed {
+    group_t     group;
+    logic [2:0] channel_group;
+    logic [2:0] kernel_row;
+    logic       row_first;
+    logic       row_last;
+    logic       group_first;
+    logic       group_last;
+  } window_t;
+
+  // Ping-pong bank states
+  localparam logic [1:0] PP_FREE  = 2'd0;
+  localparam logic [1:0] PP_WRITE = 2'd1;
+  localparam logic [1:0] PP_FULL  = 2'd2;
+  localparam logic [1:0] PP_READ  = 2'd3;
+
 endpackage

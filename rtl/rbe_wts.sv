@@ -1,0 +1,431 @@
+// ------------------------------------------------------------------------------
+// rbe_wts.sv    Kernel, scale and pointwise weight store
+// ------------------------------------------------------------------------------
+
+module rbe_wts (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+
+  // Weight-load packets
+  input  logic              in_valid,
+  input  logic [1:0]        in_kind,
+  input  logic              in_first,
+  input  logic [63:0]       in_data,
+  output logic              load_ready,
+  output logic              load_start,
+  output logic              load_overflow,
+
+  // Depthwise reads
+  input  logic              kernel_read,
+  input  logic              kernel_bank,
+  input  logic [7:0]        kernel_address,
+  input  logic              scale_read,
+  input  logic              scale_bank,
+  input  logic [7:0]        scale_address,
+  input  logic [2:0]        scale_entry,
+  output logic [55:0]       kernel_row,
+  input  logic [2:0]        dw_scale_channel,
+  output logic [15:0]       dw_scale,
+  output logic [4:0]        dw_shift,
+
+  // Pointwise reads
+  input  logic              pw_read,
+  input  logic              pw_bank,
+  input  logic [7:0]        pw_address,
+  output logic [63:0]       pw_weights,
+  input  logic              s2_advance,
+  input  logic [2:0]        s2_group,
+  output logic              s2_ready,
+  output logic [127:0]      pw_scales,
+  output logic [39:0]       pw_shifts,
+
+  // Kernel and scale banks
+  output logic [1:0]        dwk_enable,
+  output logic [1:0]        dwk_write,
+  output logic [1:0][7:0]   dwk_address,
+  output logic [63:0]       dwk_write_data,
+  input  logic [1:0][63:0]  dwk_read_data,
+
+  // Pointwise banks
+  output logic [1:0]        pww_enable,
+  output logic [1:0]        pww_write,
+  output logic [1:0][7:0]   pww_address,
+  output logic [63:0]       pww_write_data,
+  input  logic [1:0][63:0]  pww_read_data
+);
+
+  import rbe_pkg::*;
+
+  // ------------------------------------------------------------------------------
+  // Weight loads
+  // ------------------------------------------------------------------------------
+
+  logic       load_beat;
+  logic       load_data;
+  logic       load_kernel;
+  logic [9:0] load_address;
+  logic       load_over;
+  logic [2:0] load_wait;
+  logic       load_force;
+  logic       load_free;
+  logic       load_grant;
+  logic [1:0] kernel_busy;
+  logic [1:0] point_busy;
+
+  assign load_beat = in_valid && (in_kind == KIND_KERNEL || in_kind == KIND_POINT);
+  assign load_data = load_beat && !in_first;
+  assign load_kernel = in_kind == KIND_KERNEL;
+  assign load_over = load_address[9];
+
+  for (genvar b = 0; b < 2; b++) begin : g_busy
+    assign kernel_busy[b] = (kernel_read && kernel_bank == 1'(b)) || (scale_read && scale_bank == 1'(b));
+    assign point_busy[b] = pw_read && pw_bank == 1'(b);
+  end
+
+  // A word that found no free cycle for seven cycles takes the next one, so a
+  // load inside a strip waits at most eight cycles.
+  assign load_force = load_wait == 3'd7;
+  assign load_free = load_kernel ? !kernel_busy[load_address[8]] : !point_busy[load_address[8]];
+  assign load_grant = load_data && !load_over && (load_free || load_force);
+  assign load_ready = in_first || load_over || load_free || load_force;
+  assign load_start = load_beat && in_first;
+  assign load_overflow = load_data && load_over;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_address <= '0;
+      load_wait <= '0;
+    end else begin
+      if (load_start) begin
+        load_address <= {1'b0, in_data[8:0]};
+      end else if (load_grant) begin
+        load_address <= load_address + 10'd1;
+      end
+      if (load_grant) begin
+        load_wait <= '0;
+      end else if (load_data && !load_over) begin
+        load_wait <= load_wait + 3'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Scale prefetch state
+  // ------------------------------------------------------------------------------
+
+  logic            current;
+  logic            next_valid;
+  logic [2:0]      next_group;
+  logic [1:0][2:0] issued;
+  logic            restart;
+  logic [1:0]      prefetch_want;
+  logic [1:0]      prefetch_hit;
+  logic [1:0]      kernel_write_hit;
+
+  // ------------------------------------------------------------------------------
+  // Kernel and scale bank ports
+  // ------------------------------------------------------------------------------
+
+  logic [1:0] kernel_hit;
+  logic [1:0] scale_hit;
+
+  // Priority: a forced load, kernel rows, scale reads, a load in a free cycle,
+  // then the pointwise scale prefetch.
+  for (genvar b = 0; b < 2; b++) begin : g_kernel_port
+    assign kernel_hit[b] = kernel_read && kernel_bank == 1'(b);
+    assign scale_hit[b] = scale_read && scale_bank == 1'(b);
+    assign kernel_write_hit[b] = load_grant && load_kernel && load_address[8] == 1'(b);
+    assign prefetch_want[b] = !restart && !issued[b][2];
+    assign prefetch_hit[b] = prefetch_want[b] && !kernel_hit[b] && !scale_hit[b] && !kernel_write_hit[b];
+    assign dwk_enable[b] = kernel_hit[b] || scale_hit[b] || kernel_write_hit[b] || prefetch_hit[b];
+    assign dwk_write[b] = kernel_write_hit[b];
+
+    always_comb begin
+      if (kernel_write_hit[b]) begin
+        dwk_address[b] = load_address[7:0];
+      end else if (kernel_hit[b]) begin
+        dwk_address[b] = kernel_address;
+      end else if (scale_hit[b]) begin
+        dwk_address[b] = scale_address;
+      end else begin
+        dwk_address[b] = {3'b111, next_group, issued[b][1:0]};
+      end
+    end
+  end
+
+  assign dwk_write_data = in_data;
+
+  // ------------------------------------------------------------------------------
+  // Kernel and scale read pipeline
+  // ------------------------------------------------------------------------------
+
+  logic [1:0]       kernel_capture_load;
+  logic [1:0][55:0] kernel_capture;
+  logic             kernel_first;
+  logic             kernel_first_bank;
+  logic             kernel_second;
+  logic             kernel_second_bank;
+  logic             scale_first;
+  logic             scale_first_bank;
+  logic [2:0]       scale_first_entry;
+  logic             scale_second;
+  logic             scale_second_bank;
+  logic [2:0]       scale_second_entry;
+  logic [1:0]       prefetch_first;
+  logic [1:0][1:0]  prefetch_first_word;
+  logic [1:0]       prefetch_first_buffer;
+  logic [1:0]       prefetch_second;
+  logic [1:0][1:0]  prefetch_second_word;
+  logic [1:0]       prefetch_second_buffer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kernel_capture_load <= '0;
+      kernel_first <= 1'b0;
+      kernel_first_bank <= 1'b0;
+      kernel_second <= 1'b0;
+      kernel_second_bank <= 1'b0;
+      scale_first <= 1'b0;
+      scale_first_bank <= 1'b0;
+      scale_first_entry <= '0;
+      scale_second <= 1'b0;
+      scale_second_bank <= 1'b0;
+      scale_second_entry <= '0;
+      prefetch_first <= '0;
+      prefetch_first_word <= '0;
+      prefetch_first_buffer <= '0;
+      prefetch_second <= '0;
+      prefetch_second_word <= '0;
+      prefetch_second_buffer <= '0;
+    end else begin
+      kernel_capture_load <= dwk_enable & ~dwk_write;
+      kernel_first <= kernel_read && !kernel_write_hit[kernel_bank];
+      kernel_first_bank <= kernel_bank;
+      kernel_second <= kernel_first;
+      kernel_second_bank <= kernel_first_bank;
+      scale_first <= scale_read && !kernel_write_hit[scale_bank];
+      scale_first_bank <= scale_bank;
+      scale_first_entry <= scale_entry;
+      scale_second <= scale_first;
+      scale_second_bank <= scale_first_bank;
+      scale_second_entry <= scale_first_entry;
+      for (int b = 0; b < 2; b++) begin
+        prefetch_first[b] <= prefetch_hit[b];
+        prefetch_first_word[b] <= issued[b][1:0];
+        prefetch_first_buffer[b] <= !current;
+        prefetch_second[b] <= prefetch_first[b];
+        prefetch_second_word[b] <= prefetch_first_word[b];
+        prefetch_second_buffer[b] <= prefetch_first_buffer[b];
+      end
+    end
+  end
+
+  // Loaded straight from the macro pins, so no reset
+  for (genvar b = 0; b < 2; b++) begin : g_kernel_capture
+    logic capture_clk;
+
+    rbe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (kernel_capture_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    logic [55:0] held;
+
+    always_ff @(posedge capture_clk) begin
+      held <= dwk_read_data[b][55:0];
+    end
+
+    assign kernel_capture[b] = held;
+  end
+
+  // Central kernel row register, copied again inside every lane
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kernel_row <= '0;
+    end else if (kernel_second) begin
+      kernel_row <= kernel_capture[kernel_second_bank];
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Depthwise scales of the channel group in use
+  // ------------------------------------------------------------------------------
+
+  logic [7:0][20:0] dw_scales;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dw_scales <= '0;
+    end else if (scale_second) begin
+      dw_scales[scale_second_entry] <= kernel_capture[scale_second_bank][20:0];
+    end
+  end
+
+  assign dw_scale = dw_scales[dw_scale_channel][15:0];
+  assign dw_shift = dw_scales[dw_scale_channel][20:16];
+
+  // ------------------------------------------------------------------------------
+  // Pointwise scale prefetch
+  // ------------------------------------------------------------------------------
+
+  logic       in_flight;
+  logic [2:0] lane_select;
+
+  // Two staging buffers: the lanes read one while the next output group's
+  // scales are fetched into the other in free cycles. A kernel-store write
+  // restarts the fetch, so the staged scales always match the memory.
+  assign restart = s2_advance || s2_group != next_group || kernel_write_hit != '0;
+  assign in_flight = prefetch_first != '0 || prefetch_second != '0;
+  assign s2_ready = next_valid && next_group == s2_group;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current <= 1'b0;
+      next_valid <= 1'b0;
+      next_group <= '0;
+      issued <= '0;
+    end else begin
+      if (s2_advance) begin
+        current <= !current;
+      end
+      if (restart) begin
+        next_group <= s2_group;
+        next_valid <= 1'b0;
+        issued <= '0;
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (prefetch_hit[b]) begin
+            issued[b] <= issued[b] + 3'd1;
+          end
+        end
+        if (issued[0][2] && issued[1][2] && !in_flight) begin
+          next_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [1:0][7:0][20:0] staged;
+  logic [1:0][20:0]      staged_data;
+
+  for (genvar b = 0; b < 2; b++) begin : g_staged_data
+    assign staged_data[b] = reset ? '0 : kernel_capture[b][52:32];
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_staged
+    for (genvar n = 0; n < 8; n++) begin : g_channel
+      logic load;
+      logic staged_clk;
+
+      assign load = reset || (prefetch_second[n%2] && prefetch_second_buffer[n%2] == 1'(s) && prefetch_second_word[n%2] == 2'(n/2));
+
+      rbe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (staged_clk)
+      );
+
+      logic [20:0] held;
+
+      always_ff @(posedge staged_clk) begin
+        held <= staged_data[n%2];
+      end
+
+      assign staged[s][n] = held;
+    end
+  end
+
+  // The lanes switch buffers three cycles after the advance, when the first
+  // step of the new output group reaches them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_select <= '0;
+    end else begin
+      lane_select[0] <= s2_advance;
+      lane_select[1] <= lane_select[0];
+      if (lane_select[1]) begin
+        lane_select[2] <= !lane_select[2];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      pw_scales[16*n +: 16] = staged[lane_select[2]][n][15:0];
+      pw_shifts[5*n +: 5] = staged[lane_select[2]][n][20:16];
+    end
+  end
+
+  // ------------------------------------------------------------------------------
+  // Pointwise weight banks
+  // ------------------------------------------------------------------------------
+
+  logic [1:0]       point_write_hit;
+  logic [1:0]       point_read_hit;
+  logic [1:0]       point_capture_load;
+  logic [1:0][63:0] point_capture;
+  logic             point_first;
+  logic             point_first_bank;
+  logic             point_second;
+  logic             point_second_bank;
+
+  for (genvar b = 0; b < 2; b++) begin : g_point_port
+    assign point_write_hit[b] = load_grant && !load_kernel && load_address[8] == 1'(b);
+    assign point_read_hit[b] = point_busy[b] && !point_write_hit[b];
+    assign pww_enable[b] = point_read_hit[b] || point_write_hit[b];
+    assign pww_write[b] = point_write_hit[b];
+    assign pww_address[b] = point_write_hit[b] ? load_address[7:0] : pw_address;
+  end
+
+  assign pww_write_data = in_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      point_capture_load <= '0;
+      point_first <= 1'b0;
+      point_first_bank <= 1'b0;
+      point_second <= 1'b0;
+      point_second_bank <= 1'b0;
+    end else begin
+      point_capture_load <= point_read_hit;
+      point_first <= pw_read;
+      point_first_bank <= pw_bank;
+      point_second <= point_first;
+      point_second_bank <= point_first_bank;
+    end
+  end
+
+  // Loaded straight from the macro pins, so no reset
+  for (genvar b = 0; b < 2; b++) begin : g_point_capture
+    logic capture_clk;
+
+    rbe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (point_capture_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    logic [63:0] held;
+
+    always_ff @(posedge capture_clk) begin
+      held <= pww_read_data[b];
+    end
+
+    assign point_capture[b] = held;
+  end
+
+  // Central weight word register, copied again inside every lane
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pw_weights <= '0;
+    end else if (point_second) begin
+      pw_weights <= point_capture[point_second_bank];
+    end
+  end
+
+endmodule
