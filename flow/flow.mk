@@ -82,7 +82,7 @@ $(RBE_DIR)/$(call stage_name,$(1)).odb: $(RBE_DIR)/$(call stage_name,$(1)).sha
 	@env $$(COMMON_SETTINGS) $$($(call stage_script,$(1))_SETTINGS) \
 	    $$(LAYOUT_RUN) flow/$(call stage_script,$(1)).tcl > $(LOG_DIR)/$(call stage_name,$(1)).log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/$(call stage_name,$(1)).log; exit 1; }
-	@grep -h "^floorplan:\|^scan_swap:\|^chain \|^Design area" $(LOG_DIR)/$(call stage_name,$(1)).log || true
+	@grep -h "^floorplan:\|^scan_swap:\|^chain \|^place:\|^Design area" $(LOG_DIR)/$(call stage_name,$(1)).log || true
 
 .PHONY: $(subst _,-,$(call stage_script,$(1)))
 $(subst _,-,$(call stage_script,$(1))): $(RBE_DIR)/$(call stage_name,$(1)).odb
@@ -111,9 +111,9 @@ $(RBE_DIR)/%.png: $(RBE_DIR)/%.odb
 
 .PHONY: check-floorplan
 check-floorplan: $(RBE_DIR)/7_place.odb
-	$(PICTURE_TOOL) -no_splash -threads 1 -exit -python scripts/check_floorplan.py \
-	    --platform $(PLATFORM_DIR) --def $(RBE_DIR)/7_place.def --chains $(RBE_DIR)/scan_chains.tsv \
-	    --settings "$(COMMON_SETTINGS) $(floorplan_SETTINGS) $(pdn_SETTINGS) $(place_SETTINGS) $(scan_stitch_SETTINGS)"
+	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(RBE_DIR)/2_floorplan.def \
+	    --def $(RBE_DIR)/7_place.def --chains $(RBE_DIR)/scan_chains.tsv \
+	    --settings "$(floorplan_SETTINGS) $(global_place_SETTINGS) $(scan_stitch_SETTINGS)"
 
 SIGNOFF_JOBS ?= 4
 

@@ -50,4 +50,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_net -connections scan_en > $report_dir/7_place_scan_en.txt
 report_cell_usage > $report_dir/7_place_cells.txt
 
+# Routability on a copy, which the placement keeps
+set routable [check_routability -allow_congestion -report_file $report_dir/7_place_congestion.rpt]
+puts "place: routable $routable"
+
 save_checkpoint 7_place
