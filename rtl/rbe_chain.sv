@@ -82,7 +82,9 @@ module rbe_chain (
   logic                  north_taken;
 
   // The reset gate holds the port and the capture alike, so a beat offered
-  // while the reset asserts is neither taken nor stored.
+  // while the reset asserts is neither taken nor stored. After a reset pulse
+  // shorter than a clock, gate_n rises one edge before the first reset edge,
+  // so gate_n also clears the ready register to keep that edge closed.
   assign n_tready = gate_n && north_ready;
 
   rbe_skid #(
@@ -90,7 +92,7 @@ module rbe_chain (
   ) u_north (
     .clk       (clk),
     .reset     (reset),
-    .accept    (id_ready),
+    .accept    (id_ready && gate_n),
     .in_valid  (n_tvalid && gate_n),
     .in_ready  (north_ready),
     .in_data   ({n_tlast, n_tuser, n_tdata}),
@@ -257,6 +259,18 @@ module rbe_chain (
   // South output stage
   // ------------------------------------------------------------------------------
 
+  logic south_open;
+
+  // Registered copy of the reset gate, low for the first edge after gate_n
+  // rises, because a short reset pulse resets the output stage only then.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      south_open <= 1'b0;
+    end else begin
+      south_open <= gate_n;
+    end
+  end
+
   rbe_skid #(
     .WIDTH (BEAT_WIDTH)
   ) u_south (
@@ -267,11 +281,11 @@ module rbe_chain (
     .in_ready  (south_ready),
     .in_data   (merge_beat),
     .out_valid (south_valid),
-    .out_ready (s_tready && gate_n),
+    .out_ready (s_tready && gate_n && south_open),
     .out_data  (south_beat)
   );
 
-  assign s_tvalid = gate_n && south_valid;
+  assign s_tvalid = gate_n && south_open && south_valid;
   assign s_tdata = south_beat[63:0];
   assign s_tuser = south_beat[71:64];
   assign s_tlast = south_beat[72];
