@@ -33,8 +33,10 @@ module rbe_reset_sync (
     timed_out_n <= timed_stage_n;
   end
 
-  // Port gating follows the asynchronous stage; scan mode hands both to the pin
-  assign gate_n = scan_mode ? reset_n : second_stage_n;
+  // Port gating asserts with the asynchronous stage and releases only once the
+  // registers are out of reset, because a pulse shorter than a clock period
+  // would otherwise open the ports one edge before the registers are reset.
+  assign gate_n = scan_mode ? reset_n : second_stage_n & timed_out_n;
   assign reset = scan_mode ? !reset_n : !timed_out_n;
 
 endmodule
