@@ -17,10 +17,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM macros have a typical view only, so their arcs and checks take 10%.
+# The SRAM macros have a typical view only, so their arcs take 10% and their
+# setup checks 10% more.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -late  -cell_check 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # ------------------------------------------------------------------------------
@@ -42,8 +42,7 @@ set_case_analysis 1 [get_ports presetn]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-set_load 4  [get_ports {n_tready s_tdata[*] s_tuser[*] s_tlast s_tvalid}]
-set_load 10 [get_ports {prdata[*] pready pslverr irq scan_out[*]}]
+set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

@@ -38,10 +38,14 @@ foreach {corner tag} {slow SS fast FF} {
 # Checkpoints
 # ------------------------------------------------------------------------------
 
+# The kit gives M8 and M9 no resistance, which stops the grid analysis. These
+# are the extraction rules' values.
 proc load_checkpoint {name} {
     read_db $::result_dir/$name.odb
     read_sdc $::sdc_file
     source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 
 # The layout times scan_en as a live input, so that it gets a buffer tree and
