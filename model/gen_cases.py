@@ -37,9 +37,9 @@ def random_input(rng, strip, style):
              for _ in range(m.TILE_WIDTH)] for _ in range(strip.rows)]
 
 
-def random_kernel(rng, channels, kernel):
-    """Seven taps per row, outer taps zero for k < 7, unused rows filled."""
-    h = (kernel - 1) // 2
+def random_kernel(rng, channels, kernel, outer_taps):
+    """Seven taps per row, unused rows filled; outer taps zero unless asked for."""
+    h = 3 if outer_taps else (kernel - 1) // 2
     rows = []
     for _ in range(channels):
         taps = []
@@ -210,7 +210,8 @@ def generate(case, memory, shared):
     weight_events = 0
     reuse = case.options.get("reuse")
     if reuse is None:
-        kernel = random_kernel(rng, strip.cin, strip.kernel)
+        kernel = random_kernel(rng, strip.cin, strip.kernel,
+                               case.options.get("outer_taps", False))
         s1, n1, s2, n2, pointwise = make_parameters(rng, case, x, kernel)
         kernel_words, point_words = memory_words(rng, strip, kernel, s1, n1, s2, n2, pointwise)
         shared[case.name] = (kernel_words, point_words)
@@ -288,7 +289,8 @@ CASES = [
 
     # pacing and back-pressure
     Case("paced_32x32k7", S(32, 32, 7, 4, res_en=True, res_scale=90), 111, 6, 1),
-    Case("stall_16x32k3", S(16, 32, 3, 4, dw_relu=True, pw_relu=True), 112, 0, 15),
+    Case("stall_16x32k3", S(16, 32, 3, 4, dw_relu=True, pw_relu=True), 112, 0, 15,
+         outer_taps=True),
 
     # chain traffic
     Case("pass_8x16k3", S(8, 16, 3, 3, res_en=False), 121, 5, 12),
@@ -311,7 +313,7 @@ CASES = [
     Case("arith_16x16k3", S(16, 16, 3, 2, res_en=True, res_scale=0xFFFF), 171, 8, 6,
          arith=arith_shifts),
     Case("arith_8x16k5", S(8, 16, 5, 3, dw_relu=True, pw_relu=True), 172, 8, 6,
-         arith=arith_extremes, input="extreme"),
+         arith=arith_extremes, input="extreme", outer_taps=True),
 
     # registers
     Case("apb_8x8k3", S(8, 8, 3, 1, res_en=True, res_scale=128), 181, 9, 4),
