@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------------------
+# bench.mk    Top-level testbench runs
+# ------------------------------------------------------------------------------
+
+BENCH_DIR    := $(BUILD)/tb
+BENCH_RTL    := rtl/rbe_pkg.sv $(filter-out rtl/rbe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := sim/fakeram_256x64.v sim/fakeregfile_64x64.v sim/asap7_cells.v
+BENCH_FILES  := $(BENCH_RTL) $(BENCH_MODELS) tb/rbe_tb.sv
+BENCH_PERIOD ?= 0.714
+
+# One word per run, plusargs joined by commas
+BENCH_RUNS := test=workload test=shapes test=paced,seed=3 test=stall,seed=5 \
+              test=passthru,seed=7 test=b2b test=corereset,seed=11 \
+              test=apbreset,seed=13 test=errors test=arith test=apb
+
+comma := ,
+bench_args = $(addprefix +,$(subst $(comma), ,$(1)))
+
+# ------------------------------------------------------------------------------
+# Verilator, two-state
+# ------------------------------------------------------------------------------
+
+$(BENCH_DIR)/obj/rbe_tb: $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module rbe_tb -Mdir $(BENCH_DIR)/obj -o rbe_tb \
+	  $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
+
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/rbe_tb
+	@passed=0; failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/rbe_tb $(call bench_args,$$run) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); printf '%-24s pass %6.2f s\n' $$run $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-24s FAIL %6.2f s\n' $$run $$seconds; \
+	    grep -m 3 "BENCH FAIL\|Error\|error" $$log | cut -c1-300; \
+	  fi; \
+	  grep -h "^FIGURE" $$log || true; \
+	done; \
+	printf 'bench runs took %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Four-state runs
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-poppy
+bench-poppy:
+	@mkdir -p $(BENCH_DIR)/poppy
+	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/poppy/$$run.log; \
+	  $(POPPY_SIM) -f $(BENCH_DIR)/poppy/files.f --top rbe_tb --seed $(POPPY_SEED) \
+	    $(call bench_args,$$run) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "$$run pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$run FAIL"; grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
