@@ -13,9 +13,6 @@ BENCH_RUNS := test=workload test=shapes test=paced,seed=3 test=stall,seed=5 \
               test=passthru,seed=7 test=b2b test=corereset,seed=11 \
               test=apbreset,seed=13 test=errors test=arith test=apb
 
-comma := ,
-bench_args = $(addprefix +,$(subst $(comma), ,$(1)))
-
 # ------------------------------------------------------------------------------
 # Verilator, two-state
 # ------------------------------------------------------------------------------
@@ -31,7 +28,7 @@ bench: $(BENCH_DIR)/obj/rbe_tb
 	@passed=0; failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/rbe_tb $(call bench_args,$$run) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_DIR)/obj/rbe_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); printf '%-24s pass %6.2f s\n' $$run $$seconds; \
@@ -57,7 +54,7 @@ bench-poppy:
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/poppy/$$run.log; \
 	  $(POPPY_SIM) -f $(BENCH_DIR)/poppy/files.f --top rbe_tb --seed $(POPPY_SEED) \
-	    $(call bench_args,$$run) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "$$run pass"; \
 	  else \

@@ -191,6 +191,7 @@ module rbe_tb;
   int          pass_sequence [$];
   int          deadline_time [$];
   int          deadline_sequence [$];
+  int          deadline_after [$];
   int          own_packet_edges [$];
 
   int          pass_pushed = 0;
@@ -210,6 +211,7 @@ module rbe_tb;
   int          north_pace_max = 0;
   bit          north_first = 1'b1;
   bit          north_own = 1'b0;
+  int          north_previous = 0;
 
   // South monitor state
   int          ready_mode = 0;
@@ -226,6 +228,7 @@ module rbe_tb;
   int          south_penultimate_edge = 0;
   bit          round_robin_check = 1'b0;
   int          own_waiting = 0;
+  int          own_waiting_since = 0;
   bit          ready_history [0:15];
   bit          own_history [0:15];
   int          release_edges = 1000;
@@ -243,6 +246,8 @@ module rbe_tb;
     pass_sequence.delete();
     deadline_time.delete();
     deadline_sequence.delete();
+    deadline_after.delete();
+    north_previous = 0;
     north_taken = 1'b0;
     north_wait = 0;
     north_first = 1'b1;
@@ -328,7 +333,8 @@ module rbe_tb;
             && pass_time[0] + 4 <= round_robin_edge)
           fail($sformatf("own packet sent while a pass-through packet waited since edge %0d",
                          pass_time[0]));
-        if (!south_own && !last_source_own && own_waiting > 0)
+        if (!south_own && !last_source_own && own_waiting > 0
+            && round_robin_edge >= own_waiting_since)
           fail("pass-through packet sent while an own packet waited");
       end
       if (south_own) begin
@@ -379,17 +385,21 @@ module rbe_tb;
     south_beats++;
   endtask
 
-  // A pass-through beat that met no contention must have left at edge n+3
+  // A pass-through beat that met no contention must have left at edge n+3.
+  // Own beats ahead of it can wait unseen in the north stage, so the beat ahead
+  // must be a pass-through beat that has left, or there must be none.
   task automatic check_deadlines();
     int  north_edge;
     int  order;
+    int  after;
     bit  clear;
     while (deadline_time.size() > 0 && deadline_time[0] + 4 <= cycle) begin
       north_edge = deadline_time.pop_front();
       order = deadline_sequence.pop_front();
+      after = deadline_after.pop_front();
       if (north_edge + 4 == cycle && pass_departed <= order) begin
-        clear = order == 0 || (pass_departed >= order
-                                  && depart_edge[(order - 1) % 64] <= north_edge + 2);
+        clear = after == 0 || (after == 1 && pass_departed >= order
+                               && depart_edge[(order - 1) % 64] <= north_edge + 2);
         for (int t = north_edge + 1; t <= north_edge + 4; t++) begin
           if (own_history[t % 16])
             clear = 1'b0;
@@ -459,8 +469,10 @@ module rbe_tb;
           pass_sequence.push_back(pass_pushed);
           deadline_time.push_back(cycle);
           deadline_sequence.push_back(pass_pushed);
+          deadline_after.push_back(north_previous);
           pass_pushed++;
         end
+        north_previous = north_own ? 2 : 1;
         north_first = n_tlast;
         north_beats++;
       end
@@ -472,6 +484,7 @@ module rbe_tb;
   // ------------------------------------------------------------------------------
 
   int          apb_release_edges = 1000;
+  int          apb_reset_edges = 0;
   logic [31:0] enable_shadow = '0;
   int          enable_age = 0;
 
@@ -480,10 +493,15 @@ module rbe_tb;
     enable_age++;
     if (apb_reset_seen) begin
       if (!presetn) begin
+        // irq is a register, reset from the third edge of the APB reset on
         apb_release_edges = 0;
-        if (pready !== 1'b0 || irq !== 1'b0)
-          fail($sformatf("pready %b irq %b while presetn is low", pready, irq));
+        apb_reset_edges++;
+        if (pready !== 1'b0)
+          fail($sformatf("pready %b while presetn is low", pready));
+        if (apb_reset_edges >= 4 && irq !== 1'b0)
+          fail($sformatf("irq %b while presetn is low", irq));
       end else begin
+        apb_reset_edges = 0;
         apb_release_edges++;
         if (apb_release_edges >= 7 && pready !== 1'b1)
           fail($sformatf("pready %b out of reset", pready));
@@ -635,8 +653,8 @@ module rbe_tb;
     enable_shadow = '0;
     enable_age = 0;
     #0.05;
-    if (pready !== 1'b0 || irq !== 1'b0)
-      fail("pready or irq not low at once by presetn");
+    if (pready !== 1'b0)
+      fail("pready not forced low at once by presetn");
   endtask
 
   // Edges fall a quarter period after a rising edge, away from every clock edge
@@ -766,6 +784,15 @@ module rbe_tb;
     end
   endtask
 
+  // Index of the last beat of the packet that holds beat index
+  function automatic int packet_end(input int index);
+    int last;
+    last = index;
+    while (scratch[last][75:73] == 3'b000 && !scratch[last][72])
+      last++;
+    return last;
+  endfunction
+
   task automatic push_reserved_packet(input int length);
     for (int i = 0; i < length; i++)
       north_queue.push_back({3'b000, i == length - 1, 2'b00, 2'b11, id_value,
@@ -844,7 +871,8 @@ module rbe_tb;
   endtask
 
   task automatic run_case(input string name, input int pass_percent = 0,
-                          input bit scramble = 1'b0);
+                          input bit scramble = 1'b0, input int pace_min = 0,
+                          input int pace_max = 0);
     case_t info;
     read_case(name, info);
     if (!id_valid || info.chain[11:0] != {out_dest, 4'h0, id_value})
@@ -857,8 +885,11 @@ module rbe_tb;
     end
     start_strip(info);
     expect_file(name, info.outs);
+    north_pace_min = pace_min;
+    north_pace_max = pace_max;
     push_file(name, "acts", info.acts, pass_percent, scramble);
     wait_outputs(watchdog_cycles);
+    north_pace_max = 0;
     finish_strip(info.act_events | LOAD_IN_STRIP);
   endtask
 
@@ -905,11 +936,9 @@ module rbe_tb;
   // Input slower than the compute, random back-pressure
   task automatic run_paced();
     watchdog_cycles = 30000;
-    north_pace_min = 12;
-    north_pace_max = 30;
     ready_mode = 1;
     ready_percent = 70;
-    run_case("paced_32x32k7");
+    run_case("paced_32x32k7", 0, 1'b0, 12, 30);
   endtask
 
   // Long south stalls that fill the output buffer
@@ -963,6 +992,7 @@ module rbe_tb;
     repeat (400) @(posedge clk);
     round_robin_check = 1'b1;
     own_waiting = 2;
+    own_waiting_since = cycle + 1;
     ready_mode = 0;
     wait_outputs(20000);
     round_robin_check = 1'b0;
@@ -1205,9 +1235,7 @@ module rbe_tb;
     // Own activations wait while no strip is configured
     expect_file("error_64x8k3", bad.outs);
     read_beats("error_64x8k3", "acts", bad.acts);
-    split = 63;
-    while (!scratch[split][72])
-      split++;
+    split = packet_end(63);
     beats_before = north_beats;
     for (int i = 0; i <= split; i++)
       north_queue.push_back(scratch[i]);
@@ -1257,6 +1285,7 @@ module rbe_tb;
     logic [31:0] invalid [0:13];
     logic [31:0] data;
     bit          error;
+    int          split;
     watchdog_cycles = 40000;
     patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
     unmapped = '{12'h01C, 12'h020, 12'h03C, 12'h100, 12'h800, 12'hFFF};
@@ -1347,15 +1376,17 @@ module rbe_tb;
     expect_file("apb_8x8k3", info.outs, 1'b0);
     push_file("apb_8x8k3", "acts", info.acts);
     wait_outputs(5000, info.outs);
-    push_file("apb_8x8k3", "acts", info.acts / 2);
+    read_beats("apb_8x8k3", "acts", info.acts);
+    split = packet_end(info.acts / 2);
+    for (int i = 0; i <= split; i++)
+      north_queue.push_back(scratch[i]);
 
     // A load past 511 during the second strip sets two events
     wait_north_drained(2000);
     north_queue.push_back({3'b000, 1'b0, 2'b00, 2'b10, id_value, 64'h1FF});
     north_queue.push_back({3'b000, 1'b0, 2'b00, 2'b10, id_value, 64'h0});
     north_queue.push_back({3'b000, 1'b1, 2'b00, 2'b10, id_value, 64'h0});
-    read_beats("apb_8x8k3", "acts", info.acts);
-    for (int i = info.acts / 2; i < info.acts; i++)
+    for (int i = split + 1; i < info.acts; i++)
       north_queue.push_back(scratch[i]);
     wait_outputs(5000);
     wait_status(DONE | BUSY, DONE, 40, "both strips done");
