@@ -49,9 +49,9 @@ module rbe_issue #(
   logic [2:0]        slot;
   logic [7:0]        target_row;
   logic [4:0]        target_pixel;
-  logic signed [8:0] row_start;
+  logic signed [9:0] row_start;
   logic [2:0]        bank_start;
-  logic signed [8:0] row_index;
+  logic signed [9:0] row_index;
   logic [2:0]        row_bank;
   logic [2:0]        channel_group;
   logic [2:0]        kernel_row;
@@ -119,7 +119,7 @@ module rbe_issue #(
         CHECK: begin
           target_row <= reach_row > {1'b0, rows_last} ? rows_last : reach_row[7:0];
           target_pixel <= reach_pixel > 6'd31 ? 5'd31 : reach_pixel[4:0];
-          row_start <= $signed({1'b0, row}) - $signed({7'd0, half});
+          row_start <= $signed({2'b00, row}) - $signed({8'd0, half});
           bank_start <= slot - {1'b0, half};
           state <= WAIT;
         end
@@ -143,7 +143,7 @@ module rbe_issue #(
               row_bank <= bank_start;
             end else begin
               kernel_row <= kernel_row + 3'd1;
-              row_index <= row_index + 9'sd1;
+              row_index <= row_index + 10'sd1;
               row_bank <= row_bank + 3'd1;
             end
             if (group_end) begin
@@ -180,7 +180,7 @@ module rbe_issue #(
 
   assign job_valid = state == JOBS;
   assign job_bank = row_bank;
-  assign job_row_valid = row_index >= 0 && row_index <= $signed({1'b0, rows_last});
+  assign job_row_valid = row_index >= 0 && row_index <= $signed({2'b00, rows_last});
   assign job.group.bank = bank;
   assign job.group.row_slot = slot;
   assign job.group.x0 = x0;

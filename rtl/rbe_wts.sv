@@ -136,7 +136,7 @@ module rbe_wts (
     assign kernel_hit[b] = kernel_read && kernel_bank == 1'(b);
     assign scale_hit[b] = scale_read && scale_bank == 1'(b);
     assign kernel_write_hit[b] = load_grant && load_kernel && load_address[8] == 1'(b);
-    assign prefetch_want[b] = !restart && !issued[b][2];
+    assign prefetch_want[b] = !s2_advance && next_group == s2_group && !issued[b][2];
     assign prefetch_hit[b] = prefetch_want[b] && !kernel_hit[b] && !scale_hit[b] && !kernel_write_hit[b];
     assign dwk_enable[b] = kernel_hit[b] || scale_hit[b] || kernel_write_hit[b] || prefetch_hit[b];
     assign dwk_write[b] = kernel_write_hit[b];
@@ -276,7 +276,9 @@ module rbe_wts (
 
   // Two staging buffers: the lanes read one while the next output group's
   // scales are fetched into the other in free cycles. A kernel-store write
-  // restarts the fetch, so the staged scales always match the memory.
+  // restarts the fetch, so the staged scales always match the memory. No
+  // read starts in an advance cycle, because it would land in the buffer
+  // that the new output group has just taken.
   assign restart = s2_advance || s2_group != next_group || kernel_write_hit != '0;
   assign in_flight = prefetch_first != '0 || prefetch_second != '0;
   assign s2_ready = next_valid && next_group == s2_group;
