@@ -88,8 +88,11 @@ module xcheck_tb;
   bit  in_access;
   real reset_ns;
 
+  int  unknown_samples [string];
+
   task automatic output_error(string port, string value);
     errors++;
+    unknown_samples[port]++;
     if (errors <= 20)
       $display("XCHECK FAIL %s is %s at %.3f ns", port, value, $realtime);
   endtask
@@ -205,6 +208,8 @@ module xcheck_tb;
       $fdisplay(report, "%0d %s %s", index, state_letter(snapshot[index]), state_letter(probe[index]));
     $fclose(report);
 
+    foreach (unknown_samples[port])
+      $display("xcheck: %s unknown in %0d samples", port, unknown_samples[port]);
     $display("xcheck: %0d output samples, %0d errors", samples, errors);
     if (errors == 0 && samples > 0)
       $display("XCHECK PASS");
