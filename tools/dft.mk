@@ -77,10 +77,13 @@ xcheck: $(foreach entry,$(XCHECK_NETLISTS),$(word 2,$(subst :, ,$(entry)))) $(DF
 	    ( cd $$run && $(DFT_SIM) +incdir+. -f files.f --top xcheck_tb --seed $(POPPY_SEED) \
 	        +reset_ns=$(XCHECK_RESET_NS) ) > $$run/sim.log 2>&1; status=$$?; \
 	  fi; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$run/sim.log)" = "XCHECK PASS" ] && ! grep -q "XCHECK FAIL" $$run/sim.log; then \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 $$run/sim.log)" != "XCHECK PASS" ] || grep -q "XCHECK FAIL" $$run/sim.log; then \
+	    status=1; \
+	  fi; \
+	  if [ -f $$run/xcheck_states.txt ]; then \
 	    python3 tb/xcheck/xcheck.py report --probes $$run/xcheck_probes.txt --states $$run/xcheck_states.txt \
-	      --data-registers $(XCHECK_DATA) --label "$$label $$netlist" --out $$run/report.txt > $$run/report.log 2>&1; \
-	    status=$$?; \
+	      --data-registers $(XCHECK_DATA) --label "$$label $$netlist" --out $$run/report.txt > $$run/report.log 2>&1 \
+	      || status=1; \
 	  else \
 	    status=1; \
 	  fi; \
@@ -88,8 +91,8 @@ xcheck: $(foreach entry,$(XCHECK_NETLISTS),$(word 2,$(subst :, ,$(entry)))) $(DF
 	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); verdict=pass; else failed=$$((failed + 1)); verdict=FAIL; fi; \
 	  printf '%-6s %s %6.1f s  %s\n' $$label $$verdict $$seconds "$$(grep -h '^xcheck: [0-9]* output' $$run/sim.log | cut -c9-)"; \
 	  [ -f $$run/report.txt ] && sed -n '2,3p' $$run/report.txt; \
-	  [ $$verdict = pass ] || cat $$run/probes.log $$run/report.log 2>/dev/null | grep -v "^ *$$" | tail -12; \
-	  [ $$verdict = pass ] || grep -h -m 5 "FAIL\|rror" $$run/sim.log 2>/dev/null | cut -c1-200; \
+	  [ $$verdict = pass ] || grep -h -m 8 "unknown in\|read of\|rror" $$run/sim.log 2>/dev/null | cut -c1-200; \
+	  [ $$verdict = pass ] || grep -h "CONTROL\|xcheck:" $$run/probes.log $$run/report.log 2>/dev/null | tail -12; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
