@@ -21,6 +21,7 @@ $(BENCH_DIR)/obj/rbe_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module rbe_tb -Mdir $(BENCH_DIR)/obj -o rbe_tb \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
 .PHONY: bench

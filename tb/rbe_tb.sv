@@ -298,8 +298,10 @@ module rbe_tb;
   // South ready driver
   // ------------------------------------------------------------------------------
 
+  // scan_in toggles in mode func, where scan_mode must block it
   always @(negedge clk) begin
     south_random = next_random(south_random);
+    scan_in = south_random[31:16];
     case (ready_mode)
       0: s_tready = 1'b1;
       1: s_tready = (south_random % 100) < ready_percent;
@@ -952,15 +954,14 @@ module rbe_tb;
     case_t info;
     watchdog_cycles = 30000;
 
-    // Every packet passes while CHAIN was never written
+    // Every packet passes while CHAIN was never written, whatever its destination
     id_value = 4'd5;
-    for (int i = 0; i < 12; i++) begin
-      id_valid = 1'b0;
-      out_dest = 4'd12;
+    out_dest = 4'd12;
+    for (int i = 0; i < 16; i++)
+      for (int j = 0; j < 2; j++)
+        north_queue.push_back({3'b000, j == 1, 2'b00, 2'(i), 4'(i), 32'(i), 32'(main_pick(0, 1000))});
+    for (int i = 0; i < 12; i++)
       push_pass_packet(main_pick(1, 6));
-    end
-    for (int i = 0; i < 3; i++)
-      north_queue.push_back({3'b000, i == 2, 2'b00, 2'(i), 4'd5, 64'(i)});
     wait_north_drained(500);
     wait_outputs(200);
 
@@ -1176,6 +1177,7 @@ module rbe_tb;
 
     // First transfer after the release waits for pready and takes effect
     write_reg(REG_IRQ_ENABLE, MALFORMED);
+    write_reg(REG_START, 32'h1, 1'b1);
     check_reg(REG_IRQ_ENABLE, MALFORMED);
     check_reg(REG_VERSION, VERSION_VALUE);
     check_reg(REG_CHAIN, 32'h0);
