@@ -282,9 +282,10 @@ CASES = [
     # workload and shapes
     Case("workload", S(64, 64, 7, 3, dw_relu=True, pw_relu=True, res_en=True, res_scale=181),
          101, 4, 9, longest=64),
-    Case("shape_8x8k3", S(8, 8, 3, 6, dw_relu=True, res_en=True, res_scale=300), 102, 2, 7),
+    Case("shape_8x8k3", S(8, 8, 3, 33, dw_relu=True, res_en=True, res_scale=300), 102, 2, 7),
+    Case("shape_8x8k7", S(8, 8, 7, 10, pw_relu=True, res_en=True, res_scale=2000), 106, 2, 7),
     Case("shape_24x40k5", S(24, 40, 5, 6, pw_relu=True), 103, 2, 7),
-    Case("shape_16x64k3", S(16, 64, 3, 2, dw_relu=True), 104, 2, 7),
+    Case("shape_16x64k3", S(16, 64, 3, 3, dw_relu=True), 104, 2, 7),
     Case("shape_64x56k7", S(64, 56, 7, 1), 105, 2, 7),
 
     # pacing and back-pressure

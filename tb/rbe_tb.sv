@@ -876,6 +876,11 @@ module rbe_tb;
                           input bit scramble = 1'b0, input int pace_min = 0,
                           input int pace_max = 0);
     case_t info;
+    int    first_packet;
+    int    rows;
+    int    groups;
+    int    period;
+    int    span;
     read_case(name, info);
     if (!id_valid || info.chain[11:0] != {out_dest, 4'h0, id_value})
       set_chain(info.chain);
@@ -889,9 +894,24 @@ module rbe_tb;
     expect_file(name, info.outs);
     north_pace_min = pace_min;
     north_pace_max = pace_max;
+    first_packet = own_packet_edges.size();
     push_file(name, "acts", info.acts, pass_percent, scramble);
     wait_outputs(watchdog_cycles);
     north_pace_max = 0;
+
+    // One pixel group every P cycles from the second row to the last
+    rows = info.shape[31:24];
+    if (ready_mode == 0 && pace_max == 0 && pass_percent == 0 && rows >= 3) begin
+      groups = 32 / LANES;
+      period = info.shape[6:0] * ((info.shape[18:16] > info.shape[14:11])
+                                  ? info.shape[18:16] : info.shape[14:11]);
+      span = own_packet_edges[first_packet + (rows - 1) * groups]
+             - own_packet_edges[first_packet + groups];
+      $display("%s: %0d cycles for %0d pixel groups, P = %0d", name, span,
+               (rows - 2) * groups, period);
+      if (span > (rows - 2) * groups * period)
+        fail($sformatf("%s: pixel groups slower than one every %0d cycles", name, period));
+    end
     finish_strip(info.act_events | LOAD_IN_STRIP);
   endtask
 
@@ -926,13 +946,15 @@ module rbe_tb;
       fail($sformatf("%0d cycles per pixel group, above 512", figure));
   endtask
 
-  // k = 3, 5, 7 and Cin != Cout, residual off over six rows
+  // k = 3, 5, 7, Cin != Cout with the residual off over six rows, and strips
+  // long enough to turn every line-buffer and residual bank over
   task automatic run_shapes();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     run_case("shape_8x8k3");
-    run_case("shape_24x40k5");
+    run_case("shape_8x8k7");
     run_case("shape_16x64k3");
     run_case("shape_64x56k7");
+    run_case("shape_24x40k5");
   endtask
 
   // Input slower than the compute, random back-pressure
