@@ -212,6 +212,8 @@ module rbe_tb;
   bit          north_first = 1'b1;
   bit          north_own = 1'b0;
   int          north_previous = 0;
+  int          north_offer = 0;
+  int          north_wait_limit = 0;
 
   // South monitor state
   int          ready_mode = 0;
@@ -284,6 +286,7 @@ module rbe_tb;
         beat = north_queue.pop_front();
         {n_tlast, n_tuser, n_tdata} = beat[72:0];
         n_tvalid = 1'b1;
+        north_offer = cycle;
       end
     end
     if (!n_tvalid) begin
@@ -475,6 +478,9 @@ module rbe_tb;
           pass_pushed++;
         end
         north_previous = north_own ? 2 : 1;
+        if (north_wait_limit > 0 && cycle - north_offer > north_wait_limit)
+          fail($sformatf("north beat waited %0d cycles, limit %0d", cycle - north_offer,
+                         north_wait_limit));
         north_first = n_tlast;
         north_beats++;
       end
@@ -1284,7 +1290,14 @@ module rbe_tb;
     expect_file("load_16x16k3", loaded.outs, 1'b0);
     push_file("load_16x16k3", "acts", loaded.acts);
     wait_own_beats(own_beats_seen + 32, 6000);
+    wait_north_drained(2000);
+
+    // Each load word finds a free memory cycle within Cin cycles, and two
+    // beats can be ahead of it in the north stage
+    north_wait_limit = 2 * 16 + 8;
     push_first_packet("load_16x16k3", loaded.weights);
+    wait_north_drained(2000);
+    north_wait_limit = 0;
     wait_outputs(10000);
     wait_status(LOAD_IN_STRIP, LOAD_IN_STRIP, 40, "LOAD_IN_STRIP");
     check_irq();
@@ -1407,9 +1420,12 @@ module rbe_tb;
 
     // A load past 511 during the second strip sets two events
     wait_north_drained(2000);
+    north_wait_limit = 2 * 8 + 8;
     north_queue.push_back({3'b000, 1'b0, 2'b00, 2'b10, id_value, 64'h1FF});
     north_queue.push_back({3'b000, 1'b0, 2'b00, 2'b10, id_value, 64'h0});
     north_queue.push_back({3'b000, 1'b1, 2'b00, 2'b10, id_value, 64'h0});
+    wait_north_drained(200);
+    north_wait_limit = 0;
     for (int i = split + 1; i < info.acts; i++)
       north_queue.push_back(scratch[i]);
     wait_outputs(5000);
