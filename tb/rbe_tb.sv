@@ -1126,7 +1126,9 @@ module rbe_tb;
     push_file("reset_b", "acts", second.acts);
     expect_file("reset_b", second.outs);
     wait_own_beats(own_beats_seen + 16, 6000);
-    write_reg(REG_START, 32'h1);
+
+    // No START is pending here, so only CORE_RESET can refuse the next one
+    check_reg(REG_STATUS, BUSY, BUSY | PENDING);
     @(posedge pclk);
     #1.0;
     fork
