@@ -213,6 +213,7 @@ module rbe_tb;
   bit          north_own = 1'b0;
   int          north_previous = 0;
   int          north_offer = 0;
+  bit          retarget = 1'b0;
   int          north_wait_limit = 0;
 
   // South monitor state
@@ -763,6 +764,8 @@ module rbe_tb;
     first = 1'b1;
     for (int i = 0; i < count; i++) begin
       beat = scratch[i];
+      if (retarget && first)
+        beat[67:64] = id_value;
       if (scramble && !first)
         beat[71:64] = 8'(main_pick(0, 255));
       else if (scramble)
@@ -777,6 +780,8 @@ module rbe_tb;
   task automatic expect_file(input string name, input int count, input bit full = 1'b1);
     read_beats(name, "out", count);
     for (int i = 0; i < count; i++) begin
+      if (retarget)
+        scratch[i][71:64] = own_user();
       own_expect.push_back(scratch[i]);
       own_full.push_back(full);
     end
@@ -1026,6 +1031,21 @@ module rbe_tb;
     wait_outputs(20000);
     round_robin_check = 1'b0;
     finish_strip(0);
+
+    // A new ID and OUT_DEST: the old ID passes, the vectors are readdressed
+    set_chain(32'h0000_030A);
+    retarget = 1'b1;
+    ready_mode = 1;
+    ready_percent = 75;
+    write_reg(REG_START, 32'h1);
+    expect_file("pass_8x16k3", info.outs);
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 3; j++)
+        north_queue.push_back({3'b000, j == 2, 2'b00, 2'(i), 4'd5, 64'(main_pick(0, 9999))});
+    push_file("pass_8x16k3", "acts", info.acts, 30);
+    wait_outputs(20000);
+    finish_strip(0);
+    retarget = 1'b0;
   endtask
 
   // Three strips back to back, each of another height, ReLU and residual
