@@ -1207,10 +1207,14 @@ module rbe_tb;
     load_weights("apbreset_a", first);
     write_reg(REG_IRQ_ENABLE, 32'h0000_3F00);
 
+    // Paced input keeps the first strip's ingress open, so that the second
+    // START still waits in the core when the APB reset withdraws it
     start_strip(first);
     expect_file("apbreset_a", first.outs);
     ready_mode = 1;
     ready_percent = 85;
+    north_pace_min = 6;
+    north_pace_max = 14;
     push_file("apbreset_a", "acts", first.acts, 40);
     wait_own_beats(12, 6000);
     write_reg(REG_SHAPE, second.shape);
@@ -1238,6 +1242,7 @@ module rbe_tb;
 
     // The strip finishes on its copy, and its DONE is seen again
     wait_outputs(20000);
+    north_pace_max = 0;
     wait_status(DONE, DONE, 40, "DONE after the APB reset");
     wait_pclk(20);
     read_reg(REG_STATUS, status);
