@@ -440,6 +440,9 @@ module rbe_tb;
                                  : s_tuser == own_user() && own_expect.size() > 0))
                                 || (south_in_packet && south_own);
       check_deadlines();
+      if (pass_pushed - pass_departed > 6)
+        fail($sformatf("%0d pass-through beats inside, more than three two-entry stages hold",
+                       pass_pushed - pass_departed));
 
       // South port
       if (south_hold && rst_n) begin
@@ -873,6 +876,19 @@ module rbe_tb;
     write_reg(REG_START, 32'h1, expect_error);
   endtask
 
+  // BUSY holds and DONE stays clear while more than the south stages' beats
+  // of a single strip are still to come
+  task automatic watch_status(input int leave);
+    logic [31:0] status;
+    while (own_expect.size() > leave) begin
+      read_reg(REG_STATUS, status);
+      if (own_expect.size() > leave && (status & DONE) != 0)
+        fail($sformatf("DONE with %0d output beats still to come", own_expect.size()));
+      if (own_expect.size() > leave && !status[0])
+        fail($sformatf("BUSY low with %0d output beats still to come", own_expect.size()));
+    end
+  endtask
+
   // STATUS after the strip's last output: DONE and TAKEN, no core left busy
   task automatic finish_strip(input logic [31:0] allowed, input bit need_taken = 1'b1);
     wait_status(DONE, DONE, 40, "DONE after the last output beat");
@@ -907,7 +923,11 @@ module rbe_tb;
     north_pace_max = pace_max;
     first_packet = own_packet_edges.size();
     push_file(name, "acts", info.acts, pass_percent, scramble);
-    wait_outputs(watchdog_cycles);
+    wait_own_beats(own_beats_seen + 1, watchdog_cycles);
+    fork
+      watch_status(4);
+      wait_outputs(watchdog_cycles);
+    join
     north_pace_max = 0;
 
     // One pixel group every P cycles from the second row to the last
