@@ -219,7 +219,9 @@ module rbe #(
   logic                 weight_bank;
   logic [7:0]           weight_address;
   logic                 s2_advance;
+  logic                 s2_running;
   logic [2:0]           s2_group;
+  logic [2:0]           s2_next;
   logic                 s2_ready;
   logic                 pp_read;
   logic [5:0]           pp_address;
@@ -298,7 +300,9 @@ module rbe #(
     .weight_bank        (weight_bank),
     .weight_address     (weight_address),
     .s2_advance         (s2_advance),
+    .s2_running         (s2_running),
     .s2_group           (s2_group),
+    .s2_next            (s2_next),
     .s2_ready           (s2_ready),
     .pp_read            (pp_read),
     .pp_address         (pp_address),
@@ -423,7 +427,9 @@ module rbe #(
     .pw_address       (weight_address),
     .pw_weights       (pw_weights),
     .s2_advance       (s2_advance),
+    .s2_running       (s2_running),
     .s2_group         (s2_group),
+    .s2_next          (s2_next),
     .s2_ready         (s2_ready),
     .pw_scales        (pw_scales),
     .pw_shifts        (pw_shifts),

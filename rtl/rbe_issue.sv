@@ -163,10 +163,6 @@ module rbe_issue #(
             end
           end
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

@@ -39,34 +39,37 @@ module rbe_pp #(
   // ------------------------------------------------------------------------------
 
   // Result tag: [4] last channel group of the pixel group, [3] bank, [2:0] channel group
-  logic [63:0] spread_data;
-  logic [63:0] spread_mask;
-
-  always_comb begin
-    spread_data = '0;
-    spread_mask = '0;
-    for (int i = 0; i < LANES; i++) begin
-      spread_data[8*i +: 8] = results[8*i +: 8];
-      spread_data[8*(4+i) +: 8] = results[8*i +: 8];
-      spread_mask[8*(4*result_channel[0]+i) +: 8] = 8'hff;
-    end
-  end
+  logic [LANES*8-1:0] write_bytes;
+  logic               write_odd;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pp_write <= 1'b0;
       pp_write_address <= '0;
-      pp_write_data <= '0;
-      pp_write_mask <= '0;
+      write_bytes <= '0;
+      write_odd <= 1'b0;
       group_written <= 1'b0;
       group_written_bank <= 1'b0;
     end else begin
       pp_write <= result_valid;
       pp_write_address <= {result_tag[3], result_tag[2:0], result_channel[2:1]};
-      pp_write_data <= spread_data;
-      pp_write_mask <= spread_mask;
+      write_bytes <= results;
+      write_odd <= result_channel[0];
       group_written <= result_valid && result_tag[4] && result_channel == 3'd7;
       group_written_bank <= result_tag[3];
+    end
+  end
+
+  // Byte lane (c mod 2) * 4 + lane: both halves carry the lane bytes and the
+  // mask picks one.
+  always_comb begin
+    pp_write_data = '0;
+    pp_write_mask = '0;
+    for (int i = 0; i < LANES; i++) begin
+      pp_write_data[8*i +: 8] = write_bytes[8*i +: 8];
+      pp_write_data[8*(4+i) +: 8] = write_bytes[8*i +: 8];
+      pp_write_mask[8*i +: 8] = {8{!write_odd}};
+      pp_write_mask[8*(4+i) +: 8] = {8{write_odd}};
     end
   end
 

@@ -31,7 +31,9 @@ module rbe_pw_seq #(
   output logic                       weight_bank,
   output logic [7:0]                 weight_address,
   output logic                       s2_advance,
+  output logic                       s2_running,
   output logic [2:0]                 s2_group,
+  output logic [2:0]                 s2_next,
   input  logic                       s2_ready,
 
   // Ping-pong reads
@@ -83,13 +85,13 @@ module rbe_pw_seq #(
   // Pixel-group entry
   // ------------------------------------------------------------------------------
 
-  // A pixel group enters only with its ping-pong bank written, room for all
-  // of its results in the output buffer and the first scales staged.
+  // A pixel group enters only with its ping-pong bank written and room for
+  // all of its results in the output buffer.
   assign channel_end = channel == channels_last;
   assign group_end = group == groups_last;
   assign start_bank = (state == RUN) ? !pp_bank : pp_bank;
   assign start_cfg = bank_cfg[pp_group[start_bank].bank];
-  assign start = (state == IDLE || (state == RUN && channel_end && group_end)) && pp_full[start_bank] && obuf_room && s2_ready;
+  assign start = (state == IDLE || (state == RUN && channel_end && group_end)) && pp_full[start_bank] && obuf_room;
 
   assign pp_claim = start;
   assign pp_claim_bank = start_bank;
@@ -131,22 +133,21 @@ module rbe_pw_seq #(
       end else begin
         case (state)
           RUN: begin
-            if (!channel_end) begin
+            if (channel == channels_last - 6'd1 && !s2_ready) begin
+              state <= HOLD;
+            end else if (!channel_end) begin
               channel <= channel + 6'd1;
             end else if (group_end) begin
               state <= IDLE;
-            end else if (s2_ready) begin
+            end else begin
               group <= group + 3'd1;
               channel <= '0;
-            end else begin
-              state <= HOLD;
             end
           end
 
           HOLD: begin
             if (s2_ready) begin
-              group <= group + 3'd1;
-              channel <= '0;
+              channel <= channels_last;
               state <= RUN;
             end
           end
@@ -167,9 +168,12 @@ module rbe_pw_seq #(
 
   assign running = state == RUN;
 
-  // The next output group to stage: the following one, or group 0 of the
-  // next pixel group, whose scales do not depend on its strip.
-  assign s2_group = (state == IDLE || group_end) ? 3'd0 : group + 3'd1;
+  // The last input channel waits for the output group's scales. The group
+  // after the last one is group 0 of the next pixel group, whose scales do
+  // not depend on its strip.
+  assign s2_running = state != IDLE;
+  assign s2_group = group;
+  assign s2_next = (state == IDLE || group_end) ? 3'd0 : group + 3'd1;
   assign s2_advance = running && channel == '0;
 
   assign weight_read = running;

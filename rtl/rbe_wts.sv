@@ -35,7 +35,9 @@ module rbe_wts (
   input  logic [7:0]        pw_address,
   output logic [63:0]       pw_weights,
   input  logic              s2_advance,
+  input  logic              s2_running,
   input  logic [2:0]        s2_group,
+  input  logic [2:0]        s2_next,
   output logic              s2_ready,
   output logic [127:0]      pw_scales,
   output logic [39:0]       pw_shifts,
@@ -115,8 +117,13 @@ module rbe_wts (
   // ------------------------------------------------------------------------------
 
   logic            current;
-  logic            next_valid;
-  logic [2:0]      next_group;
+  logic            fill_buffer;
+  logic [2:0]      fill_group;
+  logic [1:0]      held_issued;
+  logic [1:0]      held_done;
+  logic [1:0][2:0] held_group;
+  logic            target_buffer;
+  logic [2:0]      target_group;
   logic [1:0][2:0] issued;
   logic            restart;
   logic [1:0]      prefetch_want;
@@ -136,7 +143,7 @@ module rbe_wts (
     assign kernel_hit[b] = kernel_read && kernel_bank == 1'(b);
     assign scale_hit[b] = scale_read && scale_bank == 1'(b);
     assign kernel_write_hit[b] = load_grant && load_kernel && load_address[8] == 1'(b);
-    assign prefetch_want[b] = !s2_advance && next_group == s2_group && !issued[b][2];
+    assign prefetch_want[b] = !s2_advance && target_buffer == fill_buffer && target_group == fill_group && !issued[b][2];
     assign prefetch_hit[b] = prefetch_want[b] && !kernel_hit[b] && !scale_hit[b] && !kernel_write_hit[b];
     assign dwk_enable[b] = kernel_hit[b] || scale_hit[b] || kernel_write_hit[b] || prefetch_hit[b];
     assign dwk_write[b] = kernel_write_hit[b];
@@ -149,7 +156,7 @@ module rbe_wts (
       end else if (scale_hit[b]) begin
         dwk_address[b] = scale_address;
       end else begin
-        dwk_address[b] = {3'b111, next_group, issued[b][1:0]};
+        dwk_address[b] = {3'b111, fill_group, issued[b][1:0]};
       end
     end
   end
@@ -213,7 +220,7 @@ module rbe_wts (
       for (int b = 0; b < 2; b++) begin
         prefetch_first[b] <= prefetch_hit[b];
         prefetch_first_word[b] <= issued[b][1:0];
-        prefetch_first_buffer[b] <= !current;
+        prefetch_first_buffer[b] <= fill_buffer;
         prefetch_second[b] <= prefetch_first[b];
         prefetch_second_word[b] <= prefetch_first_word[b];
         prefetch_second_buffer[b] <= prefetch_first_buffer[b];
@@ -271,31 +278,54 @@ module rbe_wts (
   // Pointwise scale prefetch
   // ------------------------------------------------------------------------------
 
-  logic       in_flight;
   logic [2:0] lane_select;
+  logic       current_issued;
+  logic [1:0] in_flight;
 
-  // Two staging buffers: the lanes read one while the next output group's
-  // scales are fetched into the other in free cycles. A kernel-store write
-  // restarts the fetch, so the staged scales always match the memory. No
-  // read starts in an advance cycle, because it would land in the buffer
-  // that the new output group has just taken.
-  assign restart = s2_advance || s2_group != next_group || kernel_write_hit != '0;
-  assign in_flight = prefetch_first != '0 || prefetch_second != '0;
-  assign s2_ready = next_valid && next_group == s2_group;
+  // Two staging buffers, one per output group: the running group's scales,
+  // then the following group's, each fetched in free cycles. The next fetch
+  // starts once the last read of the previous one has been made, and the
+  // pointwise stage waits for the scales only before its last input channel.
+  // A kernel-store write restarts the fetch, so the staged scales always match
+  // the memory. Nothing starts in an advance cycle, when the group and the
+  // buffer in use change on different edges.
+  assign current_issued = held_issued[current] && held_group[current] == s2_group;
+  assign target_buffer = (s2_running && !current_issued) ? current : !current;
+  assign target_group = (s2_running && !current_issued) ? s2_group : s2_next;
+  assign restart = !s2_advance && (target_buffer != fill_buffer || target_group != fill_group || kernel_write_hit != '0);
+  assign s2_ready = held_done[current] && held_group[current] == s2_group;
+
+  for (genvar x = 0; x < 2; x++) begin : g_in_flight
+    assign in_flight[x] = (prefetch_first[0] && prefetch_first_buffer[0] == 1'(x))
+                       || (prefetch_first[1] && prefetch_first_buffer[1] == 1'(x))
+                       || (prefetch_second[0] && prefetch_second_buffer[0] == 1'(x))
+                       || (prefetch_second[1] && prefetch_second_buffer[1] == 1'(x));
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       current <= 1'b0;
-      next_valid <= 1'b0;
-      next_group <= '0;
+      fill_buffer <= 1'b1;
+      fill_group <= '0;
+      held_issued <= '0;
+      held_done <= '0;
+      held_group <= '0;
       issued <= '0;
     end else begin
       if (s2_advance) begin
         current <= !current;
       end
+      for (int x = 0; x < 2; x++) begin
+        if (held_issued[x] && !in_flight[x]) begin
+          held_done[x] <= 1'b1;
+        end
+      end
       if (restart) begin
-        next_group <= s2_group;
-        next_valid <= 1'b0;
+        fill_buffer <= target_buffer;
+        fill_group <= target_group;
+        held_issued[target_buffer] <= 1'b0;
+        held_done[target_buffer] <= 1'b0;
+        held_group[target_buffer] <= target_group;
         issued <= '0;
       end else begin
         for (int b = 0; b < 2; b++) begin
@@ -303,8 +333,8 @@ module rbe_wts (
             issued[b] <= issued[b] + 3'd1;
           end
         end
-        if (issued[0][2] && issued[1][2] && !in_flight) begin
-          next_valid <= 1'b1;
+        if (issued[0][2] && issued[1][2]) begin
+          held_issued[fill_buffer] <= 1'b1;
         end
       end
     end
