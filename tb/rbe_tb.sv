@@ -1541,8 +1541,9 @@ module rbe_tb;
     repeat (20) @(posedge clk);
     if (north_queue.size() != 0 || own_expect.size() != 0 || pass_expect.size() != 0)
       fail("traffic left at the end of the run");
-    $display("%s: %0d north beats, %0d south beats, %0d own output beats in %0d cycles",
-             test_name, north_beats, south_beats, own_beats_seen, cycle);
+    $display("%s: %0d north beats (%0d own), %0d south beats, %0d own output beats in %0d packets, %0d cycles",
+             test_name, north_beats, own_north_beats, south_beats, own_beats_seen,
+             own_packets_seen, cycle);
     $display("BENCH PASS");
     $finish;
   end
