@@ -1279,6 +1279,17 @@ module rbe_tb;
     wait_outputs(10000);
     finish_strip(0, !status[0]);
     check_irq();
+
+    // A core reset now fetches an ID that was not written since the APB
+    // reset, so packets for the old ID and for every other pass
+    core_reset(12);
+    id_valid = 1'b0;
+    for (int i = 0; i < 16; i++)
+      north_queue.push_back({3'b000, 1'b1, 2'b00, 2'(i), 4'(i), 64'(main_pick(0, 9999))});
+    wait_north_ready(90);
+    wait_north_drained(200);
+    wait_outputs(200);
+    write_reg(REG_STATUS, EVENTS);
     set_chain(first.chain);
   endtask
 
