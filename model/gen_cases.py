@@ -290,6 +290,7 @@ CASES = [
 
     # pacing and back-pressure
     Case("paced_32x32k7", S(32, 32, 7, 4, res_en=True, res_scale=90), 111, 6, 1),
+    Case("paced_16x16k3", S(16, 16, 3, 4, dw_relu=True, res_en=True, res_scale=400), 113, 6, 1),
     Case("stall_16x32k3", S(16, 32, 3, 4, dw_relu=True, pw_relu=True), 112, 0, 15,
          outer_taps=True),
 

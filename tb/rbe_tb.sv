@@ -990,10 +990,14 @@ module rbe_tb;
 
   // Input slower than the compute, random back-pressure
   task automatic run_paced();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 50000;
     ready_mode = 1;
     ready_percent = 70;
     run_case("paced_32x32k7", 0, 1'b0, 12, 30);
+
+    // Beats slower than the window fetch moves across the channel groups, so
+    // a group issued one pixel early reads a pixel that has not arrived
+    run_case("paced_16x16k3", 0, 1'b0, 30, 60);
   endtask
 
   // Long south stalls that fill the output buffer
