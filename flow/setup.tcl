@@ -50,13 +50,23 @@ proc load_checkpoint {name} {
 
 # The layout times scan_en as a live input, so that it gets a buffer tree and
 # the shift paths get hold repair. Sign-off holds it by the case analysis of
-# each mode.
+# each mode. Behind the clock tree its delay counts from the mean register
+# clock arrival, as the other ports do, or every scan enable pin would take
+# hold cells for the whole insertion delay.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock clk 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 }
 
 proc save_checkpoint {name} {
     write_db  $::result_dir/$name.odb
     write_def $::result_dir/$name.def
+}
+
+# Parasitics of the routed wires, kept as a SPEF beside the checkpoint. The
+# timer takes them from the SPEF, which replaces any estimate of the session.
+proc read_routed_parasitics {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::result_dir/$name.spef
+    read_spef  $::result_dir/$name.spef
 }
