@@ -11,9 +11,6 @@ from pathlib import Path
 
 import rbe_model as m
 
-LANES = 4
-
-
 # ------------------------------------------------------------------------------
 # Case description
 # ------------------------------------------------------------------------------
@@ -200,7 +197,7 @@ def packet_ends(rng, strip, cut_mid_pixel):
 # Case generation
 # ------------------------------------------------------------------------------
 
-def generate(case, memory, shared):
+def generate(case, memory, shared, lanes):
     """Return config words and beat lists; memory holds the loaded pairs."""
     rng = random.Random(case.seed)
     strip = case.strip
@@ -257,11 +254,11 @@ def generate(case, memory, shared):
     cut = case.options.get("cut_mid_pixel", False)
     act_beats = m.activation_beats(x, strip, case.instance_id, packet_ends(rng, strip, cut))
     act_events = m.MALFORMED if cut else 0
-    out_beats = m.output_beats(out, strip, LANES, case.out_dest)
+    out_beats = m.output_beats(out, strip, lanes, case.out_dest)
 
     config = [m.chain_word(case.instance_id, case.out_dest), strip.shape_word(),
               strip.ctrl_word(), len(weight_beats), len(act_beats), len(out_beats),
-              weight_events, act_events, LANES]
+              weight_events, act_events, lanes]
     stats = statistics(out, strip)
     return config, weight_beats, act_beats, out_beats, stats
 
@@ -335,6 +332,8 @@ def write_hex(path, case, what, lines):
 def main():
     parser = argparse.ArgumentParser(description="write the testbench vectors")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4,
+                        help="pixel lanes of rbe, which cut the output packets")
     args = parser.parse_args()
 
     root = Path(args.out)
@@ -348,7 +347,7 @@ def main():
         family = case.options.get("reuse") or case.name
         if family not in memories:
             memories[family] = {"dwk": m.MemoryPair(), "pww": m.MemoryPair()}
-        config, weights, acts, out, stats = generate(case, memories[family], shared)
+        config, weights, acts, out, stats = generate(case, memories[family], shared, args.lanes)
         folder = root / case.name
         folder.mkdir(exist_ok=True)
         write_hex(folder / "config.hex", case,

@@ -6,8 +6,8 @@
 
 module rbe_tb;
 
-  // Lane count of the design under test, which the bench never overrides
-  localparam int LANES = 4;
+  // Lane count, taken from the vectors, which are cut for the lane count of rbe
+  int lanes = 0;
 
   // ------------------------------------------------------------------------------
   // Register map
@@ -717,8 +717,12 @@ module rbe_tb;
     for (int i = 0; i < 16; i++)
       config_words[i] = 32'hFFFF_FFFF;
     $readmemh({case_root, "/", name, "/config.hex"}, config_words);
-    if (config_words[8] !== LANES)
-      fail($sformatf("case %s: no config.hex or wrong lane count", name));
+    if (config_words[8] !== 2 && config_words[8] !== 4)
+      fail($sformatf("case %s: no config.hex or no lane count in it", name));
+    if (lanes != 0 && config_words[8] != lanes)
+      fail($sformatf("case %s: vectors for %0d lanes among vectors for %0d", name,
+                     config_words[8], lanes));
+    lanes = config_words[8];
     info.chain = config_words[0];
     info.shape = config_words[1];
     info.ctrl = config_words[2];
@@ -933,7 +937,7 @@ module rbe_tb;
     // One pixel group every P cycles from the second row to the last
     rows = info.shape[31:24];
     if (ready_mode == 0 && pace_max == 0 && pass_percent == 0 && rows >= 3) begin
-      groups = 32 / LANES;
+      groups = 32 / lanes;
       period = info.shape[6:0] * ((info.shape[18:16] > info.shape[14:11])
                                   ? info.shape[18:16] : info.shape[14:11]);
       span = own_packet_edges[first_packet + (rows - 1) * groups]
@@ -967,7 +971,7 @@ module rbe_tb;
     finish_strip(0);
 
     // Steady state over the middle row of three
-    groups = 32 / LANES;
+    groups = 32 / lanes;
     if (own_packet_edges.size() != 3 * groups)
       fail($sformatf("%0d output packets, expected %0d", own_packet_edges.size(), 3 * groups));
     span = own_packet_edges[2 * groups - 1] - own_packet_edges[groups];
