@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk    Layout stages of the rbe macro, from netlist to placement
+# flow.mk    Layout stages of the rbe macro, from netlist to GDS
 # ------------------------------------------------------------------------------
 
 RBE_DIR := $(BUILD)/rbe
@@ -55,15 +55,65 @@ place_SETTINGS = \
     SETUP_MARGIN=0 \
     PLACE_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*'
 
+# Fill for each threshold, since a gap takes the implant of its neighbours
+FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+route_layer_SETTINGS = \
+    MIN_ROUTING_LAYER=M2 \
+    MAX_ROUTING_LAYER=M7 \
+    MIN_CLOCK_ROUTING_LAYER=M4 \
+    CLOCK_WIRE_LAYER=M5 \
+    PLACE_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*' \
+    HOLD_CELLS='HB*_ASAP7_75t_*'
+
+cts_SETTINGS = \
+    $(route_layer_SETTINGS) \
+    CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL \
+    CLOCK_BUFFERS='BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
+    CLOCK_MAX_SKEW=30 \
+    MACRO_CLOCK_PINS=18 \
+    SETUP_MARGIN=10 \
+    HOLD_MARGIN=10
+
+global_route_SETTINGS = \
+    $(route_layer_SETTINGS) \
+    LOWER_ROUTING_ADJUSTMENT=0.20 \
+    UPPER_ROUTING_ADJUSTMENT=0.0 \
+    SETUP_MARGIN=5 \
+    HOLD_MARGIN=-0.01
+
+detail_route_SETTINGS = \
+    $(route_layer_SETTINGS) \
+    ROUTE_START_SLACK=10 \
+    ROUTE_ITERATIONS=64 \
+    NETLIST_SKIP_CELLS='TAPCELL_ASAP7_75t_R $(FILL_CELLS)'
+
+finish_SETTINGS = \
+    $(route_layer_SETTINGS) \
+    FILL_CELLS='$(FILL_CELLS)' \
+    NETLIST_SKIP_CELLS='TAPCELL_ASAP7_75t_R $(FILL_CELLS)'
+
+eco_SETTINGS = \
+    $(finish_SETTINGS) \
+    SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+    SETUP_MARGIN=5 \
+    HOLD_MARGIN=2 \
+    ROUTE_ITERATIONS=64
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
+
+# Parasitics of the last sign-off run, which the ECO stage reads when present
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/rbe/parasitics
+PYTHON_EXE         ?= python3
 
 # Each stage reads the checkpoint before it and writes NAME.odb and NAME.def.
 # It is redone when the content of its script, its settings or its input
 # changes, as its stamp records.
 STAGES = 2_floorplan:floorplan 3_pdn:pdn 4_scan_swap:scan_swap \
-         5_global:global_place 6_scan_stitch:scan_stitch 7_place:place
+         5_global:global_place 6_scan_stitch:scan_stitch 7_place:place \
+         8_cts:cts 9_groute:global_route 10_route:detail_route 11_final:finish 12_eco:eco
 
 stage_name   = $(word 1,$(subst :, ,$(1)))
 shell_quote  = $(subst ','\'',$(1))
@@ -82,7 +132,7 @@ $(RBE_DIR)/$(call stage_name,$(1)).odb: $(RBE_DIR)/$(call stage_name,$(1)).sha
 	@env $$(COMMON_SETTINGS) $$($(call stage_script,$(1))_SETTINGS) \
 	    $$(LAYOUT_RUN) flow/$(call stage_script,$(1)).tcl > $(LOG_DIR)/$(call stage_name,$(1)).log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/$(call stage_name,$(1)).log; exit 1; }
-	@grep -h "^floorplan:\|^scan_swap:\|^chain \|^place:\|^Design area" $(LOG_DIR)/$(call stage_name,$(1)).log || true
+	@grep -h "^floorplan:\|^scan_swap:\|^chain \|^place:\|^Design area\|^[0-9]*_[a-z]*: " $(LOG_DIR)/$(call stage_name,$(1)).log || true
 
 .PHONY: $(subst _,-,$(call stage_script,$(1)))
 $(subst _,-,$(call stage_script,$(1))): $(RBE_DIR)/$(call stage_name,$(1)).odb
@@ -94,6 +144,34 @@ $(eval $(call layout_stage,4_scan_swap:scan_swap,$(RBE_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_global:global_place,$(RBE_DIR)/4_scan_swap.odb))
 $(eval $(call layout_stage,6_scan_stitch:scan_stitch,$(RBE_DIR)/5_global.odb))
 $(eval $(call layout_stage,7_place:place,$(RBE_DIR)/6_scan_stitch.odb))
+$(eval $(call layout_stage,8_cts:cts,$(RBE_DIR)/7_place.odb,flow/reports.tcl))
+$(eval $(call layout_stage,9_groute:global_route,$(RBE_DIR)/8_cts.odb,flow/reports.tcl))
+$(eval $(call layout_stage,10_route:detail_route,$(RBE_DIR)/9_groute.odb,flow/reports.tcl))
+$(eval $(call layout_stage,11_final:finish,$(RBE_DIR)/10_route.odb,flow/reports.tcl))
+$(eval $(call layout_stage,12_eco:eco,$(RBE_DIR)/11_final.odb,flow/reports.tcl $(wildcard $(SIGNOFF_PARASITICS)/*.spef)))
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+# The ECO stage passes the routed database on unchanged when nothing fails, so
+# its output is always the final one.
+.PHONY: route layout
+route: detail-route
+layout: gds congestion $(RBE_DIR)/12_eco.png
+
+$(RBE_DIR)/final.def: $(RBE_DIR)/12_eco.odb
+	cp $(RBE_DIR)/12_eco.def $@
+	cp $(RBE_DIR)/12_eco.odb $(RBE_DIR)/final.odb
+	cp $(RBE_DIR)/12_eco.v $(RBE_DIR)/final.v
+
+.PHONY: gds
+gds: $(RBE_DIR)/final.gds
+
+$(RBE_DIR)/final.gds: $(RBE_DIR)/final.def flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$< GDS_OUT=$@ GDS_REPORT=$(RBE_DIR)/reports/final_gds.txt \
+	    $(PYTHON_EXE) flow/gds.py > $(LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(LOG_DIR)/final_gds.log; exit 1; }
+	@cat $(RBE_DIR)/reports/final_gds.txt
 
 # ------------------------------------------------------------------------------
 # Pictures, checks and early sign-off
@@ -109,11 +187,38 @@ $(RBE_DIR)/%.png: $(RBE_DIR)/%.odb
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl \
 	    > $(LOG_DIR)/$*_picture.log 2>&1 || { tail -20 $(LOG_DIR)/$*_picture.log; exit 1; }
 
+# Global-route congestion over the placed cells of the routing stage
+.PHONY: congestion
+congestion: $(RBE_DIR)/9_groute_congestion.png
+
+$(RBE_DIR)/9_groute_congestion.png: $(RBE_DIR)/9_groute.odb flow/congestion.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RBE_DIR)/9_groute.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.1 \
+	    $(global_route_SETTINGS) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/congestion.tcl \
+	    > $(LOG_DIR)/9_groute_congestion.log 2>&1 || { tail -20 $(LOG_DIR)/9_groute_congestion.log; exit 1; }
+
 .PHONY: check-floorplan
 check-floorplan: $(RBE_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(RBE_DIR)/2_floorplan.def \
 	    --def $(RBE_DIR)/7_place.def --chains $(RBE_DIR)/scan_chains.tsv \
 	    --settings "$(floorplan_SETTINGS) $(global_place_SETTINGS) $(scan_stitch_SETTINGS)"
+
+# ------------------------------------------------------------------------------
+# Routed checks for CI
+# ------------------------------------------------------------------------------
+
+# Fails on a router DRC marker, an unrouted net, an unconstrained endpoint, an
+# illegal macro, an unconnected supply pin, a negative slack that
+# signoff/pending does not list, or a constraint name that matches nothing,
+# which the timer reports as a warning while the constraints are read.
+.PHONY: route-ci
+route-ci: $(RBE_DIR)/10_route.odb
+	@env $(COMMON_SETTINGS) CHECK_STAGE=10_route $(LAYOUT_RUN) flow/route_check.tcl \
+	    > $(LOG_DIR)/10_route_ci.log 2>&1; status=$$?; \
+	    grep -h "^route-ci:\|^Error" $(LOG_DIR)/10_route_ci.log; \
+	    unmatched=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\(not found\|does nothing\)" $(LOG_DIR)/10_route_ci.log); \
+	    echo "route-ci: unmatched constraints $$unmatched"; \
+	    test $$status -eq 0 -a $$unmatched -eq 0
 
 SIGNOFF_JOBS ?= 4
 
