@@ -667,7 +667,7 @@ module rbe_tb;
       fail("pready not forced low at once by presetn");
   endtask
 
-  // Edges fall a quarter period after a rising edge, away from every clock edge
+  // Reset edges come 0.3 periods after a rising edge, away from every clock edge
   task automatic core_reset(input int cycles);
     @(posedge clk);
     #(clk_period * 0.3);
@@ -1129,7 +1129,7 @@ module rbe_tb;
     set_chain(first.chain);
     load_weights("reset_a", first);
 
-    // Core reset in mid-traffic, with a START pending just beats_before it
+    // Core reset in mid-traffic, with a START pending just before it
     start_strip(first);
     expect_file("reset_a", first.outs);
     ready_mode = 1;
