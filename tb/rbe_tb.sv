@@ -497,6 +497,8 @@ module rbe_tb;
   int          apb_reset_edges = 0;
   logic [31:0] enable_shadow = '0;
   int          enable_age = 0;
+  bit          apb_keep = 1'b0;
+  bit          apb_at_edge = 1'b0;
 
   always @(posedge pclk) begin
     pclk_cycle++;
@@ -530,7 +532,9 @@ module rbe_tb;
                             output bit error);
     int waits;
     waits = 0;
-    @(negedge pclk);
+    if (!apb_at_edge)
+      @(negedge pclk);
+    apb_at_edge = 1'b0;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -558,12 +562,16 @@ module rbe_tb;
     if (!write && error && read_data !== 32'h0)
       fail($sformatf("read of %03h with pslverr returned %h", address, read_data));
     @(negedge pclk);
-    psel = 1'b0;
-    penable = 1'b0;
-    apb_random = next_random(apb_random);
-    pwrite = apb_random[0];
-    paddr = apb_random[27:16];
-    pwdata = ~apb_random;
+    if (apb_keep) begin
+      apb_at_edge = 1'b1;
+    end else begin
+      psel = 1'b0;
+      penable = 1'b0;
+      apb_random = next_random(apb_random);
+      pwrite = apb_random[0];
+      paddr = apb_random[27:16];
+      pwdata = ~apb_random;
+    end
   endtask
 
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
@@ -1441,6 +1449,22 @@ module rbe_tb;
     check_reg(REG_SHAPE, 32'h0);
     check_reg(REG_IRQ_ENABLE, 32'h0);
     check_reg(REG_CHAIN, 32'h8000_0000);
+    check_reg(REG_STATUS, 32'h0);
+
+    // Back-to-back transfers, each setup phase right after an access phase
+    apb_keep = 1'b1;
+    write_reg(REG_CTRL, 32'h00AB_0003);
+    check_reg(REG_CTRL, 32'h00AB_0003);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_1500);
+    check_reg(REG_IRQ_ENABLE, 32'h0000_1500);
+    check_reg(REG_VERSION, VERSION_VALUE);
+    apb_access(1'b0, 12'h024, 32'h0, data, error);
+    if (error !== 1'b1)
+      fail("back-to-back read of unmapped 024 without pslverr");
+    write_reg(REG_SHAPE, 32'h0503_1818);
+    check_reg(REG_SHAPE, 32'h0503_1818);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    apb_keep = 1'b0;
     check_reg(REG_STATUS, 32'h0);
 
     // START refused for every invalid SHAPE or CTRL
