@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# equiv.mk    Equivalence of the layout netlist with the RTL by eqcheck
+# ------------------------------------------------------------------------------
+
+EQUIV_TOOL    ?= eqcheck
+EQUIV_STAGE   ?= final
+EQUIV_NETLIST  = $(BUILD)/rbe/$(EQUIV_STAGE).v
+EQUIV_DIR      = $(BUILD)/rbe/equiv_$(EQUIV_STAGE)
+EQUIV_WALL_S  ?= 3600
+
+# Slow libraries as synthesis reads them, the macros last
+EQUIV_LIBS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                 OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib, \
+                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# eqcheck refuses inputs in its working folder and paths through a link, so
+# it runs in the real folder with its inputs one folder below. The scan
+# outputs leave both designs, and scan_en is held low: the proof covers the
+# functional mode. Both clocks are listed and the pulse rule is off, since it
+# cannot judge several clocks.
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(BUILD)/rbe/synth/rbe.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(SYNTH_TOOL) ref --top rbe $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v scan_out
+	cp -r $(BUILD)/rbe/synth/stages $(EQUIV_DIR)/inputs/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'rbe'"; \
+	  echo "verilog_design2_top: 'rbe'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(LAYOUT_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; tail -15 equiv.log; \
+	    if [ $$status -ne 0 ]; then echo "equiv: $(EQUIV_STAGE) netlist not proved equal to the RTL (exit $$status)"; exit 1; fi
+	@echo "equiv: $(EQUIV_STAGE) netlist proved equal to the RTL"
