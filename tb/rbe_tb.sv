@@ -987,14 +987,17 @@ module rbe_tb;
       fail($sformatf("%0d cycles per pixel group, above 512", figure));
   endtask
 
-  // k = 3, 5, 7, Cin != Cout with the residual off over six rows, and strips
-  // long enough to turn every line-buffer and residual bank over
+  // k = 3, 5, 7, Cin != Cout with the residual off over six rows, strips long
+  // enough to turn every line-buffer and residual bank over, and shapes whose
+  // depthwise and pointwise steps are equal or nearly so
   task automatic run_shapes();
     watchdog_cycles = 60000;
     run_case("shape_8x8k3");
     run_case("shape_8x8k7");
     run_case("shape_16x64k3");
     run_case("shape_64x56k7");
+    run_case("shape_8x16k3");
+    run_case("shape_16x24k3");
     run_case("shape_24x40k5");
   endtask
 
