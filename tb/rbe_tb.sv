@@ -1152,6 +1152,7 @@ module rbe_tb;
     @(posedge clk);
     #(clk_period * 0.3);
     core_reset_assert();
+    wait_pclk(3);
     check_reg(REG_STATUS, CORE_RESET, CORE_RESET);
     write_reg(REG_START, 32'h1, 1'b1);
     check_reg(REG_STATUS, ABORTED | CORE_RESET, PENDING | ABORTED | CORE_RESET);
@@ -1177,32 +1178,6 @@ module rbe_tb;
     push_file("reset_b", "acts", second.acts, 30);
     wait_outputs(8000);
     finish_strip(0);
-
-    // Short pulse: a START written during it is refused, the strip is dropped
-    write_reg(REG_START, 32'h1);
-    push_file("reset_b", "acts", second.acts);
-    expect_file("reset_b", second.outs);
-    wait_own_beats(own_beats_seen + 16, 6000);
-
-    // No START is pending here, so only CORE_RESET can refuse the next one
-    check_reg(REG_STATUS, BUSY, BUSY | PENDING);
-    @(posedge pclk);
-    #1.0;
-    fork
-      begin
-        core_reset_assert();
-        #1.5;
-        core_reset_release();
-      end
-      write_reg(REG_START, 32'h1, 1'b1);
-    join
-    check_reg(REG_STATUS, ABORTED, PENDING | ABORTED);
-    wait_north_ready(90);
-    wait_pclk(4);
-    check_reg(REG_STATUS, ABORTED, BUSY | PENDING | CORE_RESET | ABORTED);
-    repeat (300) @(posedge clk);
-    check_reg(REG_STATUS, ABORTED, STATUS_BITS & ~TAKEN);
-    write_reg(REG_STATUS, EVENTS);
 
     // START around the release of a reset: either outcome, then consistent
     @(posedge pclk);
@@ -1231,6 +1206,45 @@ module rbe_tb;
     push_file("reset_b", "acts", second.acts, 30);
     wait_outputs(8000);
     finish_strip(ABORTED);
+
+    // CORE_RESET reads 1 in a transfer whose setup edge is the first pclk edge
+    // after rst_n falls
+    @(posedge pclk);
+    #0.5;
+    core_reset_assert();
+    check_reg(REG_STATUS, CORE_RESET, CORE_RESET);
+    wait_pclk(2);
+    core_reset_release();
+    wait_north_ready(90);
+    wait_pclk(4);
+    check_reg(REG_STATUS, 32'h0, STATUS_BITS & ~(DONE | TAKEN | ABORTED));
+    write_reg(REG_STATUS, EVENTS);
+
+    // Short pulse: a START written during it is refused, the strip is dropped
+    write_reg(REG_START, 32'h1);
+    push_file("reset_b", "acts", second.acts);
+    expect_file("reset_b", second.outs);
+    wait_own_beats(own_beats_seen + 16, 6000);
+
+    // No START is pending here, so only CORE_RESET can refuse the next one
+    check_reg(REG_STATUS, BUSY, BUSY | PENDING);
+    @(posedge pclk);
+    #1.0;
+    fork
+      begin
+        core_reset_assert();
+        #1.5;
+        core_reset_release();
+      end
+      write_reg(REG_START, 32'h1, 1'b1);
+    join
+    check_reg(REG_STATUS, ABORTED, PENDING | ABORTED);
+    wait_north_ready(90);
+    wait_pclk(4);
+    check_reg(REG_STATUS, ABORTED, BUSY | PENDING | CORE_RESET | ABORTED);
+    repeat (300) @(posedge clk);
+    check_reg(REG_STATUS, ABORTED, STATUS_BITS & ~TAKEN);
+    write_reg(REG_STATUS, EVENTS);
   endtask
 
   task automatic run_apbreset();
