@@ -56,10 +56,4 @@ package rbe_pkg;
     logic       group_last;
   } window_t;
 
-  // Ping-pong bank states
-  localparam logic [1:0] PP_FREE  = 2'd0;
-  localparam logic [1:0] PP_WRITE = 2'd1;
-  localparam logic [1:0] PP_FULL  = 2'd2;
-  localparam logic [1:0] PP_READ  = 2'd3;
-
 endpackage

@@ -18,6 +18,7 @@ module rbe_pw_seq #(
   output logic                       pp_claim_bank,
   output logic                       pp_release,
   output logic                       pp_release_bank,
+  output logic                       pp_last_group,
 
   // Output buffer
   input  logic                       obuf_room,
@@ -97,6 +98,7 @@ module rbe_pw_seq #(
   assign pp_claim_bank = start_bank;
   assign pp_release = state == RUN && channel_end && group_end;
   assign pp_release_bank = pp_bank;
+  assign pp_last_group = state != IDLE && group_end;
   assign obuf_alloc = start;
   assign obuf_cout_groups = start_cfg.cout_groups;
   assign obuf_strip_last = pp_group[start_bank].strip_last;

@@ -305,10 +305,11 @@ module rbe_seq #(
   // Ping-pong bank states
   // ------------------------------------------------------------------------------
 
-  logic [1:0][1:0]  pp_state;
+  logic [1:0]       pp_writing;
+  logic [1:0]       pp_full;
+  logic [1:0]       pp_reading;
   group_t [1:0]     pp_group;
   logic [1:0]       pp_free;
-  logic [1:0]       pp_full;
   logic             dw_claim;
   logic             dw_claim_bank;
   group_t           dw_claim_group;
@@ -316,27 +317,37 @@ module rbe_seq #(
   logic             pw_claim_bank;
   logic             pw_release;
   logic             pw_release_bank;
+  logic             pw_last_group;
 
+  // The depthwise stage may take a bank while the pointwise stage reads its
+  // last output group from it. The pointwise stage reads word w there at
+  // cycle 2w of that group without a stall, and the first depthwise write of
+  // word w comes at least 8(k-1) + 2w cycles after the depthwise start, so
+  // every write follows the last read of its word.
   for (genvar b = 0; b < 2; b++) begin : g_pp
-    assign pp_free[b] = pp_state[b] == PP_FREE;
-    assign pp_full[b] = pp_state[b] == PP_FULL;
+    assign pp_free[b] = !pp_writing[b] && !pp_full[b] && (!pp_reading[b] || pw_last_group);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pp_state <= '0;
+      pp_writing <= '0;
+      pp_full <= '0;
+      pp_reading <= '0;
       pp_group <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (dw_claim && dw_claim_bank == 1'(b)) begin
-          pp_state[b] <= PP_WRITE;
+          pp_writing[b] <= 1'b1;
           pp_group[b] <= dw_claim_group;
         end else if (group_written && group_written_bank == 1'(b)) begin
-          pp_state[b] <= PP_FULL;
-        end else if (pw_claim && pw_claim_bank == 1'(b)) begin
-          pp_state[b] <= PP_READ;
+          pp_writing[b] <= 1'b0;
+          pp_full[b] <= 1'b1;
+        end
+        if (pw_claim && pw_claim_bank == 1'(b)) begin
+          pp_full[b] <= 1'b0;
+          pp_reading[b] <= 1'b1;
         end else if (pw_release && pw_release_bank == 1'(b)) begin
-          pp_state[b] <= PP_FREE;
+          pp_reading[b] <= 1'b0;
         end
       end
     end
@@ -386,6 +397,7 @@ module rbe_seq #(
     .pp_claim_bank    (pw_claim_bank),
     .pp_release       (pw_release),
     .pp_release_bank  (pw_release_bank),
+    .pp_last_group    (pw_last_group),
     .obuf_room        (obuf_room),
     .obuf_alloc       (obuf_alloc),
     .obuf_cout_groups (obuf_cout_groups),
