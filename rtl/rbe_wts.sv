@@ -280,19 +280,23 @@ module rbe_wts (
 
   logic [2:0] lane_select;
   logic       current_issued;
+  logic       keep;
   logic [1:0] in_flight;
 
   // Two staging buffers, one per output group: the running group's scales,
   // then the following group's, each fetched in free cycles. The next fetch
   // starts once the last read of the previous one has been made, and the
   // pointwise stage waits for the scales only before its last input channel.
-  // A kernel-store write restarts the fetch, so the staged scales always match
-  // the memory. Nothing starts in an advance cycle, when the group and the
-  // buffer in use change on different edges.
+  // A buffer that already holds the group is kept, so up to two output groups
+  // need no fetch at all; that matters at Cin = 8, where the kernel memories
+  // have no other spare cycles. A kernel-store write empties both buffers, so
+  // the staged scales always match the memory. Nothing starts in an advance
+  // cycle, when the group and the buffer in use change on different edges.
   assign current_issued = held_issued[current] && held_group[current] == s2_group;
   assign target_buffer = (s2_running && !current_issued) ? current : !current;
   assign target_group = (s2_running && !current_issued) ? s2_group : s2_next;
   assign restart = !s2_advance && (target_buffer != fill_buffer || target_group != fill_group || kernel_write_hit != '0);
+  assign keep = held_issued[target_buffer] && held_group[target_buffer] == target_group && kernel_write_hit == '0;
   assign s2_ready = held_done[current] && held_group[current] == s2_group;
 
   for (genvar x = 0; x < 2; x++) begin : g_in_flight
@@ -320,13 +324,21 @@ module rbe_wts (
           held_done[x] <= 1'b1;
         end
       end
+      if (kernel_write_hit != '0) begin
+        held_issued <= '0;
+        held_done <= '0;
+      end
       if (restart) begin
         fill_buffer <= target_buffer;
         fill_group <= target_group;
-        held_issued[target_buffer] <= 1'b0;
-        held_done[target_buffer] <= 1'b0;
-        held_group[target_buffer] <= target_group;
-        issued <= '0;
+        if (keep) begin
+          issued <= {3'd4, 3'd4};
+        end else begin
+          held_issued[target_buffer] <= 1'b0;
+          held_done[target_buffer] <= 1'b0;
+          held_group[target_buffer] <= target_group;
+          issued <= '0;
+        end
       end else begin
         for (int b = 0; b < 2; b++) begin
           if (prefetch_hit[b]) begin
