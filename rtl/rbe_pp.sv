@@ -40,36 +40,44 @@ module rbe_pp #(
 
   // Result tag: [4] last channel group of the pixel group, [3] bank, [2:0] channel group
   logic [LANES*8-1:0] write_bytes;
-  logic               write_odd;
+  logic [7:0]         write_lanes;
+  logic [7:0]         result_lanes;
+
+  always_comb begin
+    result_lanes = '0;
+    for (int i = 0; i < LANES; i++) begin
+      result_lanes[4*result_channel[0]+i] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pp_write <= 1'b0;
       pp_write_address <= '0;
       write_bytes <= '0;
-      write_odd <= 1'b0;
+      write_lanes <= '0;
       group_written <= 1'b0;
       group_written_bank <= 1'b0;
     end else begin
       pp_write <= result_valid;
       pp_write_address <= {result_tag[3], result_tag[2:0], result_channel[2:1]};
       write_bytes <= results;
-      write_odd <= result_channel[0];
+      write_lanes <= result_lanes;
       group_written <= result_valid && result_tag[4] && result_channel == 3'd7;
       group_written_bank <= result_tag[3];
     end
   end
 
   // Byte lane (c mod 2) * 4 + lane: both halves carry the lane bytes and the
-  // mask picks one.
+  // mask, one register per byte, picks one.
   always_comb begin
     pp_write_data = '0;
-    pp_write_mask = '0;
     for (int i = 0; i < LANES; i++) begin
       pp_write_data[8*i +: 8] = write_bytes[8*i +: 8];
       pp_write_data[8*(4+i) +: 8] = write_bytes[8*i +: 8];
-      pp_write_mask[8*i +: 8] = {8{!write_odd}};
-      pp_write_mask[8*(4+i) +: 8] = {8{write_odd}};
+    end
+    for (int n = 0; n < 8; n++) begin
+      pp_write_mask[8*n +: 8] = {8{write_lanes[n]}};
     end
   end
 
