@@ -207,6 +207,9 @@ module rbe #(
   logic                 scale_bank;
   logic [7:0]           scale_address;
   logic [2:0]           scale_entry;
+  logic [2:0]           scale_group;
+  logic                 scale_held;
+  logic [2:0]           scale_held_group;
   logic                 dw_mac_valid;
   logic                 dw_mac_first;
   logic                 dw_mac_last;
@@ -288,6 +291,9 @@ module rbe #(
     .scale_bank         (scale_bank),
     .scale_address      (scale_address),
     .scale_entry        (scale_entry),
+    .scale_group        (scale_group),
+    .scale_held         (scale_held),
+    .scale_held_group   (scale_held_group),
     .dw_mac_valid       (dw_mac_valid),
     .dw_mac_first       (dw_mac_first),
     .dw_mac_last        (dw_mac_last),
@@ -418,6 +424,9 @@ module rbe #(
     .scale_bank       (scale_bank),
     .scale_address    (scale_address),
     .scale_entry      (scale_entry),
+    .scale_group      (scale_group),
+    .scale_held       (scale_held),
+    .scale_held_group (scale_held_group),
     .kernel_row       (kernel_row),
     .dw_scale_channel (dw_mac_channel),
     .dw_scale         (dw_scale),

@@ -30,6 +30,9 @@ module rbe_dw_seq (
   output logic                 scale_bank,
   output logic [7:0]           scale_address,
   output logic [2:0]           scale_entry,
+  output logic [2:0]           scale_group,
+  input  logic                 scale_held,
+  input  logic [2:0]           scale_held_group,
 
   // Lane controls, three cycles after the step
   output logic                 mac_valid,
@@ -50,6 +53,7 @@ module rbe_dw_seq (
   logic       boundary;
   logic       start;
   logic       new_bank;
+  logic       scale_skip;
 
   // A pixel group starts only on a free ping-pong bank; its later windows
   // follow without a gap, because each is fetched within the 16 cycles of
@@ -70,11 +74,13 @@ module rbe_dw_seq (
       pp_bank <= 1'b1;
       relu <= 1'b0;
       kernel_address <= '0;
+      scale_skip <= 1'b0;
     end else begin
       if (start) begin
         running <= 1'b1;
         channel <= '0;
         current <= window;
+        scale_skip <= scale_held && scale_held_group == window.channel_group;
         kernel_address <= 8'({window.channel_group, 5'd0}) - 8'({window.channel_group, 2'd0}) + 8'(window.kernel_row);
         if (window.group_first) begin
           pp_bank <= new_bank;
@@ -102,10 +108,11 @@ module rbe_dw_seq (
   assign step_channel = channel;
   assign kernel_read = running;
   assign kernel_bank = channel[0];
-  assign scale_read = running && current.row_first;
+  assign scale_read = running && current.row_first && !scale_skip;
   assign scale_bank = !channel[0];
   assign scale_address = {3'b111, current.channel_group, channel[2:1]};
   assign scale_entry = channel ^ 3'd1;
+  assign scale_group = current.channel_group;
 
   // ------------------------------------------------------------------------------
   // Lane controls

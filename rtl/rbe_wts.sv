@@ -24,6 +24,9 @@ module rbe_wts (
   input  logic              scale_bank,
   input  logic [7:0]        scale_address,
   input  logic [2:0]        scale_entry,
+  input  logic [2:0]        scale_group,
+  output logic              scale_held,
+  output logic [2:0]        scale_held_group,
   output logic [55:0]       kernel_row,
   input  logic [2:0]        dw_scale_channel,
   output logic [15:0]       dw_scale,
@@ -176,9 +179,11 @@ module rbe_wts (
   logic             scale_first;
   logic             scale_first_bank;
   logic [2:0]       scale_first_entry;
+  logic [2:0]       scale_first_group;
   logic             scale_second;
   logic             scale_second_bank;
   logic [2:0]       scale_second_entry;
+  logic [2:0]       scale_second_group;
   logic [1:0]       prefetch_first;
   logic [1:0][1:0]  prefetch_first_word;
   logic [1:0]       prefetch_first_buffer;
@@ -196,9 +201,11 @@ module rbe_wts (
       scale_first <= 1'b0;
       scale_first_bank <= 1'b0;
       scale_first_entry <= '0;
+      scale_first_group <= '0;
       scale_second <= 1'b0;
       scale_second_bank <= 1'b0;
       scale_second_entry <= '0;
+      scale_second_group <= '0;
       prefetch_first <= '0;
       prefetch_first_word <= '0;
       prefetch_first_buffer <= '0;
@@ -214,9 +221,11 @@ module rbe_wts (
       scale_first <= scale_read && !kernel_write_hit[scale_bank];
       scale_first_bank <= scale_bank;
       scale_first_entry <= scale_entry;
+      scale_first_group <= scale_group;
       scale_second <= scale_first;
       scale_second_bank <= scale_first_bank;
       scale_second_entry <= scale_first_entry;
+      scale_second_group <= scale_first_group;
       for (int b = 0; b < 2; b++) begin
         prefetch_first[b] <= prefetch_hit[b];
         prefetch_first_word[b] <= issued[b][1:0];
@@ -262,12 +271,30 @@ module rbe_wts (
   // ------------------------------------------------------------------------------
 
   logic [7:0][20:0] dw_scales;
+  logic [7:0]       scale_loaded;
+
+  // The buffer remembers which channel group it holds, so a strip of one
+  // channel group reads its depthwise scales once, not once per pixel group.
+  // A kernel-store write forgets them.
+  assign scale_held = scale_loaded == 8'hff;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dw_scales <= '0;
-    end else if (scale_second) begin
-      dw_scales[scale_second_entry] <= kernel_capture[scale_second_bank][20:0];
+      scale_loaded <= '0;
+      scale_held_group <= '0;
+    end else begin
+      if (scale_second) begin
+        dw_scales[scale_second_entry] <= kernel_capture[scale_second_bank][20:0];
+      end
+      if (kernel_write_hit != '0) begin
+        scale_loaded <= '0;
+      end else if (scale_second && scale_second_group != scale_held_group) begin
+        scale_loaded <= 8'(1) << scale_second_entry;
+        scale_held_group <= scale_second_group;
+      end else if (scale_second) begin
+        scale_loaded[scale_second_entry] <= 1'b1;
+      end
     end
   end
 
