@@ -91,7 +91,7 @@ module rbe_dw_seq (
         if (channel[0]) begin
           kernel_address <= kernel_address + 8'd7;
         end
-      end else if (boundary) begin
+      end else begin
         running <= 1'b0;
       end
     end
