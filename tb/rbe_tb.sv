@@ -429,7 +429,7 @@ module rbe_tb;
         fail("n_tready high within two edges of the core reset release");
       if ($isunknown({n_tready, s_tvalid}))
         fail($sformatf("unknown n_tready %b or s_tvalid %b", n_tready, s_tvalid));
-      if (scan_out !== 16'h0000)
+      if (!scan_mode && scan_out !== 16'h0000)
         fail($sformatf("scan_out %h in mode func", scan_out));
 
       // Contention history for the pass-through deadline
@@ -523,7 +523,7 @@ module rbe_tb;
           fail("unknown irq");
       end
     end
-    if (scan_out !== 16'h0000 && apb_reset_seen)
+    if (!scan_mode && scan_out !== 16'h0000 && apb_reset_seen)
       fail($sformatf("scan_out %h in mode func", scan_out));
   end
 
@@ -807,6 +807,22 @@ module rbe_tb;
       north_queue.push_back(scratch[i]);
       if (scratch[i][72])
         break;
+    end
+  endtask
+
+  // Push every weight-load packet of one kind from a case
+  task automatic push_kind(input string name, input int count, input logic [1:0] kind);
+    bit first;
+    bit keep;
+    read_beats(name, "weights", count);
+    first = 1'b1;
+    keep = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      if (first)
+        keep = scratch[i][69:68] == kind;
+      if (keep)
+        north_queue.push_back(scratch[i]);
+      first = scratch[i][72];
     end
   endtask
 
@@ -1145,8 +1161,10 @@ module rbe_tb;
     expect_file("reset_a", first.outs);
     ready_mode = 1;
     ready_percent = 80;
-    push_file("reset_a", "acts", first.acts, 50);
+    // An odd number of beats leaves the ingress inside a pixel at the reset
+    push_file("reset_a", "acts", 101, 50);
     wait_own_beats(24, 6000);
+    wait_north_drained(2000);
     write_reg(REG_START, 32'h1);
     wait_pclk(1);
     @(posedge clk);
@@ -1327,6 +1345,7 @@ module rbe_tb;
   task automatic run_errors();
     case_t bad;
     case_t loaded;
+    case_t other;
     int beats_before;
     int split;
     watchdog_cycles = 40000;
@@ -1371,9 +1390,14 @@ module rbe_tb;
     finish_strip(MALFORMED | RESERVED_KIND);
     check_reg(REG_STATUS, 32'h0, EVENTS);
 
-    // Weight load during a strip: packets keep their number and format
+    // Weight load during a strip: packets keep their number and format. The
+    // pointwise words are first overwritten with another case's, so every
+    // word of the load during the strip must land for the next strip.
+    read_case("reset_b", other);
     set_chain(loaded.chain);
     load_weights("load_16x16k3", loaded);
+    push_file("reset_b", "weights", other.weights);
+    wait_north_drained(2000);
     check_reg(REG_STATUS, 32'h0, EVENTS);
     start_strip(loaded);
     expect_file("load_16x16k3", loaded.outs, 1'b0);
@@ -1385,15 +1409,15 @@ module rbe_tb;
     // beats can be ahead of it in the north stage
     north_wait_limit = 2 * 16 + 8;
     push_first_packet("load_16x16k3", loaded.weights);
-    wait_north_drained(2000);
+    push_kind("load_16x16k3", loaded.weights, 2'd2);
+    wait_north_drained(4000);
     north_wait_limit = 0;
     wait_outputs(10000);
     wait_status(LOAD_IN_STRIP, LOAD_IN_STRIP, 40, "LOAD_IN_STRIP");
     check_irq();
     finish_strip(LOAD_IN_STRIP);
 
-    // Same weights again, a clean strip is exact
-    load_weights("load_16x16k3", loaded);
+    // The weights loaded during the strip serve the next one exactly
     run_case("load_16x16k3");
   endtask
 
@@ -1557,6 +1581,33 @@ module rbe_tb;
         fail($sformatf("irq high after clearing STATUS bit %0d", i));
     end
     write_reg(REG_IRQ_ENABLE, 32'h0);
+    check_reg(REG_STATUS, 32'h0);
+
+    // Scan mode with scan_en low: the reset outputs follow their pins
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_pclk(2);
+    @(posedge pclk);
+    #1.0;
+    core_reset_assert();
+    check_reg(REG_STATUS, CORE_RESET, CORE_RESET);
+    core_reset_release();
+    check_reg(REG_STATUS, 32'h0, CORE_RESET);
+    @(posedge pclk);
+    #1.0;
+    apb_reset_assert();
+    wait_pclk(2);
+    #1.0;
+    presetn = 1'b1;
+    @(posedge pclk);
+    @(posedge pclk);
+    #0.1;
+    if (pready !== 1'b1)
+      fail("pready low two edges after presetn rises in scan mode");
+    check_reg(REG_CHAIN, 32'h0);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    wait_north_ready(150);
     check_reg(REG_STATUS, 32'h0);
   endtask
 
