@@ -128,7 +128,11 @@ module rbe_wts (
   logic            target_buffer;
   logic [2:0]      target_group;
   logic [1:0][2:0] issued;
-  logic            restart;
+  logic            switch;
+  logic            keep;
+  logic            fill_now;
+  logic [2:0]      fill_group_now;
+  logic [1:0][2:0] issued_now;
   logic [1:0]      prefetch_want;
   logic [1:0]      prefetch_hit;
   logic [1:0]      kernel_write_hit;
@@ -146,7 +150,7 @@ module rbe_wts (
     assign kernel_hit[b] = kernel_read && kernel_bank == 1'(b);
     assign scale_hit[b] = scale_read && scale_bank == 1'(b);
     assign kernel_write_hit[b] = load_grant && load_kernel && load_address[8] == 1'(b);
-    assign prefetch_want[b] = !s2_advance && target_buffer == fill_buffer && target_group == fill_group && !issued[b][2];
+    assign prefetch_want[b] = !issued_now[b][2];
     assign prefetch_hit[b] = prefetch_want[b] && !kernel_hit[b] && !scale_hit[b] && !kernel_write_hit[b];
     assign dwk_enable[b] = kernel_hit[b] || scale_hit[b] || kernel_write_hit[b] || prefetch_hit[b];
     assign dwk_write[b] = kernel_write_hit[b];
@@ -159,7 +163,7 @@ module rbe_wts (
       end else if (scale_hit[b]) begin
         dwk_address[b] = scale_address;
       end else begin
-        dwk_address[b] = {3'b111, fill_group, issued[b][1:0]};
+        dwk_address[b] = {3'b111, fill_group_now, issued_now[b][1:0]};
       end
     end
   end
@@ -229,7 +233,7 @@ module rbe_wts (
       for (int b = 0; b < 2; b++) begin
         prefetch_first[b] <= prefetch_hit[b];
         prefetch_first_word[b] <= issued[b][1:0];
-        prefetch_first_buffer[b] <= fill_buffer;
+        prefetch_first_buffer[b] <= fill_now;
         prefetch_second[b] <= prefetch_first[b];
         prefetch_second_word[b] <= prefetch_first_word[b];
         prefetch_second_buffer[b] <= prefetch_first_buffer[b];
@@ -305,26 +309,37 @@ module rbe_wts (
   // Pointwise scale prefetch
   // ------------------------------------------------------------------------------
 
-  logic [2:0] lane_select;
-  logic       current_issued;
-  logic       keep;
-  logic [1:0] in_flight;
+  logic [2:0]      lane_select;
+  logic            current_now;
+  logic            current_issued;
+  logic            refetch;
+  logic [1:0]      in_flight;
+  logic [1:0][2:0] issued_next;
 
   // Two staging buffers, one per output group: the running group's scales,
-  // then the following group's, each fetched in free cycles. The next fetch
-  // starts once the last read of the previous one has been made, and the
+  // then the following group's, each fetched in free cycles. A fetch moves to
+  // its next target in the cycle after its last read, and reads in that same
+  // cycle, because at Cin = 8 the kernel memories have no spare cycles. The
   // pointwise stage waits for the scales only before its last input channel.
   // A buffer that already holds the group is kept, so up to two output groups
-  // need no fetch at all; that matters at Cin = 8, where the kernel memories
-  // have no other spare cycles. A kernel-store write empties both buffers, so
-  // the staged scales always match the memory. Nothing starts in an advance
-  // cycle, when the group and the buffer in use change on different edges.
-  assign current_issued = held_issued[current] && held_group[current] == s2_group;
-  assign target_buffer = (s2_running && !current_issued) ? current : !current;
+  // need no fetch at all. A kernel-store write empties both buffers and makes
+  // the next cycle start the fetch again, so the staged scales always match
+  // the memory; a read beside the write is fetched again.
+  assign current_now = current ^ s2_advance;
+  assign current_issued = held_issued[current_now] && held_group[current_now] == s2_group;
+  assign target_buffer = (s2_running && !current_issued) ? current_now : !current_now;
   assign target_group = (s2_running && !current_issued) ? s2_group : s2_next;
-  assign restart = !s2_advance && (target_buffer != fill_buffer || target_group != fill_group || kernel_write_hit != '0);
-  assign keep = held_issued[target_buffer] && held_group[target_buffer] == target_group && kernel_write_hit == '0;
-  assign s2_ready = held_done[current] && held_group[current] == s2_group;
+  assign switch = refetch || target_buffer != fill_buffer || target_group != fill_group;
+  assign keep = held_issued[target_buffer] && held_group[target_buffer] == target_group;
+  assign s2_ready = held_done[current_now] && held_group[current_now] == s2_group;
+
+  assign fill_now = switch ? target_buffer : fill_buffer;
+  assign fill_group_now = switch ? target_group : fill_group;
+
+  for (genvar b = 0; b < 2; b++) begin : g_issued
+    assign issued_now[b] = !switch ? issued[b] : (keep ? 3'd4 : 3'd0);
+    assign issued_next[b] = issued_now[b] + 3'(prefetch_hit[b]);
+  end
 
   for (genvar x = 0; x < 2; x++) begin : g_in_flight
     assign in_flight[x] = (prefetch_first[0] && prefetch_first_buffer[0] == 1'(x))
@@ -342,39 +357,31 @@ module rbe_wts (
       held_done <= '0;
       held_group <= '0;
       issued <= '0;
+      refetch <= 1'b0;
     end else begin
       if (s2_advance) begin
         current <= !current;
       end
+      fill_buffer <= fill_now;
+      fill_group <= fill_group_now;
+      issued <= issued_next;
       for (int x = 0; x < 2; x++) begin
         if (held_issued[x] && !in_flight[x]) begin
           held_done[x] <= 1'b1;
         end
       end
+      if (switch && !keep) begin
+        held_issued[target_buffer] <= 1'b0;
+        held_done[target_buffer] <= 1'b0;
+        held_group[target_buffer] <= target_group;
+      end
+      if (issued_next[0][2] && issued_next[1][2]) begin
+        held_issued[fill_now] <= 1'b1;
+      end
+      refetch <= kernel_write_hit != '0;
       if (kernel_write_hit != '0) begin
         held_issued <= '0;
         held_done <= '0;
-      end
-      if (restart) begin
-        fill_buffer <= target_buffer;
-        fill_group <= target_group;
-        if (keep) begin
-          issued <= {3'd4, 3'd4};
-        end else begin
-          held_issued[target_buffer] <= 1'b0;
-          held_done[target_buffer] <= 1'b0;
-          held_group[target_buffer] <= target_group;
-          issued <= '0;
-        end
-      end else begin
-        for (int b = 0; b < 2; b++) begin
-          if (prefetch_hit[b]) begin
-            issued[b] <= issued[b] + 3'd1;
-          end
-        end
-        if (issued[0][2] && issued[1][2]) begin
-          held_issued[fill_buffer] <= 1'b1;
-        end
       end
     end
   end
