@@ -22,7 +22,9 @@ space := $(empty) $(empty)
 # it runs in the real folder with its inputs one folder below. The scan
 # outputs leave both designs, and scan_en is held low: the proof covers the
 # functional mode. Both clocks are listed and the pulse rule is off, since it
-# cannot judge several clocks.
+# cannot judge several clocks. Both resets are named, because timing repair
+# rebuilds logic whose power-up states the RTL lacks; the proof then starts
+# from reset.
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(BUILD)/rbe/synth/rbe.v
 	rm -rf $(EQUIV_DIR)
@@ -44,6 +46,8 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/rbe/synth/rbe.v
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['inputs/stages']"; \
 	  echo "threads: $(LAYOUT_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
