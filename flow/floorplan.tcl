@@ -97,6 +97,10 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set channel      $::env(MACRO_CHANNEL)
 set halo         $::env(MACRO_HALO)
 
+# Backs of neighbouring pairs keep the wide-metal spacing of M4 (72 nm)
+# between their obstructions.
+set back_gap 0.1
+
 # Pairs stand with their pin edges facing a shared channel and their backs
 # abutting the next pair. The two groups of two pairs sit flush with the west
 # and east core edges, and the chain column between them takes the rest.
@@ -107,7 +111,7 @@ proc group_slots {start} {
         lappend slots $x
         set x [snap_up [expr {$x + $::macro_width + $::channel}] $::site_width]
         lappend slots $x
-        set x [snap_up [expr {$x + $::macro_width}] $::site_width]
+        set x [snap_up [expr {$x + $::macro_width + $::back_gap}] $::site_width]
     }
     list $slots [expr {$x - $start}]
 }
@@ -121,7 +125,20 @@ if {$chain_ux - $chain_lx < $::env(CHAIN_COLUMN_MIN)} {
     error [format "floorplan: chain column %.2f um is narrower than %s um" [expr {$chain_ux - $chain_lx}] $::env(CHAIN_COLUMN_MIN)]
 }
 
+# The north row is mirrored in y, so its pins land on M4 tracks only from
+# every eighth row; the south row and pp_ram are not mirrored and need a
+# row whose height is a whole number of tracks.
+set m4_pitch  0.048
+set m4_offset 0.012
+proc on_track {y} {
+    set tracks [expr {($y - $::m4_offset) / $::m4_pitch}]
+    expr {abs($tracks - round($tracks)) < 1e-6}
+}
+set pin_y 0.012
 set north_y [expr {$core_ly + [snap_down [expr {$core_height - $macro_height}] $row_height]}]
+while {![on_track [expr {$north_y + $macro_height - $pin_y}]]} {
+    set north_y [expr {$north_y - $row_height}]
+}
 set south_y $core_ly
 
 # Slot order from west to east; the pin edge alternates east, west.
@@ -151,6 +168,9 @@ set band_ly [expr {$south_y + $macro_height}]
 set band_uy $north_y
 set pp_x [snap_down [expr {$chain_center - $::env(PP_RAM_OFFSET) - $pp_width}] $site_width]
 set pp_y [expr {$core_ly + [snap [expr {($band_ly + $band_uy - $pp_height) / 2.0 - $core_ly}] $row_height]}]
+while {![on_track [expr {$pp_y + $pin_y}]]} {
+    set pp_y [expr {$pp_y - $row_height}]
+}
 place_macro -macro_name [$pp_ram getName] -location [list $pp_x $pp_y] -orientation MY -exact
 $pp_ram setPlacementStatus FIRM
 
