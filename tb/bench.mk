@@ -6,13 +6,12 @@ BENCH_DIR    := $(BUILD)/tb
 BENCH_RTL    := rtl/rbe_pkg.sv $(filter-out rtl/rbe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := sim/fakeram_256x64.v sim/fakeregfile_64x64.v sim/asap7_cells.v
 BENCH_FILES  := $(BENCH_RTL) $(BENCH_MODELS) tb/rbe_tb.sv
-SCAN_FILES   := $(BENCH_RTL) $(BENCH_MODELS) tb/rbe_scan_tb.sv
 BENCH_PERIOD ?= 0.714
 
 # One word per run, plusargs joined by commas
 BENCH_RUNS := test=workload test=shapes test=paced,seed=3 test=stall,seed=5 \
               test=passthru,seed=7 test=b2b test=corereset,seed=11 \
-              test=apbreset,seed=13 test=errors test=arith test=apb
+              test=apbreset,seed=13 test=errors test=arith test=apb test=scan
 
 # ------------------------------------------------------------------------------
 # Verilator, two-state
@@ -25,15 +24,8 @@ $(BENCH_DIR)/obj/rbe_tb: $(BENCH_FILES)
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
-$(BENCH_DIR)/scan/rbe_scan_tb: $(SCAN_FILES)
-	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps --top-module rbe_scan_tb -Mdir $(BENCH_DIR)/scan -o rbe_scan_tb \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  $(SCAN_FILES) > $(BENCH_DIR)/scan_build.log 2>&1 || (tail -30 $(BENCH_DIR)/scan_build.log; false)
-
 .PHONY: bench
-bench: $(BENCH_DIR)/obj/rbe_tb $(BENCH_DIR)/scan/rbe_scan_tb
+bench: $(BENCH_DIR)/obj/rbe_tb
 	@passed=0; failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
@@ -47,12 +39,6 @@ bench: $(BENCH_DIR)/obj/rbe_tb $(BENCH_DIR)/scan/rbe_scan_tb
 	  fi; \
 	  grep -h "^FIGURE" $$log || true; \
 	done; \
-	log=$(BENCH_DIR)/scan.log; $(BENCH_DIR)/scan/rbe_scan_tb +seed=1 > $$log 2>&1; \
-	if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
-	  passed=$$((passed + 1)); printf "%-24s pass\n" scan; \
-	else \
-	  failed=$$((failed + 1)); printf "%-24s FAIL\n" scan; grep -m 3 "BENCH FAIL" $$log; \
-	fi; \
 	printf 'bench runs took %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -65,7 +51,6 @@ bench: $(BENCH_DIR)/obj/rbe_tb $(BENCH_DIR)/scan/rbe_scan_tb
 bench-poppy:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
-	@printf '%s\n' $(SCAN_FILES) > $(BENCH_DIR)/poppy/scan.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/poppy/$$run.log; \
@@ -77,12 +62,5 @@ bench-poppy:
 	    failed=$$((failed + 1)); echo "$$run FAIL"; grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
 	  fi; \
 	done; \
-	log=$(BENCH_DIR)/poppy/scan.log; \
-	$(POPPY_SIM) -f $(BENCH_DIR)/poppy/scan.f --top rbe_scan_tb --seed $(POPPY_SEED) +seed=1 > $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
-	  passed=$$((passed + 1)); echo "scan pass"; \
-	else \
-	  failed=$$((failed + 1)); echo "scan FAIL"; grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
-	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

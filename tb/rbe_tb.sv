@@ -126,6 +126,7 @@ module rbe_tb;
   int    cycle = 0;
   int    pclk_cycle = 0;
   int    watchdog_cycles = 200000;
+  bit    shifting = 1'b0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (clk cycle %0d, pclk cycle %0d, %0t ps)",
@@ -305,7 +306,8 @@ module rbe_tb;
   // scan_in toggles in mode func, where scan_mode must block it
   always @(negedge clk) begin
     south_random = next_random(south_random);
-    scan_in = south_random[31:16];
+    if (!shifting)
+      scan_in = south_random[31:16];
     case (ready_mode)
       0: s_tready = 1'b1;
       1: s_tready = (south_random % 100) < ready_percent;
@@ -510,7 +512,7 @@ module rbe_tb;
         apb_reset_edges++;
         if (pready !== 1'b0)
           fail($sformatf("pready %b while presetn is low", pready));
-        if (apb_reset_edges >= 4 && irq !== 1'b0)
+        if (apb_reset_edges >= 4 && !shifting && irq !== 1'b0)
           fail($sformatf("irq %b while presetn is low", irq));
       end else begin
         apb_reset_edges = 0;
@@ -1611,6 +1613,93 @@ module rbe_tb;
     check_reg(REG_STATUS, 32'h0);
   endtask
 
+  // Shift through every chain with both resets held. Stitched chains are
+  // longer than the RTL's two retiming flops and their links may invert, so
+  // each chain's delay and polarity are searched, and must be found.
+  localparam int CORE_SHIFTS = 4096;
+  localparam int APB_SHIFTS  = 768;
+  localparam int WINDOW      = 128;
+
+  logic [14:0] core_driven [0:CORE_SHIFTS-1];
+  logic [14:0] core_seen [0:CORE_SHIFTS-1];
+  logic        apb_driven [0:APB_SHIFTS-1];
+  logic        apb_seen [0:APB_SHIFTS-1];
+
+  function automatic int chain_delay(input int chain, input int shifts);
+    bit same;
+    bit inverse;
+    logic driven;
+    logic seen;
+    for (int delay = 1; delay < shifts - WINDOW; delay++) begin
+      same = 1'b1;
+      inverse = 1'b1;
+      for (int t = shifts - WINDOW; t < shifts && (same || inverse); t++) begin
+        driven = chain == 15 ? apb_driven[t - delay] : core_driven[t - delay][chain];
+        seen = chain == 15 ? apb_seen[t] : core_seen[t][chain];
+        same &= seen === driven;
+        inverse &= seen === !driven;
+      end
+      if (same || inverse)
+        return delay;
+    end
+    return 0;
+  endfunction
+
+  task automatic run_scan();
+    int delay;
+    watchdog_cycles = 30000;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    core_reset_assert();
+    apb_reset_assert();
+    shifting = 1'b1;
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    fork
+      for (int t = 0; t < CORE_SHIFTS; t++) begin
+        @(negedge clk);
+        #(clk_period * 0.2);
+        core_seen[t] = scan_out[14:0];
+        main_random = next_random(main_random);
+        scan_in[14:0] = main_random[22:8];
+        core_driven[t] = scan_in[14:0];
+      end
+      for (int t = 0; t < APB_SHIFTS; t++) begin
+        @(negedge pclk);
+        #1.0;
+        apb_seen[t] = scan_out[15];
+        apb_random = next_random(apb_random);
+        scan_in[15] = apb_random[12];
+        apb_driven[t] = scan_in[15];
+      end
+    join
+    for (int chain = 0; chain < 16; chain++) begin
+      delay = chain_delay(chain, chain == 15 ? APB_SHIFTS : CORE_SHIFTS);
+      if (delay < 2)
+        fail($sformatf("scan chain %0d returns no driven bit sequence", chain));
+      $display("scan chain %0d: %0d shift cycles", chain, delay);
+    end
+
+    // Back to mode func, then both resets released as at power-on
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    repeat (4) @(posedge pclk);
+    #1.7;
+    presetn = 1'b1;
+    repeat (8) @(posedge clk);
+    #(clk_period * 0.3);
+    core_reset_release();
+    shifting = 1'b0;
+    wait_north_ready(150);
+    wait_pclk(7);
+    check_reg(REG_VERSION, VERSION_VALUE);
+    check_reg(REG_CHAIN, 32'h0);
+    check_reg(REG_STATUS, 32'h0);
+  endtask
+
+
   // ------------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------------
@@ -1641,6 +1730,7 @@ module rbe_tb;
       "errors":    run_errors();
       "arith":     run_arith();
       "apb":       run_apb();
+      "scan":      run_scan();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
