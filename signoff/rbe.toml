@@ -5,10 +5,14 @@
 include = "signoff/rbe.limits.toml"
 design  = "design.json"
 
+# A frozen copy of a layout can be judged with -D layout=FOLDER
+[vars]
+layout = "build/rbe"
+
 [files]
-synth = "build/rbe/synth/rbe.v"
-def   = "build/rbe/final.def"
-gds   = "build/rbe/final.gds"
+synth = "$layout/synth/rbe.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
