@@ -96,3 +96,12 @@ sources.VSS = [
     ["M9", 124.74, 130.00], ["M9", 172.74,  30.00], ["M9", 172.74,  80.00], ["M9", 172.74, 130.00],
     ["M9", 220.74,  30.00], ["M9", 220.74,  80.00], ["M9", 220.74, 130.00],
 ]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[7]", "pwdata[15]"]
+reason = "registers are word aligned, so paddr[1:0] is ignored, and bits 7 and 15 of every register are unused"
