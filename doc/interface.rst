@@ -53,11 +53,11 @@ Name              Dir  Width     Clock     Edge                       Descriptio
 ``paddr``         in   12        pclk      west                       APB byte address, bits 1:0 ignored
 ``pwdata``        in   32        pclk      west                       APB write data
 ``prdata``        out  32        pclk      west                       APB read data
-``pready``        out  1         pclk      west                       APB ready, low only while the APB logic is in reset
+``pready``        out  1         pclk      west                       APB ready, low in and just after an APB reset
 ``pslverr``       out  1         pclk      west                       APB error response
 ``irq``           out  1         pclk      west                       Interrupt, level, active high
 ``scan_en``       in   1         (static)  west                       Scan shift enable, 0 in mode func
-``scan_mode`` in  1    (static)  west      Scan mode, 0 in mode func
+``scan_mode``     in   1         (static)  west                       Scan mode, 0 in mode func
 ``scan_in``       in   16        clk/pclk  west                       Scan chain inputs, chain 15 on pclk
 ``scan_out``      out  16        clk/pclk  west                       Scan chain outputs, chain 15 on pclk
 ================  ===  ========  ========  =========================  ===================================================
@@ -90,10 +90,10 @@ Bits         Field        Values
 ===========  ===========  ==========================================================
 
 A packet whose destination equals INSTANCE_ID is consumed, provided the core
-holds a valid copy of the CHAIN register. Every other packet passes to the
-south port with ``tdata``, ``tuser`` and ``tlast`` unchanged. Until the core
-holds a valid copy (CHAIN never written since the APB reset), every packet
-passes.
+holds a valid copy of the CHAIN register. The ID copy is compared at the first
+beat of every incoming packet. Every other packet passes to the south port
+with ``tdata``, ``tuser`` and ``tlast`` unchanged. Until the core holds a
+valid copy (CHAIN never written since the APB reset), every packet passes.
 
 Activation packets
 ------------------
@@ -136,9 +136,9 @@ The scale word layout is listed below. Bits not listed are ignored.
 Bits            Field                                  Meaning
 ==============  =====================================  =====================================
 ``[15:0]``      S1                                     unsigned scale of depthwise channel c
-``[20:16]`` N1  shift of depthwise channel c, 0 to 31
-``[47:32]`` S2  unsigned scale of output channel c
-``[52:48]`` N2  shift of output channel c, 0 to 31
+``[20:16]``     N1                                     shift of depthwise channel c, 0 to 31
+``[47:32]``     S2                                     unsigned scale of output channel c
+``[52:48]``     N2                                     shift of output channel c, 0 to 31
 ==============  =====================================  =====================================
 
 Kind 2 loads the pointwise memories. The word for output group g (channels
@@ -157,8 +157,9 @@ x0 = 0, LANES, 2×LANES and so on. The packet has LANES × Cout/8 beats in NHWC
 order: pixel x0 with channel groups 0 to Cout/8−1, then pixel x0+1, and so on.
 Byte i of the beat for channel group g is out[8g+i] as a signed INT8 value.
 ``tlast`` is high on the last beat, and ``tuser`` is {2'b00, 2'b00, OUT_DEST},
-that is kind 0 addressed to OUT_DEST. Packets leave in the order of the pixel
-groups, row by row, so a strip gives ROWS × 32/LANES packets.
+that is kind 0 addressed to OUT_DEST. A packet takes OUT_DEST from the core's
+ID copy at its first beat and keeps it to the last. Packets leave in the order
+of the pixel groups, row by row, so a strip gives ROWS × 32/LANES packets.
 
 Pass-through and merge
 ----------------------
@@ -173,8 +174,8 @@ an own output packet, and ``s_tready`` is high.
 The south port merges pass-through packets and own output packets by
 round-robin at packet boundaries. A packet once started on the south port is
 sent whole, so beats of two packets never interleave. At a packet boundary
-where both sources have a packet waiting, the source that did not send the
-previous packet goes next. Which source goes first after a core reset is free.
+where both sources have a packet waiting, the source that did not start the
+previous packet goes first. Which source goes first after a core reset is free.
 
 Flow control
 ------------
@@ -186,19 +187,24 @@ more transfer after the beat at its head has stopped. Beats leave the north
 stage strictly in arrival order, so a beat that waits holds every beat behind
 it, for this instance or another.
 
-A beat at the head of the north stage waits in the following cases:
+An own activation beat of input row R is written to line-buffer bank R mod 8
+and residual bank R mod 4 in one cycle, where R counts rows across strips. A
+beat at the head of the north stage waits in the following cases:
 
 - A pass-through beat waits while the middle stage is full, because the
   south port is stalled by ``s_tready`` or is sending an own output packet.
 - An own activation beat waits while no strip configuration is active for
   ingress (no START has been taken, or the current strip has received all its
   rows and no further START has been taken).
-- An own activation beat waits while the line buffer or the residual store
-  has no free slot for it.
-- An own activation beat waits in a cycle in which a window fetch or the
-  residual reader uses the bank that it targets, because they have priority.
-- An own weight-load data beat waits until its memory has a free cycle, which
-  takes at most Cin cycles of the running strip. Outside a strip every memory
+- An own activation beat waits in every cycle in which a window fetch reads
+  its line-buffer bank or the residual reader reads its residual bank,
+  because they have priority.
+- An own activation beat of pixel p of row R waits until pixel p of row R−4
+  has completed its pointwise stage, which frees its residual slot whether or
+  not RES_EN is set.
+- An own weight-load data beat waits until its memory has a free cycle. A
+  word that has found no free cycle for seven cycles is written in the next
+  one, so a word waits at most eight cycles. Outside a strip every memory
   cycle is free.
 
 ``n_tready`` is also low during a core reset and after it until the core has
@@ -252,10 +258,23 @@ pixel group in the steady state, which is 512 clock cycles per output pixel
 per lane. That figure is the throughput that verification checks. Latency
 from input to output is not specified.
 
-Every pixel group is issued only when input row y+h has arrived up to pixel
-min(x0+LANES+2, 31) in every channel group, or when y+h >= ROWS. An upstream
-that is slower than the compute therefore slows the output without changing
-it.
+The shapes listed below are the exception to P. They have Cin = 8 and two
+stage lengths, 8k and Cout, that are equal or nearly so, and they run
+slightly slower than P. Their periods were measured in simulation of the RTL.
+
+=============  ====  =================
+Cin/Cout, k    P     Measured period
+=============  ====  =================
+8/24, k = 3    24    28
+8/32, k = 3    32    34
+8/40, k = 5    40    42.5
+8/56, k = 7    56    58.5
+=============  ====  =================
+
+Every pixel group of output row y is issued only when input row
+min(y+h, ROWS−1) has arrived up to pixel min(x0+LANES+2, 31) in every channel
+group. An upstream that is slower than the compute therefore slows the output
+without changing it.
 
 Registers
 =========
@@ -264,18 +283,27 @@ Access rules
 ------------
 
 The registers are in the ``pclk`` domain. Every register is 32 bits, and
-``paddr[1:0]`` are ignored. Transfers complete with zero wait states, so
-``pready`` is high in every access phase, except while the APB logic is in
-reset, when it is low. Unused bits read 0. Writes to read-only registers and
-bits are ignored without error. ``prdata`` is defined only in the access phase
-of a read.
+``paddr[1:0]`` are ignored. Unused bits read 0. Writes to read-only registers
+and bits are ignored without error.
 
-``pslverr`` is high in the access phase of a transfer in exactly these cases:
+Transfers complete with zero wait states. The read data, ``pslverr`` and the
+decision on a START are registered at the rising edge of ``pclk`` that ends
+the setup phase, so a read returns the register values from just before that
+edge. ``prdata`` is defined only in the access phase of a read, and
+``pslverr`` is high only in the access phase.
+
+``pready`` is low while the APB logic is in reset and for one ``pclk`` cycle
+after it. A transfer whose setup phase ends while the APB logic is in reset
+waits in its access phase until ``pready`` rises and then completes with its
+normal effect. When its setup phase ends at the last edge of the reset, that
+is one wait state.
+
+``pslverr`` is set for a transfer in exactly these cases:
 
 - a read or write of an unmapped address (0x01C to 0xFFC), which reads 0
   and writes nothing
 - a write to START with bit 0 set while PENDING is set
-- a write to START with bit 0 set while CORE_RESET is set
+- a write to START with bit 0 set while CORE_RESET reads 1
 - a write to START with bit 0 set while SHAPE or CTRL is invalid, that is
   CIN or COUT not a multiple of 8 from 8 to 64, K not 3, 5 or 7, ROWS = 0,
   or RES_EN set with CIN ≠ COUT
@@ -321,10 +349,10 @@ START       [0]        START            WO      Write 1 to request a strip with 
 STATUS      [0]        BUSY             RO      Core has an active strip
 STATUS      [1]        PENDING          RO      An accepted START waits for the core
 STATUS      [2]        CORE_RESET       RO      Core reset seen, follows ``rst_n`` and is not reset by ``presetn``
-STATUS      [8]        DONE             W1C     Last output beat of a strip has left the output buffer
+STATUS      [8]        DONE             W1C     Last output beat of a strip has entered the south stage
 STATUS      [9]        TAKEN            W1C     Core took a pending configuration
 STATUS      [10]       ABORTED          W1C     Core reset while a strip was busy or pending
-STATUS      [11]       LOAD_IN_STRIP    W1C     Weight-load packet consumed while a strip was active
+STATUS      [11]       LOAD_IN_STRIP    W1C     Weight-load header consumed while a strip was active
 STATUS      [12]       RESERVED_KIND    W1C     Packet of reserved kind addressed to this instance
 STATUS      [13]       MALFORMED        W1C     Malformed packet addressed to this instance
 IRQ_ENABLE  [13:8]     ENABLE           RW      Enable of the event bit in STATUS at the same position
@@ -339,30 +367,39 @@ Strips and status
 
 An accepted START copies SHAPE and CTRL and sets PENDING. The copy is sent to
 the core by a request and acknowledge handshake, so later writes to SHAPE or
-CTRL do not change it. When the core takes the configuration, PENDING clears
-and TAKEN sets. The core keeps two configuration banks. It takes a pending
-configuration when ingress has received the last input row of the current
-strip (at once when idle) and the other bank is free. Every pixel group
-carries its bank with it, so each group finishes with the configuration of
-its own strip, and strips follow each other without a gap. Software writes the
-next START after TAKEN, because a START while PENDING is set is refused.
+CTRL do not change it. PENDING clears and TAKEN sets when the core
+acknowledges that it took the configuration. The core keeps two configuration
+banks. It takes a pending configuration when ingress has received the last
+input row of the current strip (at once when idle) and the other bank is
+free. It takes a request only after it has seen the request low since its
+last take or since the core reset. Every pixel group carries its bank with
+it, so each group finishes with the configuration of its own strip, and
+strips follow each other without a gap. Software writes the next START after
+TAKEN, because a START while PENDING is set is refused.
 
-BUSY is 1 while the core has an active strip, from the take of its
-configuration until its DONE, and stays 1 across back-to-back strips. DONE
-sets when the last output beat of a strip has left the output buffer. That
-beat can still be in the south chain stages at the time, and it leaves them
-under the ordinary flow control. LOAD_IN_STRIP, RESERVED_KIND and MALFORMED
-are core events that cross to ``pclk`` by the status handshake. Each event
-reaches STATUS a few ``pclk`` cycles after it occurs, and several events of
-one kind before a clear leave one set bit. BUSY crosses on its own
-synchronizer, so the order in which BUSY falls and DONE sets is free.
+The core has an active strip from the take of its configuration until its
+DONE. DONE sets, and the strip ends, when its last output beat moves from the
+output buffer into the south chain stage. That beat then leaves the instance
+under the ordinary flow control.
+
+BUSY and the events DONE, LOAD_IN_STRIP, RESERVED_KIND and MALFORMED reach
+``pclk`` by status snapshots, which the core sends back to back, about 50 to
+70 ns apart with ``pclk`` at 10 ns. Each snapshot carries whether the core has an active strip and
+every event since the previous snapshot, so several events of one kind before
+a clear leave one set bit. BUSY reads 1 from TAKEN until a snapshot sent after
+the take arrives, and from then on it follows the snapshots, so it stays 1
+across back-to-back strips. The fall of BUSY at the end of a strip and its
+DONE arrive in one snapshot, except when the snapshot is sent in the very
+cycle of the last output beat. DONE then arrives while BUSY still reads 1,
+and BUSY falls with the next snapshot. Outside a reset, BUSY never falls
+before DONE sets.
 
 Interrupt
 ---------
 
-``irq`` is the OR over bits 13:8 of STATUS AND IRQ_ENABLE. It is a level in
-the ``pclk`` domain, changes within one ``pclk`` cycle of the bits it depends
-on, and is low while the APB logic is in reset.
+``irq`` is the OR over bits 13:8 of STATUS AND IRQ_ENABLE, registered, so it
+follows those bits one ``pclk`` cycle later. It is a level in the ``pclk``
+domain and is low while the APB logic is in reset.
 
 Malformed packets
 =================
@@ -370,11 +407,13 @@ Malformed packets
 A packet addressed to this instance is checked as listed below. Packets for
 other instances are never checked and pass unchanged.
 
-- An activation packet whose ``tlast`` does not end a pixel sets MALFORMED.
-  Its beats are still taken in order, and beat counting goes on across the
-  packet boundary, so the pixel continues in the next packet.
-- A weight-load data word whose address would pass 511 is dropped and sets
-  MALFORMED. The rest of the packet is consumed up to ``tlast``.
+- An activation beat with ``tlast`` that is not the beat of channel group
+  Cin/8−1 of its pixel sets MALFORMED. The beats are still taken in order,
+  and beat counting goes on across the packet boundary, so the pixel
+  continues in the next packet.
+- Once a weight-load packet has written the word at address 511, its
+  address stops at 512. Every later data word of the packet is dropped and
+  sets MALFORMED, up to ``tlast``.
 - A packet of the reserved kind 3 is consumed up to ``tlast``, dropped, and
   sets RESERVED_KIND.
 - A change of ``tuser`` within a packet is ignored, and so are ``tuser[7:6]``
@@ -401,43 +440,44 @@ below. Where the order is free, the outcome holds for either order.
        the same memory bank in one cycle
      - The fetch or the read goes first and the beat waits, so ``n_tready``
        can go low. No beat is lost and the order is kept.
-   * - Ingress activation beat for a line-buffer or residual slot that a
-       pixel group still needs
-     - The beat waits until the slot is free. Row y+4 is admitted pixel by
-       pixel as the residual slots of row y free, and a slot frees when its
-       pixel's pointwise stage completes, whether or not RES_EN is set.
+   * - Ingress activation beat for a residual slot that a pixel group still
+       needs
+     - The beat waits until the slot is free, as `Flow control`_ states.
    * - Pixel group issue and the arrival of the input row that it reads
      - The group waits for the row, as `Throughput`_ states.
    * - Weight-load packet consumed while a strip is active
-     - Its words are written in free cycles of their memory, as
-       `Flow control`_ states, and LOAD_IN_STRIP sets. The results of every strip
-       active during the load are undefined, while the number and format of
-       their output packets are unchanged. Whether a packet that overlaps the
-       take of a configuration sets LOAD_IN_STRIP is free. A packet consumed
-       wholly while no strip is active never sets it.
+     - Its words are written in free cycles of their memory, or by force,
+       as `Flow control`_ states. A read that a forced write displaces
+       returns the word read before it. The results of every strip active
+       during the load are undefined, while the number and format of their
+       output packets are unchanged. LOAD_IN_STRIP sets when the header beat
+       of the packet is consumed while a strip is active, and only then.
    * - Two weight-load packets to one address
      - The later packet on the chain wins.
    * - START while a strip runs
      - The configuration becomes pending and is taken when ingress has
        received the last input row of the current strip and the other bank is
        free.
-   * - START while PENDING is set, or while the core is in reset
+   * - START while PENDING is set, or while CORE_RESET reads 1
      - Refused with ``pslverr``, no other effect.
+   * - START whose setup phase ends at the edge at which CORE_RESET sets
+     - Completes without ``pslverr``, is dropped, and sets ABORTED.
    * - START accepted shortly before ``rst_n`` asserts
      - Whether the core took it first is free. Either way PENDING clears and
        ABORTED sets. TAKEN can be set or not.
    * - START in flight when ``presetn`` asserts
-     - The core may or may not take it. Software finds out from BUSY and
-       TAKEN after the APB reset.
+     - If the core has not taken it yet, it is withdrawn and the core drops
+       it. If the core took it first, the strip runs and no TAKEN is
+       reported, so software finds it from BUSY.
    * - APB write to SHAPE, CTRL or IRQ_ENABLE while a strip is busy or
        pending
      - Accepted. SHAPE and CTRL take effect at the next START, IRQ_ENABLE at
        once.
    * - CHAIN written while packets flow
-     - The core applies the new INSTANCE_ID and OUT_DEST between packets.
-       Every packet is routed by one ID, and every own output packet carries
-       one OUT_DEST. Which packets in flight see the new value is free. After
-       several writes the core holds the value of the last one.
+     - An incoming packet is routed by the ID copy at its first beat, and an
+       own output packet carries the OUT_DEST of the copy at its first beat.
+       Which packets in flight see the new value is free. After several
+       writes the core holds the value of the last one.
    * - Write of 1 to a STATUS event bit in the cycle in which the event sets
        it
      - The bit stays set, so no event is lost.
@@ -459,9 +499,9 @@ Resets
 Each clock domain has its own reset. Each reset asserts asynchronously, is
 released through a two-flop synchronizer and then two ordinary flops of its
 domain, and resets every register of the domain synchronously from the last
-of them. No port accepts a transfer while the logic behind it is in reset:
-``n_tready``, ``s_tvalid`` and ``pready`` are forced low by the asynchronous
-stage of the reset itself.
+of them. No port accepts a transfer while the logic behind it is in reset,
+because ``n_tready``, ``s_tvalid`` and ``pready`` are forced low by the
+asynchronous stage of the reset itself.
 
 Core reset alone
 ----------------
@@ -475,20 +515,30 @@ not be reloaded.
 
 After the release, ``n_tready`` stays low until the core has fetched its copy
 of CHAIN from the APB side, or has learned that CHAIN was never written since
-the APB reset, in which case every packet passes. The fetch takes about 35 to
-50 ``clk`` cycles with ``pclk`` at 10 ns and at most 80. If the APB logic is
-in reset at the time, the fetch completes after it leaves reset. A beat offered
-in the first cycle after the release therefore waits and is then routed by the
-fetched ID.
+the APB reset, in which case every packet passes. The core fetches its copy
+after every core reset, once CORE_RESET has cleared and the APB logic is out
+of reset, in whichever order the two resets are released. With ``pclk`` at
+10 ns and the APB logic out of reset, the fetch ends about 60 ``clk`` cycles
+after the release of ``rst_n``, and never more than 80. A beat offered in the
+first cycle after the release therefore waits and is then routed by the
+fetched ID. The core takes no configuration until the fetch has completed,
+and a START request raised before the reset is never acted on after it.
 
-``rst_n`` also reaches the ``pclk`` domain through an asynchronously set
-two-flop chain, so a pulse shorter than a ``pclk`` period is still seen. It
-sets CORE_RESET, which reads 1 from the assertion of ``rst_n`` until the
-second or third ``pclk`` rising edge after its release. While CORE_RESET is
-set, START is refused with ``pslverr``, PENDING is cleared, and ABORTED is set
-if a strip was busy or pending. BUSY reads 0 after a core reset. After its
-reset the core ignores a START request until it has seen the request low, so a
-request from before the reset is never acted on.
+``rst_n`` also reaches the ``pclk`` domain through a two-flop chain that it
+sets asynchronously, followed by one timed ``pclk`` flop, so a pulse shorter
+than a ``pclk`` period is still seen. The output of that flop is CORE_RESET.
+It sets at the first ``pclk`` rising edge after ``rst_n`` falls and clears at
+the third ``pclk`` rising edge after ``rst_n`` rises. When ``rst_n`` changes
+too close to a ``pclk`` edge to be resolved there, the count starts one edge
+later. A read returns CORE_RESET as it was before the edge that ends its setup
+phase, so a read whose setup phase ends at the first edge after the fall can
+still return 0, and one whose setup phase ends at the third edge after the
+rise still returns 1.
+
+While CORE_RESET is set, START is refused with ``pslverr``, PENDING is
+cleared, BUSY reads 0, and ABORTED sets if BUSY or PENDING was set. A START
+whose setup phase ends at the edge at which CORE_RESET sets is accepted
+without ``pslverr``, but it is dropped and sets ABORTED.
 
 APB reset alone
 ---------------
@@ -496,15 +546,16 @@ APB reset alone
 ``presetn`` returns every register to its reset value (ID_SET, PENDING, the
 event bits and IRQ_ENABLE to 0), and ``pready`` and ``irq`` are low while it
 lasts. ``pready`` rises no later than the sixth rising edge of ``pclk`` after
-the release. A transfer started in the first cycle after the release waits
-for ``pready`` and then completes with its normal effect.
+the release. A transfer started in the first cycle after the release waits for
+``pready`` and then completes with its normal effect.
 
-The core is not affected. A running strip finishes on its copied
-configuration, chain traffic goes on, and the core keeps its ID copy until the
-next CHAIN write or core reset. The status handshake resynchronizes, so BUSY
-and the events that occur afterwards are seen again. Events in flight at the
-assertion of ``presetn`` may be lost. A START request in flight may or may not
-be taken, as `Concurrent requests`_ states.
+The core is not reset. A running strip finishes on its copied configuration
+and chain traffic goes on. A START in flight ends as `Concurrent requests`_
+states. The core keeps its ID copy until the next CHAIN write or core reset.
+A core reset with no CHAIN write since the APB reset fetches the reset value
+of CHAIN (ID_SET 0), after which every packet passes. The status snapshots go
+on, so BUSY and later events are seen again. Events that the core had already
+sent when the APB reset occurred may still appear in STATUS after it.
 
 Scan
 ====
@@ -528,7 +579,10 @@ both reset outputs of each reset synchronizer follow their reset pin.
 The tester changes ``scan_in`` and strobes ``scan_out`` at a delay after a
 rising edge of the scan clock at the pins. That delay lies in a window from
 3.5 ns (half the period plus a hold margin of 1.0 ns) to 5.0 ns, for inputs
-and outputs alike, and the shift simulation runs at both limits. Inside the
+and outputs alike. The sign-off constraints hold the scan ports to 0 to 5 ns,
+as the port budgets of the Scapolite-RBE Design Specification require, so
+static timing does not prove the 3.5 ns minimum. The tester assures it, and
+the shift simulation, which runs at both limits, proves it functionally. Inside the
 window a bit driven after rising edge e is captured by the retiming flop at
 the falling edge 1.5 periods later, and a strobe after rising edge e reads the
 bit launched at the falling edge half a period after e. In the RTL, where a
