@@ -24,10 +24,11 @@ which this document does not repeat.
 
 The number of pixel lanes is the parameter ``LANES``. Four lanes are planned
 and two are supported, because a lane count must divide the 32-pixel tile.
-Two lanes remove about 29,000 of the 83,500 estimated cells (the lanes and
-part of the output buffer). The count is chosen after the first synthesis as
-the supported value nearest 80,000 cells, and it is recorded then with that
-run.
+Two lanes remove about 29,000 of the 83,500 estimated cells (half of the lanes
+and part of the output buffer). The first full synthesis of the RTL, recorded
+in the run records, gave 74,929 cells, 19,631 of them registers, at four
+lanes. Two lanes would remove half of the lanes' share of these cells, so
+``LANES`` stays 4, the supported value nearest 80,000 cells.
 
 Data flow
 =========
@@ -160,16 +161,39 @@ the 8 accumulators move to shadow registers, and the residual word of the
 lane's pixel joins them one channel a cycle before the final requantizer. The
 resulting word enters the output buffer.
 
-The pointwise stage starts a fixed number of cycles after the ping-pong swap,
-longer than the depthwise tail (the last products, accumulation,
-requantization and write), and every ping-pong write carries its group's
-bank bit. Every pixel group also carries the bit of its configuration bank
-through depthwise, pointwise and the output buffer. A group is issued only
-when input row y+h has arrived far enough, which the sequencer tracks with an
-arrival pointer per row, and it enters the pointwise stage only when the
-output buffer has room for all its results. Each accumulator update is one
-32-bit add in one cycle, and the 32×16 requantization multipliers are
-pipelined in at least two stages.
+The pointwise stage of a pixel group starts one cycle after the group's last
+ping-pong write at the earliest, and every ping-pong write carries its
+group's bank bit. The depthwise stage may take a ping-pong bank while the
+pointwise stage still reads its last output group from it. The pointwise
+scales are fetched from the kernel memories in their free cycles into two
+staging buffers, one for the running output group and one for the next. The
+pointwise stage waits, if at all, only before the last input channel of an
+output group, until the scales of that group are staged.
+
+Every pixel group also carries the bit of its configuration bank through
+depthwise, pointwise and the output buffer. A group of output row y is issued
+only when input row min(y+h, ROWS−1) has arrived far enough, which the
+sequencer tracks with an arrival pointer, and it enters the pointwise stage
+only when the output buffer has room for all its results. Each accumulator
+update is one 32-bit add in one cycle, and the 32×16 requantization
+multipliers are pipelined in at least two stages.
+
+Known limitation
+----------------
+
+The period P is reached on every shape tested, including Cin = Cout = 64,
+k = 7, for which the testbench's workload run measured 512 cycles per group.
+Shapes with Cin = 8 whose two stage lengths are equal or nearly so run
+slightly slower than P. At Cin = 8 the depthwise stage can start the next
+group at most 8 cycles early, while the pointwise stage reads its last output
+group, but the depthwise tail (the last products, accumulation,
+requantization and ping-pong write) takes 12 cycles. Where the two stage
+lengths are nearly equal, nothing else hides the difference. At the same
+shapes the kernel memories are nearly fully booked, as `Memories`_ states, so
+the staging of the pointwise scales has no slack either. The shapes and their measured
+periods are listed in the Scapolite-RBE Interface Specification under
+Throughput. This is a limitation of the design, not a change of the
+requirement, and it stays an open item of the testbench.
 
 Memories
 ========
@@ -200,7 +224,8 @@ estimate.
      - kernel rows of channel parity 0 and 1, then one scale word per
        channel pair
      - 7 × (c div 2) + r, scale words at 224 + (c div 2)
-     - 224 kernel reads and 32 scale reads per bank, 256 free cycles
+     - 224 kernel reads and 64 scale reads (32 depthwise, 32 pointwise)
+       per bank, 224 free cycles
    * - ``pww_bank[0..1]``
      - ``fakeram_256x64``
      - pointwise weights, 8 output channels per word, bank by output group
@@ -224,10 +249,14 @@ slots of row y free, and a slot frees when its pixel's pointwise stage
 completes, whether or not the residual is enabled. The window fetch engines
 and the residual reader have priority on their banks, and an ingress beat
 that meets them waits. Weight loads take free cycles of their memory. A
-pointwise bank is busy for at most Cin cycles at a time, so a load waits at
-most Cin cycles. The kernel memories have the least slack at Cin = 8,
-Cout = 64, k = 7, where kernel and scale reads take 60 of the 64 cycles per
-bank, which is still schedulable.
+pointwise bank is read in turns of Cin cycles, except at a pixel-group
+boundary when Cout/8 is odd, where the last output group of one group and the
+first of the next use the same bank, which is then read for 2 × Cin cycles.
+The wait of a load word is therefore bounded by a forced write. A word that
+has found no free cycle for seven cycles is written in the next cycle and
+displaces a read. The kernel memories have the least slack at Cin = 8, where
+kernel and scale reads take 88% to 100% of their cycles in the shapes whose
+two stage lengths are equal or nearly so.
 
 A single-port macro gives read data only in the cycle after an enabled
 access, and unknown data otherwise. The ping-pong buffer reads and writes
@@ -301,8 +330,11 @@ exception is used, and no multicycle path exists in the functional logic.
        flop to its ``scan_out``, in mode shift
      - A 5 ns budget on a 5 ns shift clock cannot be met in one cycle. The
        falling-edge retiming flops and the tester window of the interface
-       specification make the two-cycle path safe, and the scan shift
-       simulation at both limits of the window is its proof.
+       specification make the two-cycle path safe. The constraints hold the
+       scan ports to 0 to 5 ns, as the port budgets above require, so static
+       timing does not prove the 3.5 ns minimum of the window. The tester
+       assures it, and the scan shift simulation at both limits of the
+       window is its proof.
    * - ``scan_mode`` and ``scan_en`` held at 0 in func, at 1 in shift
      - These define the modes. ``scan_in`` and ``scan_out`` are gated by
        ``scan_mode``, so they have no timed path in func.
@@ -386,8 +418,9 @@ Clock domains and resets
 ========================
 
 The APB registers, the interrupt and chain 15 are in the ``pclk`` domain, and
-everything else is in the ``clk`` domain. The crossings are listed below. All
-use two-flop synchronizers behind the synchronizer wrapper.
+everything else is in the ``clk`` domain. The crossings are listed below.
+All but the core reset flag use two-flop synchronizers behind the
+synchronizer wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -398,21 +431,20 @@ use two-flop synchronizers behind the synchronizer wrapper.
      - Method
    * - Strip configuration at START
      - pclk to clk
-     - Request and acknowledge (four phases), held data. The core ignores a
-       request after its reset until it has seen it low.
+     - Request and acknowledge (four phases), held data. After its reset
+       the core ignores a request until its ID fetch has completed and it
+       has seen the request low.
    * - ID copy (CHAIN write and fetch after a core reset)
      - both
      - Request and acknowledge, held data.
-   * - Status events
+   * - Status events and BUSY
      - clk to pclk
-     - Request and acknowledge, held event bits.
-   * - BUSY
-     - clk to pclk
-     - Level synchronizer.
+     - Request and acknowledge, held snapshots of BUSY and the event bits,
+       sent back to back.
    * - Core reset flag
      - clk to pclk
      - Two-flop chain set asynchronously by ``rst_n``, so a short pulse is
-       still seen.
+       still seen, then one timed ``pclk`` flop.
 
 Each reset passes through ``rbe_reset_sync``: asynchronous assertion, a
 two-flop release, then two ordinary flops of its domain. Its asynchronously
@@ -441,6 +473,8 @@ long edges north and south::
 
 The core is 224 µm × 150 µm (33,600 µm², 62.7% filled). The die outline is
 the core outline, so the aspect ratio and the pin positions hold for both.
+The floorplan script sizes the core from the synthesized netlist instead of
+the estimate, and the outline it builds is given in `Floorplan as built`_.
 
 Drawing
 -------
@@ -534,21 +568,81 @@ has the x position, width and layer of its north partner (``s_tdata[i]``
 under ``n_tdata[i]``, and so on for ``tuser``, ``tlast``, ``tvalid`` and
 ``tready``), so stacked instances connect by abutment and the pin check finds
 no mismatch. The 120 west pins are on M4 at a pitch of 0.336 µm (seven
-tracks), all within the height of the middle band: ``clk`` and ``rst_n`` at
-mid-height (y = 75 µm), APB and ``irq`` above them, and the scan pins below.
-Each lane takes a vertical slice of the middle band with its depthwise part on
-top and its pointwise part below, and the APB registers sit near the west
-pins.
+tracks), all within the height of the middle band, with ``clk`` and ``rst_n``
+at mid-height (y = 75 µm), APB and ``irq`` above them, and the scan pins
+below. Each lane takes a vertical slice of the middle band with its depthwise
+part on top and its pointwise part below, and the APB registers sit near the
+west pins.
+
+Floorplan as built
+------------------
+
+The synthesized cells take about 11,800 µm² at the floorplan, more than the
+9,600 µm² of the estimate (floorplan run, recorded in the run records). The
+floorplan script therefore builds a larger core at the same 63% target
+and the same 3:2 ratio, and adds a margin around it. It places the two groups
+of two macro pairs flush with the west and east core edges, so the chain
+column takes all the width that the groups leave. The figures as built by
+the floorplan script are listed below beside the derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Derivation
+     - As built
+   * - Core
+     - 224 µm × 150 µm
+     - 235.71 µm × 157.14 µm (3:2), 62.8% filled at the floorplan
+   * - Die
+     - the core outline
+     - 242.19 µm × 161.46 µm (3:2), a margin of 3.24 µm east and west and
+       2.16 µm north and south
+   * - Row ends
+     - 13 µm
+     - none, the macro groups stand flush with the core edges
+   * - Pair channels
+     - 10 µm
+     - 10.0 µm
+   * - Back-to-back macros
+     - 2 µm gap, halo only
+     - at least 0.1 µm, the M4 wide-metal spacing between their
+       obstructions
+   * - Chain column
+     - 20.24 µm
+     - 61.5 µm between the macro groups, at the centre of both macro rows
+   * - North row
+     - flush with the north core edge
+     - moved down to the first row at which the pins of the mirrored
+       macros land on M4 tracks, 1.74 µm below the north core edge
+   * - ``pp_ram``
+     - on the centre line, orientation N
+     - 12 µm west of the centre line, orientation FN, its pins facing the
+       chain pins
+   * - Chain pins
+     - 75 per edge on M5, four tracks (0.192 µm)
+     - 75 per edge on M5, five tracks (0.240 µm), centred on the die
+   * - West pins
+     - 120 on M4, seven tracks (0.336 µm)
+     - 120 on M4, eight tracks (0.384 µm), ``clk`` at the mid-height of the
+       die, ``pclk``, ``presetn``, the other APB inputs, ``pready``,
+       ``pslverr`` and ``irq`` above it, ``rst_n``, the scan controls,
+       ``prdata`` and the scan pins below it
 
 Clock tree
 ==========
 
 The clock enters on the west edge at mid-height. The tree is built from the
-clock input buffer with a skew bound, SLVT clock buffers and clock wires
-estimated on M5. The macro clock pins are taken off the net before the tree is
-built and hung on the register tree afterwards, so the tree builder does not
-put them on a separate macro tree. The budgets count every register and all
-18 macro clock pins (``pp_ram`` has two) at SS, and are listed below.
+clock input buffer with SLVT clock buffers, a skew bound of 30 ps in the tree
+builder, and clock wires estimated on M5. The 18 macro clock pins (``pp_ram``
+has two) are taken off the net before the tree is built, so the tree builder
+does not put them on a separate macro tree. Afterwards each is hung on the
+register tree by a buffer of its own, driven from the net that feeds the leaf
+buffer nearest to the pin, so the macro sits one level above that leaf's
+registers. The budgets count every register and every macro clock pin at SS,
+and are listed below. The insertion delay and skew reached are recorded in
+the run records.
 
 ==================  =======  ========
 Quantity            Target   Limit
@@ -620,5 +714,6 @@ Measured results
 ================
 
 Measured figures are recorded in the run records and in the README, and each
-names the run that made it. This document gives only the planned values and
-their derivation.
+names the run that made it. This document gives the planned values and their
+derivation, and beside them only the lane count, the floorplan as built and
+the known limitation of the throughput.
