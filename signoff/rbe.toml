@@ -59,12 +59,6 @@ modes  = ["func"]
 reason = "outside resets, asserted asynchronously and released through the reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "held inactive by case analysis while the tester shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.cfg_req*", "u_apb.id_req*", "u_apb.status_ack*",
           "u_apb.cfg_ack*", "u_apb.id_ack*", "u_apb.id_fetch*", "u_apb.status_req*"]
