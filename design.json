@@ -72,7 +72,8 @@
       "+test=apbreset +seed=13",
       "+test=errors",
       "+test=arith",
-      "+test=apb"
+      "+test=apb",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },
