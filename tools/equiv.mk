@@ -5,7 +5,7 @@
 EQUIV_TOOL    ?= eqcheck
 EQUIV_STAGE   ?= final
 EQUIV_NETLIST  = $(BUILD)/rbe/$(EQUIV_STAGE).v
-EQUIV_DATABASE = $(BUILD)/rbe/$(if $(filter final,$(EQUIV_STAGE)),final.def,$(EQUIV_STAGE).odb)
+EQUIV_SOURCE   = $(BUILD)/rbe/$(EQUIV_STAGE)$(if $(filter final,$(EQUIV_STAGE)),.def,$(if $(filter synth/%,$(EQUIV_STAGE)),.v,.odb))
 EQUIV_DIR      = $(BUILD)/rbe/equiv_$(EQUIV_STAGE)
 EQUIV_WALL_S  ?= 3600
 
@@ -27,13 +27,14 @@ space := $(empty) $(empty)
 # rebuilds logic whose power-up states the RTL lacks; the proof then starts
 # from reset.
 #
-# The stage's database is a prerequisite, so that its stamps rebuild a layout
-# older than the RTL, whose netlist would fail at the first changed register
-# as if the layout were at fault. The RTL can also change while the layout
-# runs, so it is checked again against what synthesis read.
+# The stage's database (or the synthesized netlist) is a prerequisite, so
+# that its stamps rebuild a layout older than the RTL, whose netlist would
+# fail at the first changed register as if the layout were at fault. The RTL
+# can also change while the layout runs, so it is checked again against what
+# synthesis read.
 .PHONY: equiv
-equiv: $(EQUIV_DATABASE) $(BUILD)/rbe/synth/rbe.v
-	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST) beside $(EQUIV_DATABASE)"; exit 1; }
+equiv: $(EQUIV_SOURCE) $(BUILD)/rbe/synth/rbe.v
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST) from $(EQUIV_SOURCE)"; exit 1; }
 	@{ $(SYNTH_TOOL) --version; sha256sum $(SYNTH_INPUTS); } | sha256sum | cmp -s - $(SYNTH_DIR)/inputs.sha \
 	    || { echo "equiv: the RTL or the synthesis script changed after synthesis, so the layout is stale"; exit 1; }
 	rm -rf $(EQUIV_DIR)
