@@ -23,9 +23,8 @@ space := $(empty) $(empty)
 # it runs in the real folder with its inputs one folder below. The scan
 # outputs leave both designs, and scan_en is held low: the proof covers the
 # functional mode. Both clocks are listed and the pulse rule is off, since it
-# cannot judge several clocks. Both resets are named, because timing repair
-# rebuilds logic whose power-up states the RTL lacks; the proof then starts
-# from reset.
+# cannot judge several clocks. No reset is named, so every power-up state of
+# the layout has to act as one of the RTL.
 #
 # The stage's database (or the synthesized netlist) is a prerequisite, so
 # that its stamps rebuild a layout older than the RTL, whose netlist would
@@ -56,8 +55,6 @@ equiv: $(EQUIV_SOURCE) $(BUILD)/rbe/synth/rbe.v
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {rst_n: 0, presetn: 0}"; \
-	  echo "reset_cycles: 4"; \
 	  echo "hints: ['inputs/stages']"; \
 	  echo "threads: $(LAYOUT_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
