@@ -1,0 +1,50 @@
+.. ------------------------------------------------------------------------------
+.. runs.rst    Table of the decisive layout and sign-off runs
+.. ------------------------------------------------------------------------------
+
+==========
+Run record
+==========
+
+Each run that decided something is listed below with the stage it reached
+and its main figures, and each has a short record of its own. Slack figures
+are at SS with 5% OCV and 20 ps setup uncertainty (hold at FF with 8 ps)
+unless the record says otherwise. A dash means the stage was not reached or
+the figure was not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 9 9 9 9 8 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - 01
+     - f3859c6
+     - placement
+     - +25.2
+     - 0
+     - --
+     - 0
+     - --
+     - 22,943 synthesized
+   * - 02
+     - c375110
+     - GDS, full sign-off
+     - +16.1
+     - 0
+     - +3.0
+     - 0
+     - 0 router, 499 deck
+     - 14,037 cells, 11,470 macros
+
+Records:
+
+* `Run 01: trial netlist through placement <01_trial_placement.rst>`_
+* `Run 02: first routed layout and first full sign-off <02_first_signoff.rst>`_
