@@ -19,13 +19,19 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: function
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := function place check-floorplan early
+# The flow runs through detailed routing, and the equivalence proof reads the
+# netlist of that stage.
+.PHONY: equiv-route
+equiv-route:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=10_route
+
+CI_STEPS := function route-ci check-floorplan early equiv-route scan-sim xcheck
 
 .PHONY: ci
 ci:
