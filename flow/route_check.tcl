@@ -51,12 +51,24 @@ judge unrouted_nets [llength $unrouted] [lrange $unrouted 0 4]
 check_setup -unconstrained_endpoints -verbose > $report_dir/${stage}_ci_unconstrained.txt
 set channel [open $report_dir/${stage}_ci_unconstrained.txt]
 set unconstrained 0
+set unread {}
 set listing 0
 foreach line [split [read $channel] "\n"] {
     if {[regexp {unconstrained endpoint} $line]} { set listing 1; continue }
-    if {$listing && [string match "  *" $line]} { incr unconstrained }
+    if {!$listing || ![string match "  *" $line]} continue
+    set name [string trim $line]
+
+    # An input port that drives no cell is not a timing endpoint. The
+    # sign-off's structure check holds these to its list of unread inputs.
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+        lappend unread $name
+        continue
+    }
+    incr unconstrained
 }
 close $channel
+puts [format "route-ci: %-24s %6s %s" unread_inputs [llength $unread] $unread]
 judge unconstrained_endpoints $unconstrained
 
 # ------------------------------------------------------------------------------
