@@ -53,6 +53,7 @@ place_SETTINGS = \
     $(global_place_SETTINGS) \
     CLOCK_WIRE_LAYER=M5 \
     SETUP_MARGIN=0 \
+    PORT_BUFFER=BUFx2_ASAP7_75t_SL \
     PLACE_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*'
 
 # Fill for each threshold, since a gap takes the implant of its neighbours
