@@ -42,9 +42,14 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch \
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $m9_pitch \
     -spacing [expr {$m9_pitch / 2.0 - $mesh_width}] -offset $m9_offset
 
+# M6 may be at most 0.64 um across its routing direction, and a stack under
+# a 1.96 um M8 strap would otherwise fill the crossing with 25 rows of cuts.
+# Eight rows at the 0.078 um cut pitch keep each M6 pad to 0.60 um.
+set stack_rows 8
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7) -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(CUT_PITCH_M8_M9)
 
 # ------------------------------------------------------------------------------
@@ -57,7 +62,7 @@ define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} \
 add_pdn_stripe -grid macros -layer M5 -width $::env(MACRO_STRAP_WIDTH) -pitch $::env(MACRO_STRAP_PITCH) \
     -spacing [expr {$::env(MACRO_STRAP_PITCH) / 2.0 - $::env(MACRO_STRAP_WIDTH)}] -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7)
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7) -max_rows $stack_rows
 
 pdngen
 
