@@ -175,6 +175,60 @@ $(RBE_DIR)/final.gds: $(RBE_DIR)/final.def flow/gds.py
 	@cat $(RBE_DIR)/reports/final_gds.txt
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEW_DIR     := $(RBE_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+
+views_SETTINGS = \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
+    VIEW_DIR=$(VIEW_DIR) \
+    VIEW_DATABASE=$(RBE_DIR)/final.odb \
+    VIEW_SUPPLY_LAYER=M9 \
+    VIEW_OBSTRUCTION_LAYERS='M1 M2 M3 M4 M5 M6 M7 M8'
+
+VIEW_FILES = $(VIEW_DIR)/rbe.gds $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe.v \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rbe_$(corner).lib $(VIEW_DIR)/rbe_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/rbe.gds: $(RBE_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/rbe.v: $(RBE_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(RBE_DIR)/final.v $@
+
+$(VIEW_DIR)/rbe_%.sdc: constraints/rbe_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written without the outside drivers, which the model
+# writer would count into every arc.
+$(VIEW_DIR)/model/rbe_func.sdc: constraints/rbe_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEW_DIR)/rbe.lef: $(RBE_DIR)/final.def flow/abstract.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	env $(views_SETTINGS) $(LAYOUT_RUN) flow/abstract.tcl > $(LOG_DIR)/views_abstract.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
+	@grep -h "^abstract:" $(LOG_DIR)/views_abstract.log
+
+# One session for each corner, since with several corners loaded every model
+# takes the slow clock-to-output.
+$(VIEW_DIR)/rbe_%.lib $(VIEW_DIR)/rbe_%.spef: $(RBE_DIR)/final.def $(VIEW_DIR)/model/rbe_func.sdc flow/views.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	env $(views_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model/rbe_func.sdc \
+	    $(LAYOUT_RUN) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
+	@grep -h "^views:" $(LOG_DIR)/views_$*.log
+
+# ------------------------------------------------------------------------------
 # Pictures, checks and early sign-off
 # ------------------------------------------------------------------------------
 

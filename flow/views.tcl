@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------------------
+# views.tcl    Liberty model and parasitics of one corner
+# ------------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+
+# ------------------------------------------------------------------------------
+# Technology, cells and one corner
+# ------------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# Only this corner's libraries are loaded: with several, every model takes
+# the slow clock-to-output. The SRAM macros have a typical view only.
+foreach vt {R L SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# ------------------------------------------------------------------------------
+# Routed database and parasitics
+# ------------------------------------------------------------------------------
+
+read_db $::env(VIEW_DATABASE)
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $view_dir/rbe_$corner.spef
+read_spef  $view_dir/rbe_$corner.spef
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name rbe_$corner -cell_name rbe $view_dir/rbe_$corner.lib
+puts "views: $corner model and parasitics written"
