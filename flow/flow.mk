@@ -67,12 +67,14 @@ route_layer_SETTINGS = \
     PLACE_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*' \
     HOLD_CELLS='HB*_ASAP7_75t_*'
 
+MACRO_CLOCK_PINS = 18
+
 cts_SETTINGS = \
     $(route_layer_SETTINGS) \
     CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL \
     CLOCK_BUFFERS='BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL' \
     CLOCK_MAX_SKEW=30 \
-    MACRO_CLOCK_PINS=18 \
+    MACRO_CLOCK_PINS=$(MACRO_CLOCK_PINS) \
     SETUP_MARGIN=10 \
     HOLD_MARGIN=10
 
@@ -274,6 +276,32 @@ route-ci: $(RBE_DIR)/10_route.odb
 	    unmatched=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\(not found\|does nothing\)" $(LOG_DIR)/10_route_ci.log); \
 	    echo "route-ci: unmatched constraints $$unmatched"; \
 	    test $$status -eq 0 -a $$unmatched -eq 0
+
+# ------------------------------------------------------------------------------
+# Hand-off checks
+# ------------------------------------------------------------------------------
+
+STA_TOOL ?= sta
+
+CLOCK_LATENCY_LIMIT_PS = 380
+CLOCK_SKEW_LIMIT_PS    = 60
+SLVT_LIMIT_PCT         = 32
+
+.PHONY: check-views check-pins check-clock check-vt
+check-views: $(VIEW_FILES)
+	python3 scripts/check_views.py --views $(VIEW_DIR) --netlist $(VIEW_DIR)/rbe.v \
+	    --sdc $(VIEW_DIR)/model/rbe_func.sdc --platform $(PLATFORM_DIR) --corners '$(VIEW_CORNERS)' \
+	    --sta $(STA_TOOL) --work $(RBE_DIR)/check_views
+
+check-pins: $(VIEW_DIR)/rbe.lef
+	python3 scripts/check_pins.py $<
+
+check-clock: $(RBE_DIR)/final.def
+	python3 scripts/check_clock.py --reports $(RBE_DIR)/reports --stage 12_eco --database $(RBE_DIR)/12_eco.odb \
+	    --macro-pins $(MACRO_CLOCK_PINS) --max-latency-ps $(CLOCK_LATENCY_LIMIT_PS) --max-skew-ps $(CLOCK_SKEW_LIMIT_PS)
+
+check-vt: $(RBE_DIR)/final.def
+	python3 scripts/check_vt.py --def $< --max-slvt-pct $(SLVT_LIMIT_PCT)
 
 SIGNOFF_JOBS ?= 4
 
