@@ -308,3 +308,38 @@ SIGNOFF_JOBS ?= 4
 .PHONY: early
 early: $(RBE_DIR)/7_place.odb
 	signoff run signoff/rbe.toml -j $(SIGNOFF_JOBS) --early $(RBE_DIR)/7_place.def
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_STEPS := scan-sim xcheck check-floorplan check-views check-pins check-clock check-vt
+
+# Rebuilds what is stale, from synthesis to the ECO stage, GDS and views, then
+# runs the project's own checks and the sign-off command on this layout. Only
+# the verdict SIGNOFF PASS counts.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory layout views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	echo "=== sign-off"; \
+	mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/rbe \
+	    2>&1 | tee $(BUILD)/signoff/rbe.log; \
+	if tail -1 $(BUILD)/signoff/rbe.log | grep -q "^SIGNOFF PASS"; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); \
+	  echo "=== sign-off failed"; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
