@@ -312,6 +312,7 @@ CASES = [
     # errors and arithmetic limits
     Case("error_64x8k3", S(64, 8, 3, 2), 161, 13, 14, malformed_load=True, cut_mid_pixel=True),
     Case("load_16x16k3", S(16, 16, 3, 3, res_en=True, res_scale=1000), 162, 1, 3),
+    Case("load_32x32k3", S(32, 32, 3, 4, res_en=True, res_scale=500), 163, 1, 3),
     Case("arith_16x16k3", S(16, 16, 3, 2, res_en=True, res_scale=0xFFFF), 171, 8, 6,
          arith=arith_shifts),
     Case("arith_8x16k5", S(8, 16, 5, 3, dw_relu=True, pw_relu=True), 172, 8, 6,

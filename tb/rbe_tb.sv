@@ -1469,6 +1469,54 @@ module rbe_tb;
 
     // The weights loaded during the strip serve the next one exactly
     run_case("load_16x16k3");
+    run_bank_load();
+  endtask
+
+  // Pointwise load into bank 1 while the pointwise stage runs without a gap:
+  // the whole strip has arrived, south is always ready and Cout/8 > k. Bank 1
+  // is read in turns of Cin cycles, so in every 2 Cin cycles at most Cin
+  // words land in free cycles and Cin/8 by force, about 1.8 cycles a word.
+  // The bound of 1.5 leaves room for the turns at either end.
+  task automatic run_bank_load();
+    case_t info;
+    int    words;
+    int    start;
+    int    span;
+    read_case("load_32x32k3", info);
+    if (!id_valid || info.chain[11:0] != {out_dest, 4'h0, id_value})
+      set_chain(info.chain);
+    load_weights("load_32x32k3", info);
+    write_reg(REG_STATUS, EVENTS);
+    start_strip(info);
+    expect_file("load_32x32k3", info.outs, 1'b0);
+    push_file("load_32x32k3", "acts", info.acts);
+    wait_north_drained(4000);
+    wait_own_beats(own_beats_seen + 16, 4000);
+
+    // Three packets over all of bank 1
+    words = 0;
+    for (int packet = 0; packet < 3; packet++) begin
+      north_queue.push_back({3'b000, 1'b0, 2'b00, 2'd2, id_value, 64'd256});
+      for (int i = 0; i < 256; i++) begin
+        north_queue.push_back({3'b000, i == 255, 2'b00, 2'd2, id_value,
+                               32'(main_pick(0, 32'hFFFF_FFFE)), 32'(i)});
+        words++;
+      end
+    end
+    north_wait_limit = 3 * 8;
+    start = cycle;
+    wait_north_drained(4000);
+    north_wait_limit = 0;
+    span = cycle - 4 - start;
+    $display("bank 1 load: %0d words in %0d cycles", words, span);
+    if (own_expect.size() == 0)
+      fail("strip ended before the bank 1 load did, so its bound does not apply");
+    if (2 * span < 3 * words)
+      fail($sformatf("bank 1 load of %0d words in %0d cycles, below 1.5 cycles a word while the pointwise stage reads it",
+                     words, span));
+    wait_outputs(20000);
+    wait_status(LOAD_IN_STRIP, LOAD_IN_STRIP, 40, "LOAD_IN_STRIP");
+    finish_strip(LOAD_IN_STRIP);
   endtask
 
   task automatic run_arith();
