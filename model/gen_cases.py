@@ -287,6 +287,7 @@ CASES = [
     Case("shape_8x16k3", S(8, 16, 3, 3, pw_relu=True), 107, 2, 7),
     Case("shape_16x24k3", S(16, 24, 3, 3, dw_relu=True), 108, 2, 7),
     Case("shape_8x24k3", S(8, 24, 3, 3, res_en=False), 109, 2, 7),
+    Case("shape_8x40k5", S(8, 40, 5, 4, dw_relu=True), 110, 2, 7),
 
     # pacing and back-pressure
     Case("paced_32x32k7", S(32, 32, 7, 4, res_en=True, res_scale=90), 111, 6, 1),

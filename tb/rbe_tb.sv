@@ -994,6 +994,12 @@ module rbe_tb;
       if (2 * span > (rows - 2) * groups * period)
         fail($sformatf("%s: pixel groups slower than one every %0.1f cycles", name,
                        period / 2.0));
+      // The listed periods are exact, so a group must not come early either
+      if (period != 2 * info.shape[6:0] * (info.shape[18:16] > info.shape[14:11] ?
+                                           info.shape[18:16] : info.shape[14:11])
+          && 4 * span < (rows - 2) * groups * (2 * period - 1))
+        fail($sformatf("%s: pixel groups faster than the listed period of %0.1f cycles", name,
+                       period / 2.0));
     end
     finish_strip(info.act_events | LOAD_IN_STRIP);
   endtask
@@ -1041,6 +1047,7 @@ module rbe_tb;
     run_case("shape_8x16k3");
     run_case("shape_16x24k3");
     run_case("shape_8x24k3");
+    run_case("shape_8x40k5");
     run_case("shape_24x40k5");
   endtask
 
