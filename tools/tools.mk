@@ -12,6 +12,9 @@ PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
 # One layout run at a time, whatever make -j says
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit
 
+# Timer settings of the sessions that write the timing models
+LAYOUT_VIEW_SETTINGS ?= tools/views.tcl
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
