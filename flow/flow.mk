@@ -224,9 +224,11 @@ $(VIEW_DIR)/rbe.lef: $(RBE_DIR)/final.def flow/abstract.tcl
 
 # One session for each corner, since with several corners loaded every model
 # takes the slow clock-to-output.
-$(VIEW_DIR)/rbe_%.lib $(VIEW_DIR)/rbe_%.spef: $(RBE_DIR)/final.def $(VIEW_DIR)/model/rbe_func.sdc flow/views.tcl
+$(VIEW_DIR)/rbe_%.lib $(VIEW_DIR)/rbe_%.spef: $(RBE_DIR)/final.def $(VIEW_DIR)/model/rbe_func.sdc flow/views.tcl \
+                                              $(LAYOUT_VIEW_SETTINGS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	env $(views_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model/rbe_func.sdc \
+	    VIEW_TOOL_SETTINGS='$(LAYOUT_VIEW_SETTINGS)' \
 	    $(LAYOUT_RUN) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(LOG_DIR)/views_$*.log
 

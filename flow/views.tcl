@@ -50,5 +50,11 @@ read_spef  $view_dir/rbe_$corner.spef
 # Timing model
 # ------------------------------------------------------------------------------
 
+# The models are timed by sta at the top, so the layout tool's timer is set
+# here to time each arc as sta does.
+foreach file $::env(VIEW_TOOL_SETTINGS) {
+    source $file
+}
+
 write_timing_model -library_name rbe_$corner -cell_name rbe $view_dir/rbe_$corner.lib
 puts "views: $corner model and parasitics written"
