@@ -292,7 +292,8 @@ SLVT_LIMIT_PCT         = 32
 .PHONY: check-views check-pins check-clock check-vt
 check-views: $(VIEW_FILES)
 	python3 scripts/check_views.py --views $(VIEW_DIR) --netlist $(VIEW_DIR)/rbe.v \
-	    --sdc $(VIEW_DIR)/model/rbe_func.sdc --platform $(PLATFORM_DIR) --corners '$(VIEW_CORNERS)' \
+	    --sdc $(VIEW_DIR)/model/rbe_func.sdc --driven-sdc $(VIEW_DIR)/rbe_func.sdc \
+	    --platform $(PLATFORM_DIR) --corners '$(VIEW_CORNERS)' \
 	    --sta $(STA_TOOL) --work $(RBE_DIR)/check_views
 
 check-pins: $(VIEW_DIR)/rbe.lef

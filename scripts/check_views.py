@@ -15,11 +15,11 @@ TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.02
 
 
-def run_side(args, corner, side, sdc):
+def run_side(args, corner, side, sdc, drivers):
     work = pathlib.Path(args.work) / corner
     work.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ, PLATFORM_DIR=args.platform, CHECK_CORNER=corner, CHECK_SIDE=side,
-               CHECK_DIR=str(work), CHECK_SDC=str(sdc), CHECK_NETLIST=args.netlist,
+               CHECK_DIR=str(work), CHECK_SDC=str(sdc), CHECK_DRIVERS=str(drivers), CHECK_NETLIST=args.netlist,
                CHECK_SPEF=str(pathlib.Path(args.views) / f"rbe_{corner}.spef"),
                CHECK_MODEL=str(pathlib.Path(args.views) / f"rbe_{corner}.lib"))
     log = work / f"{side}.log"
@@ -29,7 +29,8 @@ def run_side(args, corner, side, sdc):
     text = log.read_text()
     if status != 0 or f"check_views: {side} paths at {corner} written" not in text:
         raise RuntimeError(f"{side} timing at {corner} failed, see {log}")
-    return read_paths(work / f"{side}_paths.txt")
+    return {condition: read_paths(work / f"{side}{suffix}_paths.txt")
+            for condition, suffix in (("ideal", ""), ("driven", "_driven"))}
 
 
 # Figure of one path in ps: setup and hold of an input against the clock at
@@ -93,10 +94,20 @@ def check_corner(args, corner):
     lines = pathlib.Path(args.sdc).read_text().splitlines()
     model_sdc.write_text("\n".join(line for line in lines if "get_lib_cells" not in line) + "\n")
 
+    # Input drivers as the hand-off constraints give them, for the second pass
+    drivers = work / "drivers.sdc"
+    driver_lines = [line for line in pathlib.Path(args.driven_sdc).read_text().splitlines()
+                    if line.strip().startswith("set_driving_cell")]
+    if not driver_lines:
+        raise RuntimeError(f"no set_driving_cell in {args.driven_sdc}")
+    drivers.write_text("\n".join(driver_lines) + "\n")
+
     with ThreadPoolExecutor(2) as pool:
-        layout = pool.submit(run_side, args, corner, "layout", args.sdc)
-        model = pool.submit(run_side, args, corner, "model", model_sdc)
+        layout = pool.submit(run_side, args, corner, "layout", args.sdc, drivers)
+        model = pool.submit(run_side, args, corner, "model", model_sdc, drivers)
         layout, model = layout.result(), model.result()
+    layout = {f"{condition} {label}": value for condition in layout for label, value in layout[condition].items()}
+    model = {f"{condition} {label}": value for condition in model for label, value in model[condition].items()}
     if set(layout) != set(model):
         raise RuntimeError(f"{corner}: the layout and the model list different ports")
 
@@ -118,6 +129,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--driven-sdc", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--corners", default="SS TT FF")
@@ -140,19 +152,26 @@ def main():
             continue
         compared = [row for row in rows if row[3] is not None]
         misses = [row for row in rows if row[5] == "FAIL"]
-        untimed = sorted({row[0].split()[0] for row in rows if row[5] == "untimed"})
-        excepted = sorted({row[0].split()[0] for row in rows if row[5] in ("exception", "not compared")})
+        untimed = sorted({row[0].split()[1] for row in rows if row[5] == "untimed"})
+        excepted = sorted({row[0].split()[1] for row in rows if row[5] in ("exception", "not compared")})
         for label, full, view, difference, limit, verdict in rows:
-            report.append(f"{corner} {label:44s} " + (
+            report.append(f"{corner} {label:51s} " + (
                 f"{full:9.2f} {view:9.2f} {difference:7.2f} {limit:5.2f} {verdict}" if difference is not None
                 else f"{full} {view} {verdict}"))
         if not compared:
             print(f"check-views: {corner}: no port path compared")
             failed += 1
             continue
-        worst = max(compared, key=lambda row: abs(row[3]) - row[4])
-        print(f"check-views: {corner}: {len(compared)} port figures compared, {len(misses)} outside the tolerance, "
-              f"worst {worst[3]:+.2f} ps (limit {worst[4]:.2f}) at {worst[0]}")
+        for condition in ("ideal", "driven"):
+            kept = [row for row in compared if row[0].startswith(condition + " ")]
+            if not kept:
+                print(f"check-views: {corner}: no {condition} port path compared")
+                failed += 1
+                continue
+            worst = max(kept, key=lambda row: abs(row[3]) - row[4])
+            print(f"check-views: {corner}: {len(kept)} {condition} port figures compared, "
+                  f"{sum(row[5] == 'FAIL' for row in kept)} outside the tolerance, "
+                  f"worst {worst[3]:+.2f} ps (limit {worst[4]:.2f}) at {worst[0].split(' ', 1)[1]}")
         print(f"check-views: {corner}: untimed in mode func: {' '.join(untimed) or 'none'}")
         print(f"check-views: {corner}: not compared, only under a delay exception: {' '.join(excepted) or 'none'}")
         for label, full, view, difference, limit, verdict in misses[:10]:
@@ -160,7 +179,7 @@ def main():
         failed += bool(misses)
 
     pathlib.Path(args.work, "report.txt").write_text(
-        f"{'corner port figure edge':47s} {'layout':>9s} {'model':>9s} {'diff':>7s} {'limit':>5s}\n" + "\n".join(report) + "\n")
+        f"{'corner inputs port figure edge':54s} {'layout':>9s} {'model':>9s} {'diff':>7s} {'limit':>5s}\n" + "\n".join(report) + "\n")
     print("check-views: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -11,13 +11,15 @@ set work_dir $::env(CHECK_DIR)
 # Design
 # ------------------------------------------------------------------------------
 
-if {$side eq "layout"} {
-    foreach vt {R L SL} {
-        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
-        }
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+# The cell libraries on both sides, since the model's drivers come from them
+foreach vt {R L SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
     }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+
+if {$side eq "layout"} {
     read_liberty $platform/lib/NLDM/fakeram_256x64.lib
     read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
     read_verilog $::env(CHECK_NETLIST)
@@ -79,33 +81,43 @@ set_clock_uncertainty 0 [all_clocks]
 # Port paths
 # ------------------------------------------------------------------------------
 
-set channel [open $work_dir/${side}_paths.txt w]
-proc record {label arguments} {
+proc record {channel label arguments} {
     with_output_to_variable text [list report_checks {*}$arguments -format json]
-    puts $::channel "## $label"
-    puts $::channel $text
+    puts $channel "## $label"
+    puts $channel $text
 }
 
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} continue
-    if {[get_property $port direction] eq "input"} {
-        foreach edge {rise fall} {
-            record "$name setup $edge" [list -${edge}_from $port -path_delay max -group_path_count 20]
-            record "$name hold $edge"  [list -${edge}_from $port -path_delay min -group_path_count 20]
-        }
-    } else {
-        foreach edge {rise fall} {
-            foreach {kind delay} {clock_to_output_max max clock_to_output_min min} {
-                record "$name $kind $edge" [list -from [all_clocks] -${edge}_to $port -path_delay $delay \
-                    -group_path_count 20 -endpoint_path_count 20]
+
+proc record_ports {file} {
+    set channel [open $file w]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $::clock_ports} continue
+        if {[get_property $port direction] eq "input"} {
+            foreach edge {rise fall} {
+                record $channel "$name setup $edge" [list -${edge}_from $port -path_delay max -group_path_count 20]
+                record $channel "$name hold $edge"  [list -${edge}_from $port -path_delay min -group_path_count 20]
+            }
+        } else {
+            foreach edge {rise fall} {
+                foreach {kind delay} {clock_to_output_max max clock_to_output_min min} {
+                    record $channel "$name $kind $edge" [list -from [all_clocks] -${edge}_to $port \
+                        -path_delay $delay -group_path_count 20 -endpoint_path_count 20]
+                }
             }
         }
     }
+    close $channel
 }
-close $channel
+
+# Ideal inputs first, as the model was written, then the drivers that the
+# constraints give, so that the model's tables are read beyond their first
+# slew as they are at the top.
+record_ports $work_dir/${side}_paths.txt
+read_sdc $::env(CHECK_DRIVERS)
+record_ports $work_dir/${side}_driven_paths.txt
 puts "check_views: $side paths at $corner written"
