@@ -80,29 +80,33 @@ module rbe_pw_seq #(
   logic        group_end;
   logic        start;
   logic        start_bank;
+  logic        step;
   cfg_t        start_cfg;
 
   // ------------------------------------------------------------------------------
   // Pixel-group entry
   // ------------------------------------------------------------------------------
 
-  // A pixel group enters only with its ping-pong bank written and room for
-  // all of its results in the output buffer.
+  // A pixel group enters once its ping-pong bank is ready. Its first output
+  // group waits at its last input channel until the output buffer has a free
+  // slot, and takes the slot with that step. The results reach the slot only
+  // after the lane latency, so the slot can be sent up to that step.
   assign channel_end = channel == channels_last;
   assign group_end = group == groups_last;
+  assign step = state == RUN && (group != '0 || !channel_end || obuf_room);
   assign start_bank = (state == RUN) ? !pp_bank : pp_bank;
   assign start_cfg = bank_cfg[pp_group[start_bank].bank];
-  assign start = (state == IDLE || (state == RUN && channel_end && group_end)) && pp_full[start_bank] && obuf_room;
+  assign start = (state == IDLE || (step && channel_end && group_end)) && pp_full[start_bank];
 
   assign pp_claim = start;
   assign pp_claim_bank = start_bank;
-  assign pp_release = state == RUN && channel_end && group_end;
+  assign pp_release = step && channel_end && group_end;
   assign pp_release_bank = pp_bank;
   assign pp_last_group = state != IDLE && group_end;
-  assign obuf_alloc = start;
-  assign obuf_cout_groups = start_cfg.cout_groups;
-  assign obuf_strip_last = pp_group[start_bank].strip_last;
-  assign obuf_bank = pp_group[start_bank].bank;
+  assign obuf_alloc = step && group == '0 && channel_end;
+  assign obuf_cout_groups = 4'(groups_last) + 4'd1;
+  assign obuf_strip_last = pixels.strip_last;
+  assign obuf_bank = pixels.bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -135,7 +139,9 @@ module rbe_pw_seq #(
       end else begin
         case (state)
           RUN: begin
-            if (channel == channels_last - 6'd1 && !s2_ready) begin
+            if (!step) begin
+              state <= RUN;
+            end else if (channel == channels_last - 6'd1 && !s2_ready) begin
               state <= HOLD;
             end else if (!channel_end) begin
               channel <= channel + 6'd1;
@@ -168,6 +174,9 @@ module rbe_pw_seq #(
 
   logic running;
 
+  // A last channel that waits for the output buffer repeats its weight read,
+  // which is harmless, so no memory enable depends on the output buffer.
+  // Only the lane controls carry the step.
   assign running = state == RUN;
 
   // The last input channel waits for the output group's scales. The group
@@ -213,7 +222,7 @@ module rbe_pw_seq #(
       delay_res_scale <= '0;
       delay_relu <= '0;
     end else begin
-      delay_valid <= {delay_valid[1:0], running};
+      delay_valid <= {delay_valid[1:0], step};
       delay_first <= {delay_first[1:0], channel == '0};
       delay_last <= {delay_last[1:0], channel_end};
       delay_tag <= {delay_tag[1:0], {3'b000, slot, group_end, group}};

@@ -322,6 +322,24 @@ module rbe_seq #(
   logic             pw_release_bank;
   logic             pw_last_group;
 
+  logic             group_ready;
+  logic             group_ready_bank;
+
+  // The pointwise stage may enter a bank while the depthwise tail still
+  // writes its last channel group. This pulse comes four cycles after the
+  // last depthwise step, so the pointwise read of word w comes at least six
+  // cycles after that step and one cycle after the write of the word's odd
+  // channel at 5 + 2w. A hold only delays the reads.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_ready <= 1'b0;
+      group_ready_bank <= 1'b0;
+    end else begin
+      group_ready <= dw_mac_valid && dw_mac_last && dw_mac_tag[4] && dw_mac_channel == 3'd7;
+      group_ready_bank <= dw_mac_tag[3];
+    end
+  end
+
   // The depthwise stage may take a bank while the pointwise stage reads its
   // last output group from it. The pointwise stage reads word w there at
   // cycle 2w of that group without a stall, and the first depthwise write of
@@ -344,6 +362,8 @@ module rbe_seq #(
           pp_group[b] <= dw_claim_group;
         end else if (group_written && group_written_bank == 1'(b)) begin
           pp_writing[b] <= 1'b0;
+        end
+        if (group_ready && group_ready_bank == 1'(b)) begin
           pp_full[b] <= 1'b1;
         end
         if (pw_claim && pw_claim_bank == 1'(b)) begin
