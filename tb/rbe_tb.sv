@@ -940,14 +940,6 @@ module rbe_tb;
     cin = shape[6:0];
     cout = shape[14:8];
     kernel = shape[18:16];
-    if (cin == 8 && kernel == 3 && cout == 24)
-      return 56;
-    if (cin == 8 && kernel == 3 && cout == 32)
-      return 68;
-    if (cin == 8 && kernel == 5 && cout == 40)
-      return 85;
-    if (cin == 8 && kernel == 7 && cout == 56)
-      return 117;
     return 2 * cin * (kernel > cout / 8 ? kernel : cout / 8);
   endfunction
 
