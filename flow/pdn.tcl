@@ -53,27 +53,16 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7) -m
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(CUT_PITCH_M8_M9)
 
 # ------------------------------------------------------------------------------
-# Macro grids
+# Macro grid
 # ------------------------------------------------------------------------------
 
 # M5 straps cross the M4 supply pins of every macro and rise to the M8 mesh.
-define_pdn_grid -name macros -macro -cells {fakeram_256x64} \
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} \
     -orient {R0 R180 MX MY} -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width $::env(MACRO_STRAP_WIDTH) -pitch $::env(MACRO_STRAP_PITCH) \
     -spacing [expr {$::env(MACRO_STRAP_PITCH) / 2.0 - $::env(MACRO_STRAP_WIDTH)}] -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7) -max_rows $stack_rows
-
-# The two-port register file draws 1.6 times the power of a 256x64 SRAM on
-# a third of its area, and its stacks set the worst VDD drop. Straps at half
-# the pitch give it twice the stacks.
-set regfile_pitch [expr {$::env(MACRO_STRAP_PITCH) / 2.0}]
-define_pdn_grid -name regfile -macro -cells {fakeregfile_64x64} \
-    -orient {R0 R180 MX MY} -halo {0 0 0 0}
-add_pdn_stripe -grid regfile -layer M5 -width $::env(MACRO_STRAP_WIDTH) -pitch $regfile_pitch \
-    -spacing [expr {$regfile_pitch / 2.0 - $::env(MACRO_STRAP_WIDTH)}] -offset 0.5
-add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7) -max_rows $stack_rows
 
 pdngen
 
