@@ -209,9 +209,10 @@ beat at the head of the north stage waits in the following cases:
 
 ``n_tready`` is also low during a core reset and after it until the core has
 its ID copy, as `Resets`_ states. The compute pipeline is never stalled by
-``s_tready``. A pixel group enters its pointwise stage only when the output
-buffer, which holds two pixel groups, has room for all of its results, so a
-stalled south port stops the pipeline only at that point.
+``s_tready``. The output buffer holds two pixel groups. A pixel group takes
+one of its slots at the last input channel of its first output group in the
+pointwise stage and waits there until a slot is free, so a stalled south port
+stops the pipeline only at that point.
 
 Arithmetic
 ==========
@@ -255,21 +256,9 @@ The depthwise stage of group n overlaps the pointwise stage of group n−1. The
 sustained workload (Cin = Cout = 64, k = 7, residual on, input supplied as
 fast as it is taken and ``s_tready`` high) must reach at most 512 cycles per
 pixel group in the steady state, which is 512 clock cycles per output pixel
-per lane. That figure is the throughput that verification checks. Latency
-from input to output is not specified.
-
-The shapes listed below are the exception to P. They have Cin = 8 and two
-stage lengths, 8k and Cout, that are equal or nearly so, and they run
-slightly slower than P. Their periods were measured in simulation of the RTL.
-
-=============  ====  =================
-Cin/Cout, k    P     Measured period
-=============  ====  =================
-8/24, k = 3    24    28
-8/32, k = 3    32    34
-8/40, k = 5    40    42.5
-8/56, k = 7    56    58.5
-=============  ====  =================
+per lane. Every legal shape reaches P under the same conditions, and the
+testbench holds each shape that it runs to one pixel group every P cycles.
+Latency from input to output is not specified.
 
 Every pixel group of output row y is issued only when input row
 min(y+h, ROWS−1) has arrived up to pixel min(x0+LANES+2, 31) in every channel
