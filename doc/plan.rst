@@ -161,39 +161,36 @@ the 8 accumulators move to shadow registers, and the residual word of the
 lane's pixel joins them one channel a cycle before the final requantizer. The
 resulting word enters the output buffer.
 
-The pointwise stage of a pixel group starts one cycle after the group's last
-ping-pong write at the earliest, and every ping-pong write carries its
-group's bank bit. The depthwise stage may take a ping-pong bank while the
-pointwise stage still reads its last output group from it. The pointwise
-scales are fetched from the kernel memories in their free cycles into two
-staging buffers, one for the running output group and one for the next. The
-pointwise stage waits, if at all, only before the last input channel of an
-output group, until the scales of that group are staged.
+Every ping-pong write carries its group's bank bit. The depthwise stage may
+take a ping-pong bank while the pointwise stage still reads its last output
+group from it, and the pointwise stage may enter a bank while the depthwise
+tail (the last products, accumulation, requantization and write) still writes
+it. A bank is marked ready for the pointwise stage four cycles after the last
+depthwise step of its group. The write of word w of the bank comes no later
+than 5 + 2w cycles after that step and its first pointwise read no earlier
+than 6 + 2w, so each word is read one edge after its last write at the
+earliest, and no read meets a write of the same word on one edge. A later
+start or a hold only delays the reads.
+
+The pointwise scales are fetched from the kernel memories in their free
+cycles into two staging buffers, one for the running output group and one for
+the next. The pointwise stage waits for them, if at all, before the last
+input channel of an output group, until the scales of that group are staged.
+
+The output buffer has two slots of one pixel group each. A group enters the
+pointwise stage without waiting for the output buffer. It takes a slot at the
+last input channel of its first output group and pauses at that step until a
+slot is free. Its first result word reaches the slot 19 cycles after that
+step, so the slot can still be sending the previous group's beats up to the
+step. At 8/24 k=3 a slot is held for exactly 2P, so the output buffer has no
+spare cycles there.
 
 Every pixel group also carries the bit of its configuration bank through
 depthwise, pointwise and the output buffer. A group of output row y is issued
 only when input row min(y+h, ROWS−1) has arrived far enough, which the
-sequencer tracks with an arrival pointer, and it enters the pointwise stage
-only when the output buffer has room for all its results. Each accumulator
-update is one 32-bit add in one cycle, and the 32×16 requantization
-multipliers are pipelined in at least two stages.
-
-Known limitation
-----------------
-
-The period P is reached on every shape tested, including Cin = Cout = 64,
-k = 7, for which the testbench's workload run measured 512 cycles per group.
-Shapes with Cin = 8 whose two stage lengths are equal or nearly so run
-slightly slower than P. At Cin = 8 the depthwise stage can start the next
-group at most 8 cycles early, while the pointwise stage reads its last output
-group, but the depthwise tail (the last products, accumulation,
-requantization and ping-pong write) takes 12 cycles. Where the two stage
-lengths are nearly equal, nothing else hides the difference. At the same
-shapes the kernel memories are nearly fully booked, as `Memories`_ states, so
-the staging of the pointwise scales has no slack either. The shapes and their measured
-periods are listed in the Scapolite-RBE Interface Specification under
-Throughput. This is a limitation of the design, not a change of the
-requirement, and it stays an open item of the testbench.
+sequencer tracks with an arrival pointer. Each accumulator update is one
+32-bit add in one cycle, and the 32×16 requantization multipliers are
+pipelined in at least two stages.
 
 Memories
 ========
@@ -259,9 +256,11 @@ kernel and scale reads take 88% to 100% of their cycles in the shapes whose
 two stage lengths are equal or nearly so.
 
 A single-port macro gives read data only in the cycle after an enabled
-access, and unknown data otherwise. The ping-pong buffer reads and writes
-different banks in one cycle, because a read of the word written on the same
-edge returns unknown data. The kit's simulation model of the two-port macro
+access, and unknown data otherwise. A read of the two-port macro at the word
+written on the same edge also returns unknown data, so the ping-pong buffer
+never reads a word on the edge of a write to it, as `Pipeline and schedule`_
+states, and an assertion in the RTL flags such a pair. The kit's simulation
+model of the two-port macro
 has the wrong ports, so the project keeps its own model of
 ``fakeregfile_64x64`` with that behaviour. The macros are found in the flow
 by the hierarchical names ``lb_bank``, ``dwk_bank``, ``pww_bank``,
@@ -360,8 +359,9 @@ The critical structures and their treatment are listed below.
      - A macro-free column at the centre, input registers at the north pins,
        output registers at the south pins, one middle stage.
    * - The south ``s_tready`` stall
-     - No global stall. Room in the output buffer is checked where a group
-       enters the pointwise stage, and the chain stages are skid buffers.
+     - No global stall. A group takes its output-buffer slot at the last
+       input channel of its first output group, and the chain stages are
+       skid buffers.
    * - Clock latency around 17 macros with 18 clock pins
      - Tree from the clock input buffer with a skew bound and SLVT clock
        buffers, as `Clock tree`_ states.
@@ -641,8 +641,8 @@ does not put them on a separate macro tree. Afterwards each is hung on the
 register tree by a buffer of its own, driven from the net that feeds the leaf
 buffer nearest to the pin, so the macro sits one level above that leaf's
 registers. The budgets count every register and every macro clock pin at SS,
-and are listed below. The insertion delay and skew reached are recorded in
-the run records.
+and are listed below. The insertion delay and skew reached are given in
+`Measured results`_.
 
 ==================  =======  ========
 Quantity            Target   Limit
@@ -713,7 +713,50 @@ same paths (within 5 ps or 2%).
 Measured results
 ================
 
-Measured figures are recorded in the run records and in the README, and each
-names the run that made it. This document gives the planned values and their
-derivation, and beside them only the lane count, the floorplan as built and
-the known limitation of the throughput.
+Every legal shape reaches P. A sweep of 62 shapes in simulation of the RTL
+(commit 8463d3a, every Cin = 8 and Cin = 16 combination and 14 others) ran
+each at exactly P, bit-exact with random back-pressure. The testbench's
+workload run measured 512 cycles per group at 64/64 7×7.
+
+The layout figures below come from run 02, whose record is in the Run record,
+and each is stated there with its report. Run 02 was made from the RTL before
+that throughput change (commit c375110) and ended with SIGNOFF FAIL. Its
+failures and what followed are given in its record. A placement of the
+changed RTL gave the same setup slack as before the change (+20.5 ps,
+commit 8463d3a).
+
+=====================================  ==============================================
+Figure (run 02)                        Value
+=====================================  ==============================================
+Setup slack at sign-off, SS            +16.1 ps
+Hold slack at sign-off, FF             +3.0 ps
+Clock insertion delay, SS              229 ps (largest mean arrival), 246 ps (latest
+                                       late arrival)
+Clock skew, SS                         32 ps over every register and the 18 macro
+                                       clock pins
+Utilization after routing              69.3 %
+Placed standard cells                  83,722
+Power, workload activity               124.4 mW, of which 95.2 mW is macro power
+IR drop on VDD                         2.12 %, above the 2% limit
+=====================================  ==============================================
+
+The power and IR figures are estimates, because the macros' power is only
+what their Liberty models and the per-macro figures of `Power grid`_ give.
+The IR item stays open until a layout with the bumps fed on every strap
+under them is signed off.
+
+The hand-off checks were measured on development layouts of the same flow,
+not on run 02, and are listed below.
+
+===========  ================================================================
+Check        Result on a development layout
+===========  ================================================================
+check-views  passes at SS, TT and FF, every port within 1 ps of full timing
+             (commit f1f9119)
+check-pins   75 north and south pin pairs matched
+check-clock  247.6 ps insertion delay and 27.4 ps skew, on a later layout
+check-vt     10.5 % SLVT cells
+===========  ================================================================
+
+This document gives the planned values and their derivation, and beside them
+only the lane count, the floorplan as built and the figures above.
