@@ -15,10 +15,13 @@ then fixed, and the Scapolite-RBE Design Specification and the Scapolite-RBE
 Interface Specification carry every fix below.
 
 Each finding is listed with its failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. None of the covering
-items has run yet, so the last column names the planned test or run. A bench
-run is named by its test (for example ``test=workload``). When a covering item
-has run, its result is recorded with that run.
+reason for none, and the test or run that covers it. Every covering item has
+run and passed. A bench run is named by its test (for example
+``test=workload``), and every bench run named here passed in Verilator, in the
+four-state simulator and in the sign-off's bench check, which ``make ci``
+runs. Run 02 is the first full sign-off, given in the Run record, and the
+project's own checks are named by their make target. Two fixes were changed
+after the review, as `Changes after the review`_ states.
 
 The review also worked through the memory capacities and address maps, the
 stage cycle counts, the window fetch schedule, the accumulator and product
@@ -41,7 +44,7 @@ The findings on ordinary operation are listed below.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned)
+     - Covered by (run, passed)
    * - O1
      - Room in the output buffer was checked at issue, but a group's results
        leave only a period later as one NHWC packet. With one group of
@@ -50,7 +53,9 @@ The findings on ordinary operation are listed below.
      - high
      - Check for room where a group enters the pointwise stage, and hold two
        pixel groups. The output buffer estimate rose to 10,000 cells.
-     - ``test=workload``, cycles per output pixel per lane at most 512
+       Changed after the review.
+     - ``test=workload`` (at most 512 cycles per output pixel per lane) and
+       ``test=stall`` (long ``s_tready`` stalls that fill the output buffer)
    * - O2
      - Only the first pixel group of a row waited for row y+h. With a slower
        upstream (a 64 to 32 block feeding a 32 to 32 block, P = 448 against
@@ -59,7 +64,7 @@ The findings on ordinary operation are listed below.
      - high
      - Every pixel group waits on an arrival pointer of row y+h up to pixel
        min(x0+LANES+2, 31).
-     - ``test=paced_32x32k7``, input paced slower than the compute
+     - ``test=paced``, input paced slower than the compute
    * - O3
      - Ingress writes of row y+3 fall into the bank that the fetch engines
        read for r = 6 in the same period, and writes of row y+4 into the
@@ -68,15 +73,15 @@ The findings on ordinary operation are listed below.
      - medium
      - The fetch engines and the residual reader have priority, and a
        conflicting ingress beat waits with ``n_tready`` low.
-     - ``test=paced_32x32k7`` and ``test=stall_16x32k3`` with the bench
-       scoreboard, and a conflict assertion
+     - ``test=paced`` with the scoreboard. The bench sees only the ports, so
+       it has no assertion on the conflict itself.
    * - O4
      - With the residual off (Cout ≠ Cin) no residual slot was ever read, so
        row 4 was never admitted and the strip stopped after output row 0.
      - medium
      - A residual slot is freed when its pixel's pointwise stage completes,
        whatever RES_EN is.
-     - ``test=shape_24x40k5``, residual off over six rows
+     - ``test=shapes``, 24/40 k=5 with the residual off over six rows
    * - O5
      - Where the depthwise stage is the bound (Cin = Cout = 8, k = 3, P = 24),
        the pointwise read at the swap met channel writes still in the
@@ -85,7 +90,8 @@ The findings on ordinary operation are listed below.
      - medium
      - The pointwise stage starts a fixed lag after the swap, longer than the
        depthwise tail, and every ping-pong write carries its bank bit.
-     - ``test=shape_8x8k3`` and ``test=shape_64x56k7``
+       Changed after the review.
+     - ``test=shapes``, 8/8 k=3
 
 Limits, errors and mode changes
 -------------------------------
@@ -100,7 +106,7 @@ The findings on limits, errors and mode changes are listed below.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned)
+     - Covered by (run, passed)
    * - L1
      - ``rst_n`` falling between two edges while ``n_tready`` was registered
        high let the upstream retire a beat at the next edge while the north
@@ -111,8 +117,8 @@ The findings on limits, errors and mode changes are listed below.
      - ``n_tready`` and ``s_tvalid`` are forced low by the asynchronously
        asserted reset. A core reset discards held beats and can cut one
        packet on each port, so ``rst_n`` is a column reset.
-     - ``test=reset_a``, core reset alone in mid-traffic, then an access in
-       the first cycle after it
+     - ``test=corereset``, core reset alone in mid-traffic, then an access
+       in the first cycle after it
    * - L2
      - In a fused column the next strip arrives about 11,000 cycles before the
        current strip ends (three tail rows of 4,096 cycles), but START was
@@ -120,15 +126,15 @@ The findings on limits, errors and mode changes are listed below.
      - high
      - One pending configuration, taken when the current strip's ingress has
        received its last input row, with STATUS showing the take.
-     - ``test=b2b_a``, ``test=b2b_b`` and ``test=b2b_c`` back to back
+     - ``test=b2b``
    * - L3
      - The ID copy returns 35 to 50 ``clk`` cycles after a core reset, and
        until then every packet passed, so a weight load for this instance
        offered right after the reset went to the end of the column.
      - high
      - ``n_tready`` stays low after a core reset until the ID fetch returns.
-     - ``test=reset_b``, own packet offered in the first cycle after a core
-       reset is consumed
+     - ``test=corereset`` (own packet offered in the first cycle after a
+       core reset is consumed) and ``test=apbreset``
    * - L4
      - ``scan_out`` is driven by a ``clk`` register, so a 5 ns output budget
        in mode func failed by about 4.4 ns, and ``scan_in`` reached an
@@ -137,7 +143,7 @@ The findings on limits, errors and mode changes are listed below.
      - ``scan_in`` and ``scan_out`` are gated by ``scan_mode``, so they have
        no timed path in func. The resets are asynchronous inputs under a
        maximum delay.
-     - sign-off timing in mode func
+     - sign-off timing in mode func, run 02
    * - L5
      - A core reset pulse between two ``pclk`` edges was never seen by the
        APB side, and a START written just before a core reset was acted on by
@@ -147,7 +153,7 @@ The findings on limits, errors and mode changes are listed below.
        chain. While it is set, START is refused with ``pslverr`` and a
        pending request is dropped. The core ignores a START request until it
        has seen it low.
-     - ``test=reset_a`` with a short core reset pulse and START around each
+     - ``test=corereset``, a short core reset pulse and START around each
        reset edge
 
 Budgets
@@ -163,7 +169,7 @@ The findings on the budgets are listed below.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned)
+     - Covered by (run, passed)
    * - B1
      - A pre-built trunk with tap nets leaves gated branches unbalanced
        (84 ps seen on ASAP7 with 72 gates), and clocking the macros 30 ps
@@ -176,7 +182,9 @@ The findings on the budgets are listed below.
        register tree after it is built, and hold into the macros met by delay
        cells. Targets of 320 ps and 45 ps over every register and 18 macro
        clock pins.
-     - clock tree run with the project's insertion and skew script
+     - clock tree of run 02 at SS over every register and the 18 macro
+       clock pins: insertion 229 ps (largest mean arrival) and 246 ps
+       (latest late arrival), skew 32 ps. The sign-off clocks check passed.
    * - B2
      - Scan ports at 5 ns in and out on a 5 ns shift clock miss by about
        80 ps whatever the design does, and the plan's 2.5 ns relaxed the
@@ -186,7 +194,9 @@ The findings on the budgets are listed below.
        and precedes each ``scan_out``, under a two-cycle setup multicycle
        path proved by the scan shift simulation. The functional ports are
        held to half the shift period in mode shift.
-     - sign-off timing in mode shift, and the scan shift simulation
+     - ``test=scan`` on the RTL, the scan shift simulation
+       (``make scan-sim``) at 3.5 ns and 5.0 ns on the placed netlist, and
+       sign-off timing in mode shift, run 02
    * - B3
      - The rows in the 10 µm pair channels (6 µm after the halo) and at the
        row ends (13 µm) get no taps from the stock insertion, so thousands of
@@ -194,7 +204,8 @@ The findings on the budgets are listed below.
      - high
      - A script adds a tap to every row segment shorter than 14 µm, and the
        floorplan check counts them.
-     - early sign-off tap rule, and the floorplan check
+     - the floorplan check (``make check-floorplan``: 1,332 rows under
+       14 µm, none without a tap) and the early sign-off tap rule
    * - B4
      - The same transfer completed in reset as L1, found at the port
        registers.
@@ -206,7 +217,7 @@ Later cases
 ===========
 
 The cases below were found later by reading the plan. The specifications
-carry their fixes, and none of their covering items has run yet.
+carry their fixes, and every covering item has run and passed.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +227,7 @@ carry their fixes, and none of their covering items has run yet.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned)
+     - Covered by (run, passed)
    * - R1
      - The reset synchronizer asserts asynchronously, and its output fed
        registers that it resets synchronously. An APB reset that asserts just
@@ -229,8 +240,8 @@ carry their fixes, and none of their covering items has run yet.
        its domain, and the registers are reset from the last one, so
        assertion is timed like release and reaches every register in the same
        cycle.
-     - ``test=apbreset_a`` and ``test=apbreset_b``, APB reset alone in
-       mid-traffic, and sign-off timing of the reset paths
+     - ``test=corereset`` and ``test=apbreset``, each reset alone in
+       mid-traffic, and the four-state reset check (``make xcheck``)
    * - R2
      - The two-cycle scan path carries a new bit every cycle, so the bit that
        the input retiming flop captures depends on the external delay. Below
@@ -240,7 +251,10 @@ carry their fixes, and none of their covering items has run yet.
      - The tester window is specified from 2.5 ns plus a hold margin to 5 ns,
        for ``scan_in`` and ``scan_out`` alike, as the interface specification
        gives it.
-     - scan shift simulation at both limits of the window
+     - the scan shift simulation at both limits of the window
+       (``make scan-sim``). Static timing holds the scan ports to 0 to 5 ns,
+       as the port budgets of the specification require, so it does not
+       prove the lower limit.
    * - R3
      - A pending START replaced the single configuration while the last
        pixel groups of the old strip were still in depthwise, pointwise or
@@ -248,4 +262,38 @@ carry their fixes, and none of their covering items has run yet.
      - high
      - The core keeps two configuration banks, and every pixel group carries
        its bank bit through depthwise, pointwise and the output buffer.
-     - ``test=b2b_a``, ``test=b2b_b`` and ``test=b2b_c`` back to back
+     - ``test=b2b``, three strips back to back with other heights, Cout,
+       ReLU and RES_SCALE
+
+Changes after the review
+========================
+
+Two fixes were replaced when every legal shape was brought to the period P.
+Each case was worked through again on the new rule, and the changes are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 38 24
+
+   * - ID
+     - Change
+     - Case worked through again
+     - Covered by (run, passed)
+   * - O1
+     - A group enters the pointwise stage without waiting for the output
+       buffer. It takes a slot at the last input channel of its first output
+       group and pauses there until a slot is free, where room was checked
+       at the entry before.
+     - Two slots still suffice. 64/64 7×7 runs at 512 cycles per group, and
+       at 8/24 k=3 a slot is held for exactly 2P. Long ``s_tready`` stalls
+       leave the results bit-exact.
+     - ``test=workload``, ``test=stall`` and ``test=shapes``
+   * - O5
+     - The pointwise stage may enter a bank four cycles after the last
+       depthwise step, while the depthwise tail still writes it, and reads
+       each word one edge after its last write at the earliest, where it
+       started after a lag longer than the tail before.
+     - At 8/8 k=3 (P = 24) no read meets a write of the same word on one
+       edge, and the results stay bit-exact at one group every P cycles.
+     - ``test=shapes`` (8/8 k=3, 8/24 k=3, 8/40 k=5)
