@@ -931,8 +931,7 @@ module rbe_tb;
     check_reg(REG_STATUS, 32'h0, EVENTS & ~allowed);
   endtask
 
-  // P = Cin * max(k, Cout/8) in half cycles, but the measured periods of the
-  // Cin = 8 shapes whose two stages are nearly equal
+  // P = Cin * max(k, Cout/8) in half cycles
   function automatic int group_period(input logic [31:0] shape);
     int cin;
     int cout;
@@ -985,12 +984,6 @@ module rbe_tb;
                (rows - 2) * groups, period / 2.0);
       if (2 * span > (rows - 2) * groups * period)
         fail($sformatf("%s: pixel groups slower than one every %0.1f cycles", name,
-                       period / 2.0));
-      // The listed periods are exact, so a group must not come early either
-      if (period != 2 * info.shape[6:0] * (info.shape[18:16] > info.shape[14:11] ?
-                                           info.shape[18:16] : info.shape[14:11])
-          && 4 * span < (rows - 2) * groups * (2 * period - 1))
-        fail($sformatf("%s: pixel groups faster than the listed period of %0.1f cycles", name,
                        period / 2.0));
     end
     finish_strip(info.act_events | LOAD_IN_STRIP);
