@@ -25,11 +25,11 @@ function:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The flow runs through detailed routing, and the equivalence proof reads the
-# netlist of that stage.
+# The flow runs through detailed routing and its ECO stage, and the
+# equivalence proof reads the final netlist.
 .PHONY: equiv-route
 equiv-route:
-	$(MAKE) --no-print-directory equiv EQUIV_STAGE=10_route
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
 CI_STEPS := function route-ci check-floorplan early equiv-route scan-sim xcheck
 

@@ -266,16 +266,17 @@ check-floorplan: $(RBE_DIR)/7_place.odb
 # Routed checks for CI
 # ------------------------------------------------------------------------------
 
-# Fails on a router DRC marker, an unrouted net, an unconstrained endpoint, an
+# Judges the routed database after the ECO stage, which repairs the last
+# misses of detailed routing. Fails on a router DRC marker, an unrouted net, an unconstrained endpoint, an
 # illegal macro, an unconnected supply pin, a negative slack that
 # signoff/pending does not list, or a constraint name that matches nothing,
 # which the timer reports as a warning while the constraints are read.
 .PHONY: route-ci
-route-ci: $(RBE_DIR)/10_route.odb
-	@env $(COMMON_SETTINGS) CHECK_STAGE=10_route $(LAYOUT_RUN) flow/route_check.tcl \
-	    > $(LOG_DIR)/10_route_ci.log 2>&1; status=$$?; \
-	    grep -h "^route-ci:\|^Error" $(LOG_DIR)/10_route_ci.log; \
-	    unmatched=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\(not found\|does nothing\)" $(LOG_DIR)/10_route_ci.log); \
+route-ci: $(RBE_DIR)/12_eco.odb
+	@env $(COMMON_SETTINGS) CHECK_STAGE=12_eco $(LAYOUT_RUN) flow/route_check.tcl \
+	    > $(LOG_DIR)/12_eco_ci.log 2>&1; status=$$?; \
+	    grep -h "^route-ci:\|^Error" $(LOG_DIR)/12_eco_ci.log; \
+	    unmatched=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\(not found\|does nothing\)" $(LOG_DIR)/12_eco_ci.log); \
 	    echo "route-ci: unmatched constraints $$unmatched"; \
 	    test $$status -eq 0 -a $$unmatched -eq 0
 
