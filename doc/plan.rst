@@ -718,45 +718,40 @@ Every legal shape reaches P. A sweep of 62 shapes in simulation of the RTL
 each at exactly P, bit-exact with random back-pressure. The testbench's
 workload run measured 512 cycles per group at 64/64 7×7.
 
-The layout figures below come from run 02, whose record is in the Run record,
-and each is stated there with its report. Run 02 was made from the RTL before
-that throughput change (commit c375110) and ended with SIGNOFF FAIL. Its
-failures and what followed are given in its record. A placement of the
-changed RTL gave the same setup slack as before the change (+20.5 ps,
-commit 8463d3a).
+The layout figures below come from run 03 (commit 8dc5061), whose record is
+in the Run record with the reports it quotes. Run 04 judged the same layout
+again. The hand-off checks ran on that same layout.
 
 =====================================  ==============================================
-Figure (run 02)                        Value
+Figure (run 03)                        Value
 =====================================  ==============================================
-Setup slack at sign-off, SS            +16.1 ps
-Hold slack at sign-off, FF             +3.0 ps
-Clock insertion delay, SS              229 ps (largest mean arrival), 246 ps (latest
-                                       late arrival)
-Clock skew, SS                         32 ps over every register and the 18 macro
-                                       clock pins
-Utilization after routing              69.3 %
-Placed standard cells                  83,722
-Power, workload activity               124.4 mW, of which 95.2 mW is macro power
-IR drop on VDD                         2.12 %, above the 2% limit
+Setup slack at sign-off                +21.0 ps, every mode and corner
+Hold slack at sign-off                 +9.6 ps, every mode and corner
+Clock insertion delay, SS              243.0 ps (latest late arrival)
+Clock skew, SS                         26.2 ps over 19,480 sinks, the 18 macro
+                                       clock pins included
+Utilization after routing              69.6 %
+Placed standard cells                  85,491
+SLVT share                             9.2 %
+Power, workload activity               124.3 mW, of which 95.2 mW is macro power
+IR drop                                VDD 1.50 %, VSS 1.96 %
+Liberty models against full timing     worst 0.99 ps (SS), 0.91 ps (TT), 0.71 ps (FF)
+North to south pin match               75 pairs on the abstract LEF
 =====================================  ==============================================
 
 The power and IR figures are estimates, because the macros' power is only
 what their Liberty models and the per-macro figures of `Power grid`_ give.
-The IR item stays open until a layout with the bumps fed on every strap
-under them is signed off.
-
-The hand-off checks were measured on development layouts of the same flow,
-not on run 02, and are listed below.
-
-===========  ================================================================
-Check        Result on a development layout
-===========  ================================================================
-check-views  passes at SS, TT and FF, every port within 1 ps of full timing
-             (commit f1f9119)
-check-pins   75 north and south pin pairs matched
-check-clock  247.6 ps insertion delay and 27.4 ps skew, on a later layout
-check-vt     10.5 % SLVT cells
-===========  ================================================================
+The VSS drop leaves 0.04 % of margin at the west end of a row in the pin
+channel between ``dwk_bank[0]`` and ``dwk_bank[1]``, where the rows end just
+short of the VSS pick-up strap on M5.
 
 This document gives the planned values and their derivation, and beside them
 only the lane count, the floorplan as built and the figures above.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8463d3a, the last change to ``rtl/``. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded with that reason.
+

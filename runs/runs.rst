@@ -43,8 +43,18 @@ the figure was not measured.
      - 0
      - 0 router, 499 deck
      - 14,037 cells, 11,470 macros
+   * - 03
+     - 8dc5061
+     - GDS, views, full sign-off
+     - +21.0
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 14,149 cells, 11,470 macros
 
 Records:
 
 * `Run 01: trial netlist through placement <01_trial_placement.rst>`_
 * `Run 02: first routed layout and first full sign-off <02_first_signoff.rst>`_
+* `Run 03: full group period, grid repair and sign-off <03_period_and_grid.rst>`_
