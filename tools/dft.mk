@@ -9,7 +9,7 @@ DFT_TIMEOUT  ?= 600
 DFT_THREADS  ?= 4
 
 # Gate-level runs start from X with the kit's cell models, untimed
-DFT_SIM = timeout $(DFT_TIMEOUT) $(POPPY_SIM) -nospecify
+DFT_SIM = timeout $(DFT_TIMEOUT) $(FOUR_STATE_SIM) -nospecify
 
 $(DFT_MODELS): tb/scan/kit_models.py
 	python3 tb/scan/kit_models.py --platform $(PLATFORM_DIR) --out $(@D)
@@ -39,7 +39,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_ORDER) $(DFT_MODELS)
 	@passed=0; failed=0; \
 	for in_delay in $(SCAN_DELAYS); do for out_delay in $(SCAN_DELAYS); do \
 	  log=$(SCAN_DIR)/run/in_$${in_delay}_out_$${out_delay}.log; start=$$(date +%s.%N); \
-	  ( cd $(SCAN_DIR)/run && $(DFT_SIM) +incdir+. -f files.f --top scan_tb --seed $(POPPY_SEED) \
+	  ( cd $(SCAN_DIR)/run && $(DFT_SIM) +incdir+. -f files.f --top scan_tb --seed $(FOUR_STATE_SEED) \
 	      +in_delay_ns=$$in_delay +out_delay_ns=$$out_delay ) > $$log 2>&1; status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "SCAN PASS" ] && ! grep -q "SCAN FAIL" $$log; then \
@@ -74,7 +74,7 @@ xcheck: $(foreach entry,$(XCHECK_NETLISTS),$(word 2,$(subst :, ,$(entry)))) $(DF
 	  python3 tb/xcheck/xcheck.py probes --netlist $$netlist --out $$run > $$run/probes.log 2>&1; status=$$?; \
 	  { cat $(DFT_MODELS) && realpath $(DFT_MACROS) $$netlist tb/xcheck/xcheck_tb.sv; } > $$run/files.f; \
 	  if [ $$status -eq 0 ]; then \
-	    ( cd $$run && $(DFT_SIM) +incdir+. -f files.f --top xcheck_tb --seed $(POPPY_SEED) \
+	    ( cd $$run && $(DFT_SIM) +incdir+. -f files.f --top xcheck_tb --seed $(FOUR_STATE_SEED) \
 	        +reset_ns=$(XCHECK_RESET_NS) ) > $$run/sim.log 2>&1; status=$$?; \
 	  fi; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -1 $$run/sim.log)" != "XCHECK PASS" ] || grep -q "XCHECK FAIL" $$run/sim.log; then \
