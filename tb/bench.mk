@@ -47,14 +47,14 @@ bench: $(BENCH_DIR)/obj/rbe_tb
 # Four-state runs
 # ------------------------------------------------------------------------------
 
-.PHONY: bench-poppy
-bench-poppy:
-	@mkdir -p $(BENCH_DIR)/poppy
-	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p $(BENCH_DIR)/four-state
+	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/four-state/files.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/poppy/$$run.log; \
-	  $(POPPY_SIM) -f $(BENCH_DIR)/poppy/files.f --top rbe_tb --seed $(POPPY_SEED) \
+	  log=$(BENCH_DIR)/four-state/$$run.log; \
+	  $(FOUR_STATE_SIM) -f $(BENCH_DIR)/four-state/files.f --top rbe_tb --seed $(FOUR_STATE_SEED) \
 	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "$$run pass"; \
