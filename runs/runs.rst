@@ -52,9 +52,19 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,149 cells, 11,470 macros
+   * - 04
+     - 8dc5061
+     - SIGNOFF PASS on the run 03 layout
+     - +21.0
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 14,149 cells, 11,470 macros
 
 Records:
 
 * `Run 01: trial netlist through placement <01_trial_placement.rst>`_
 * `Run 02: first routed layout and first full sign-off <02_first_signoff.rst>`_
 * `Run 03: full group period, grid repair and sign-off <03_period_and_grid.rst>`_
+* `Run 04: sign-off of the run 03 layout <04_signoff_pass.rst>`_
