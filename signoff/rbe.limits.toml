@@ -78,12 +78,14 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# Scan, west edge
+# Scan, west edge. The tester drives and strobes the scan ports 3.5 ns to
+# 5.0 ns after a rising edge of the shift clock, so the minimum may be timed
+# at 3.5 ns.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns  = [3.5, 5.0]
+output_ns = [3.5, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
@@ -105,3 +107,13 @@ load_ff   = 10
 [[goal]]
 figure = "bench_lane_cycles_per_pixel"
 max    = 512
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Frozen with the RTL: a 3:2 die of 242.19 um x 161.46 um, in which the
+# synthesized cells and the 17 macros fill 63% of the core.
+[[goal]]
+figure = "die_area_um2"
+max    = 39105
