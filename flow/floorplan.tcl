@@ -22,9 +22,17 @@ proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core holds the synthesized cells and the macros at the target
-# utilization. Its rows are an even count, so both edges carry VSS, and 7.5
-# sites a row keep it at exactly 3:2.
+# The outline is frozen with the RTL, since eight instances stack in one
+# column. Its rows are an even count, so both edges carry VSS, and 7.5 sites a
+# row keep the core at exactly 3:2.
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set margin_x [expr {($die_width - $core_width) / 2.0}]
+set margin_y [expr {($die_height - $core_height) / 2.0}]
+set row_count [expr {int(round($core_height / $row_height))}]
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,17 +45,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_count [expr {2 * int(ceil(sqrt($core_area / (7.5 * $site_width * $row_height)) / 2.0))}]
-set core_height [expr {$row_count * $row_height}]
-set core_width  [expr {7.5 * $row_count * $site_width}]
-
-# Margins in the same 3:2 ratio keep the die at 3:2 as well.
-set margin_y [expr {8 * $row_height}]
-set margin_x [expr {1.5 * $margin_y}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# A netlist that has outgrown the frozen core stops here rather than in
+# placement.
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization_max [expr {$::env(CORE_UTILIZATION) + $::env(UTILIZATION_TOLERANCE)}]
+if {$utilization > $utilization_max} {
+    error [format "floorplan: the netlist does not fit the frozen outline, %.1f%% of the core against at most %.1f%%" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -59,8 +64,8 @@ set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %d rows" \
-    $cell_area $macro_area $core_width $core_height $row_count]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %d rows, %.1f%% used" \
+    $cell_area $macro_area $core_width $core_height $row_count [expr {100 * $utilization}]]
 
 # ------------------------------------------------------------------------------
 # Macros

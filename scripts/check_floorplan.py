@@ -145,6 +145,10 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
     # Outline
+    outline = [float(settings[k]) for k in ("DIE_WIDTH", "DIE_HEIGHT", "CORE_WIDTH", "CORE_HEIGHT")]
+    measured = [die_width, die_height, core_width, core_height]
+    checks.judge("frozen_outline", all(abs(a - b) < 0.005 for a, b in zip(outline, measured)),
+                 "die %.3f x %.3f um, core %.3f x %.3f um" % tuple(measured))
     checks.judge("die_aspect", abs(die_width / die_height - ASPECT) < 1e-3,
                  "%.3f x %.3f um, %.4f" % (die_width, die_height, die_width / die_height))
     checks.judge("core_aspect", abs(core_width / core_height - ASPECT) < 2e-3,
@@ -158,7 +162,7 @@ def main():
     fp_area = (fp_core[2] - fp_core[0]) * (fp_core[3] - fp_core[1])
     logic = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in fp_components.values() if not c[0].startswith("TAPCELL"))
     utilization = logic / fp_area
-    checks.judge("start_utilization", abs(utilization - target) <= 0.015,
+    checks.judge("start_utilization", abs(utilization - target) <= float(settings["UTILIZATION_TOLERANCE"]),
                  "%.1f%% of the core against %.0f%%" % (100 * utilization, 100 * target))
     placed = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values())
     print("note placed_utilization: %.1f%% with taps and repair cells" % (100 * placed / (core_width * core_height)))
