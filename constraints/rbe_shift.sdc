@@ -53,31 +53,46 @@ set apb  [at_mean_arrival pclk]
 # Scan ports
 # ------------------------------------------------------------------------------
 
-set core_scan_inputs  [get_ports {scan_en scan_mode}]
+# The tester drives scan_in and strobes scan_out 3.5 ns to 5.0 ns after a
+# rising edge e. Each scan_in bit is captured by its falling-edge retiming flop
+# 1.5 periods after e, and each strobe reads the bit launched at the falling
+# edge just after e.
+set core_controls    [get_ports {scan_en scan_mode}]
+set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
+set apb_scan_input  [get_ports {scan_in[15]}]
+set apb_scan_output [get_ports {scan_out[15]}]
 
-set_input_delay  {*}$core -max 5000 $core_scan_inputs
-set_input_delay  {*}$core -min 0    $core_scan_inputs
-set_output_delay {*}$core -max 5000 $core_scan_outputs
-set_output_delay {*}$core -min 0    $core_scan_outputs
+set_input_delay {*}$core -max 5000 $core_controls
+set_input_delay {*}$core -min 0    $core_controls
 
-set_input_delay  {*}$apb  -max 5000 [get_ports {scan_in[15]}]
-set_input_delay  {*}$apb  -min 0    [get_ports {scan_in[15]}]
-set_output_delay {*}$apb  -max 5000 [get_ports {scan_out[15]}]
-set_output_delay {*}$apb  -min 0    [get_ports {scan_out[15]}]
+# scan_in: setup at the 5.0 ns drive, hold at the 3.5 ns drive
+set_input_delay {*}$core -max 5000 $core_scan_inputs
+set_input_delay {*}$core -min 3500 $core_scan_inputs
+set_input_delay {*}$apb  -max 5000 $apb_scan_input
+set_input_delay {*}$apb  -min 3500 $apb_scan_input
 
-# The tester drives scan_in and samples scan_out one whole shift period after
-# the rising edge, so each port path to or from its falling-edge retiming flop
-# spans two half periods. The scan shift simulation checks both limits of the
-# tester's delay.
+# scan_out: setup at the 3.5 ns strobe. Under the two-cycle setup below the
+# capture edge is e+2, 10 ns after e, so 6.5 ns before it is the earliest
+# strobe. The hold check at e+1 then wants the bit launched after e to arrive
+# no earlier than 1.5 ns after e, which is 1.5 ns stricter than the last strobe
+# of the bit before it and is met by the half-period launch on its own.
+set_output_delay {*}$core -max 6500 $core_scan_outputs
+set_output_delay {*}$core -min 3500 $core_scan_outputs
+set_output_delay {*}$apb  -max 6500 $apb_scan_output
+set_output_delay {*}$apb  -min 3500 $apb_scan_output
+
+# A scan_in bit driven after e is captured at the falling edge 1.5 periods
+# later, and scan_out is strobed after the rising edge that follows its
+# falling-edge launch, so both port paths span two half periods. Hold stays on
+# the default edge, which is the window's other limit. The scan shift
+# simulation runs both limits of the window on the stitched netlist.
 set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold  1 -from [get_ports {scan_in[*]}]
 set_multicycle_path -setup 2 -to   [get_ports {scan_out[*]}]
-set_multicycle_path -hold  1 -to   [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Functional ports
