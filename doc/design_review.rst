@@ -252,9 +252,9 @@ carry their fixes, and every covering item has run and passed.
        for ``scan_in`` and ``scan_out`` alike, as the interface specification
        gives it.
      - the scan shift simulation at both limits of the window
-       (``make scan-sim``). Static timing holds the scan ports to 0 to 5 ns,
-       as the port budgets of the specification require, so it does not
-       prove the lower limit.
+       (``make scan-sim``), and sign-off timing in mode shift, which checks
+       ``scan_in`` hold at the 3.5 ns drive, ``scan_in`` setup at the 5.0 ns
+       drive and ``scan_out`` setup at the 3.5 ns strobe
    * - R3
      - A pending START replaced the single configuration while the last
        pixel groups of the old strip were still in depthwise, pointwise or

@@ -568,10 +568,10 @@ both reset outputs of each reset synchronizer follow their reset pin.
 The tester changes ``scan_in`` and strobes ``scan_out`` at a delay after a
 rising edge of the scan clock at the pins. That delay lies in a window from
 3.5 ns (half the period plus a hold margin of 1.0 ns) to 5.0 ns, for inputs
-and outputs alike. The sign-off constraints hold the scan ports to 0 to 5 ns,
-as the port budgets of the Scapolite-RBE Design Specification require, so
-static timing does not prove the 3.5 ns minimum. The tester assures it, and
-the shift simulation, which runs at both limits, proves it functionally. Inside the
+and outputs alike. The shift constraints time both limits: ``scan_in`` setup
+at a 5.0 ns drive and hold at a 3.5 ns drive, and ``scan_out`` setup at the
+3.5 ns strobe. The hold check of ``scan_out`` is met by the half-period
+launch alone. The shift simulation runs at both limits as well. Inside the
 window a bit driven after rising edge e is captured by the retiming flop at
 the falling edge 1.5 periods later, and a strobe after rising edge e reads the
 bit launched at the falling edge half a period after e. In the RTL, where a

@@ -324,16 +324,15 @@ exception is used, and no multicycle path exists in the functional logic.
        reset synchronizers
      - The resets are asynchronous inputs. Release is timed inside each
        domain after the synchronizer.
-   * - Two-cycle setup multicycle, hold at the launch edge, from each
-       ``scan_in`` to its input retiming flop and from each output retiming
-       flop to its ``scan_out``, in mode shift
+   * - Two-cycle setup multicycle from each ``scan_in`` to its input
+       retiming flop and from each output retiming flop to its ``scan_out``,
+       in mode shift, with hold on the default edge
      - A 5 ns budget on a 5 ns shift clock cannot be met in one cycle. The
        falling-edge retiming flops and the tester window of the interface
-       specification make the two-cycle path safe. The constraints hold the
-       scan ports to 0 to 5 ns, as the port budgets above require, so static
-       timing does not prove the 3.5 ns minimum of the window. The tester
-       assures it, and the scan shift simulation at both limits of the
-       window is its proof.
+       specification make the two-cycle path safe. The input delays are
+       3.5 ns and 5.0 ns and the output delays 3.5 ns and 6.5 ns, so that
+       each check sits at a limit of the window. The scan shift simulation at
+       both limits of the window is the proof of the multicycle path.
    * - ``scan_mode`` and ``scan_en`` held at 0 in func, at 1 in shift
      - These define the modes. ``scan_in`` and ``scan_out`` are gated by
        ``scan_mode``, so they have no timed path in func.
