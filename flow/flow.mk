@@ -196,7 +196,7 @@ views_SETTINGS = \
     VIEW_SUPPLY_LAYER=M9 \
     VIEW_OBSTRUCTION_LAYERS='M1 M2 M3 M4 M5 M6 M7 M8'
 
-VIEW_FILES = $(VIEW_DIR)/rbe.gds $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe.v \
+VIEW_FILES = $(VIEW_DIR)/rbe.gds $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe.v $(VIEW_DIR)/rbe_pins.csv \
              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rbe_$(corner).lib $(VIEW_DIR)/rbe_$(corner).spef) \
              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc)
 
@@ -226,6 +226,12 @@ $(VIEW_DIR)/rbe.lef: $(RBE_DIR)/final.def flow/abstract.tcl
 	env $(views_SETTINGS) $(LAYOUT_RUN) flow/abstract.tcl > $(LOG_DIR)/views_abstract.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/views_abstract.log; exit 1; }
 	@grep -h "^abstract:" $(LOG_DIR)/views_abstract.log
+
+$(VIEW_DIR)/rbe_pins.csv: $(RBE_DIR)/final.def flow/pin_order.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	env $(views_SETTINGS) $(LAYOUT_RUN) flow/pin_order.tcl > $(LOG_DIR)/views_pin_order.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_pin_order.log; exit 1; }
+	@grep -h "^pin_order:" $(LOG_DIR)/views_pin_order.log
 
 # One session for each corner, since with several corners loaded every model
 # takes the slow clock-to-output.
@@ -302,8 +308,8 @@ check-views: $(VIEW_FILES)
 	    --platform $(PLATFORM_DIR) --corners '$(VIEW_CORNERS)' \
 	    --sta $(STA_TOOL) --work $(RBE_DIR)/check_views
 
-check-pins: $(VIEW_DIR)/rbe.lef
-	python3 scripts/check_pins.py $<
+check-pins: $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe_pins.csv
+	python3 scripts/check_pins.py $< --pins $(VIEW_DIR)/rbe_pins.csv
 
 check-clock: $(RBE_DIR)/final.def
 	python3 scripts/check_clock.py --reports $(RBE_DIR)/reports --stage 12_eco --database $(RBE_DIR)/12_eco.odb \
