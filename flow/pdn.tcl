@@ -66,6 +66,69 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(CUT_PITCH_M6_M7) 
 
 pdngen
 
+# ------------------------------------------------------------------------------
+# Rail pick-ups at row ends
+# ------------------------------------------------------------------------------
+
+# Rows cut by a macro or by the chain column end between the regular M5
+# straps, and a cell at such an end was fed through up to 6 um of M1 rail.
+# Each row end away from the core edge gets a strap of every net that has
+# none within reach inside the row. The straps run the core height, so one
+# pair serves every row ending at that x. The regular straps are read from the
+# grid as built, and the grid is then built again with the pick-ups.
+set core_box [$block getCoreArea]
+set core_lx [expr {[$core_box xMin] / double($dbu)}]
+set core_ux [expr {[$core_box xMax] / double($dbu)}]
+set reach $::env(RAIL_PICKUP_REACH)
+set pickup_step [expr {2 * $rail_strap}]
+
+set row_ends {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set lx [expr {[$box xMin] / double($dbu)}]
+    set ux [expr {[$box xMax] / double($dbu)}]
+    if {$lx > $core_lx + 0.01} { lappend row_ends [list $lx 1] }
+    if {$ux < $core_ux - 0.01} { lappend row_ends [list $ux -1] }
+}
+set row_ends [lsort -unique $row_ends]
+
+set strap_centers [dict create VDD {} VSS {}]
+set rail_strap_dbu [expr {round($rail_strap * $dbu)}]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[$box getDX] != $rail_strap_dbu} continue
+            dict lappend strap_centers $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+    dict set strap_centers $net [lsort -real -unique [dict get $strap_centers $net]]
+}
+
+set pickups 0
+foreach end $row_ends {
+    lassign $end x_end inward
+    set slot 1
+    foreach net {VSS VDD} {
+        set covered 0
+        foreach x [dict get $strap_centers $net] {
+            set depth [expr {($x - $x_end) * $inward}]
+            if {$depth > $rail_strap / 2.0 && $depth <= $reach} { set covered 1 }
+        }
+        if {$covered} continue
+        set center [expr {$x_end + $inward * $slot * $pickup_step}]
+        add_pdn_stripe -grid core -layer M5 -width $rail_strap -nets $net -number_of_straps 1 \
+            -pitch [expr {4 * $rail_strap}] -spacing $rail_strap -offset [expr {$center - $rail_strap / 2.0 - $core_lx}]
+        dict lappend strap_centers $net $center
+        incr slot 2
+        incr pickups
+    }
+}
+puts "pdn: [llength $row_ends] row ends, $pickups rail pick-up straps"
+
+pdngen -ripup
+pdngen
+
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
