@@ -12,3 +12,6 @@ hardened as an arrayable ASAP7 macro. Its documents are listed below.
   that is seen at the ports and registers, fully enough to verify from.
 - `Scapolite-RBE Design Review <design_review.html>`_ keeps the findings of
   the review of the plan and what covers each of them.
+- `Scapolite-RBE Integration Notes <integration.html>`_ give the outline,
+  pins, abutment, clocks, power, resets, scan, keep-outs and hand-off views
+  for a column of eight instances.

@@ -1,0 +1,689 @@
+===============================
+Scapolite-RBE Integration Notes
+===============================
+
+.. sectnum::
+
+Design
+======
+
+The rbe macro is one instance of the fused reparameterized block engine of
+the vision NPU, hardened in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C). Eight
+instances abut north to south in one column. The south chain port of each
+instance meets the north chain port of the instance below it at the shared
+edge, so the chain needs no wire of the chip. The clock, reset, APB, interrupt
+and scan pins are on the west edge, and the supply pins are vertical straps on
+M9.
+
+These notes give what the chip needs to place, clock, supply, reset and test
+the column. The ports and registers are specified in the Scapolite-RBE
+Interface Specification, and the derivation of the outline, clock tree and
+power grid in the Scapolite-RBE Design Specification.
+
+Every figure names the run that made it, and the runs are listed in the Run
+record. Run 03 is the signed-off layout, which run 04 judged again. Run 05 is
+the layout from which the hand-off views are taken, and the figures marked
+run 05 were measured on it. A figure marked (est.) rests on the typical-only
+timing model of the SRAM macros or on the stated macro power of 1.5 mW and
+1.0 mW, and is an estimate.
+
+Outline and pins
+================
+
+Outline
+-------
+
+The outline is frozen with the RTL. Its figures are listed below, as built in
+run 05.
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+Die                 242.19 µm × 161.46 µm (3:2), origin at the lower left
+Core                235.71 µm × 157.14 µm, 3.24 µm inside the die east and
+                    west and 2.16 µm north and south
+Rows                582 rows of 0.27 µm in the core, site ``asap7sc7p5t``
+                    of 0.054 µm
+Die in sites        4,485 sites wide and 598 rows high
+Class               hard block, no cells of the chip over it
+==================  ==========================================================
+
+Pin map
+-------
+
+Every signal pin is a rectangle on M4 or M5 that touches the die edge, 0.192
+µm deep and 0.024 µm (one wire width) along the edge. The pins are listed
+below by edge, as placed in run 05. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 16 24 34
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch
+     - Centres along the edge
+     - Order
+   * - North
+     - M5
+     - 75
+     - 0.240 µm (five tracks)
+     - x = 112.236 to 129.996 µm
+     - ``n_tdata[0]`` to ``[63]``, ``n_tuser[0]`` to ``[7]``, ``n_tlast``,
+       ``n_tvalid``, ``n_tready``, west to east
+   * - South
+     - M5
+     - 75
+     - 0.240 µm (five tracks)
+     - x = 112.236 to 129.996 µm
+     - the ``s_*`` pins in the same order, each at the x of its north partner
+   * - West
+     - M4
+     - 120
+     - 0.384 µm (eight tracks)
+     - y = 55.020 to 100.716 µm
+     - as listed in the next table
+
+The west pins are listed below from south to north.
+
+==========================================  ======================
+Pins                                        Centres y (µm)
+==========================================  ======================
+``scan_out[15]``, ``scan_in[15]``, ...,     55.020 to 66.924
+``scan_out[0]``, ``scan_in[0]``
+``prdata[31]`` to ``prdata[0]``             67.308 to 79.212
+``scan_mode``, ``scan_en``, ``rst_n``       79.596, 79.980, 80.364
+``clk``                                     80.748
+``pclk``, ``presetn``                       81.132, 81.516
+``psel``, ``penable``, ``pwrite``,          81.900 to 83.820
+``pready``, ``pslverr``, ``irq``
+``paddr[0]`` to ``paddr[11]``               84.204 to 88.428
+``pwdata[0]`` to ``pwdata[31]``             88.812 to 100.716
+==========================================  ======================
+
+Pin order view
+--------------
+
+The pin order view ``rbe_pins.csv`` gives every signal pin as placed, one a
+line. It is written by ``make views`` from the routed database, and its first
+line names its generator. The rows run by edge (north, east, south, west) and
+along each edge by x on the north and south edges and by y on the west edge.
+The columns are listed below.
+
+=============  ===============================================================
+Column         Content
+=============  ===============================================================
+``name``       port name without the bus index
+``bus_index``  bit of a bus, empty for a single-bit port
+``direction``  ``input`` or ``output``
+``edge``       ``north``, ``south`` or ``west`` (``east`` and ``none`` are
+               valid values that no pin takes)
+``layer``      ``M4`` or ``M5``
+``x_um``       x of the pin centre in µm from the die origin
+``y_um``       y of the pin centre in µm from the die origin
+``width_um``   extent of the pin along its edge in µm
+=============  ===============================================================
+
+In run 05 the view lists 270 pins (75 north, 75 south and 120 west), and the
+pin check found no difference between it and the abstract LEF.
+
+Abutment
+========
+
+Instances stack in orientation N, one directly below the next, with the same
+x and a vertical pitch of exactly 161.46 µm, so no gap is left between them.
+The south edge of one instance is then the north edge of the next, and the
+pins meet in the pairs listed below.
+
+=====================  =====================  ==========================
+Upper instance         Lower instance         Driven by
+=====================  =====================  ==========================
+``s_tdata[63:0]``      ``n_tdata[63:0]``      upper instance
+``s_tuser[7:0]``       ``n_tuser[7:0]``       upper instance
+``s_tlast``            ``n_tlast``            upper instance
+``s_tvalid``           ``n_tvalid``           upper instance
+``s_tready``           ``n_tready``           lower instance
+=====================  =====================  ==========================
+
+The two pins of a pair have the same x, width and layer, so their shapes form
+one M5 wire 0.384 µm long across the shared edge. The ``s_*`` outputs of one
+instance drive the ``n_*`` inputs of the next with no wire of the chip, and
+``n_tready`` of the lower instance drives ``s_tready`` of the upper one in
+the same way. The chip wires only the ends of the column: the ``n_*`` pins of
+the top instance to the upstream source and the ``s_*`` pins of the bottom
+instance to the downstream sink. Both ends are held to the chain budgets of
+the Scapolite-RBE Design Specification (250 ps in and out of the mean
+register clock arrival, 4 fF of load).
+
+No instance is mirrored. Orientation FS (mirrored about the x axis) would
+put the chain inputs on the south edge. Orientation FN (mirrored about the y
+axis) would move the west pins to the east edge and reverse the chain pins,
+whose span is centred at x = 121.116 µm and not at the die centre of 121.095
+µm, so the pairs would miss each other.
+
+The pin check (``make check-pins``) reads the abstract LEF and the pin order
+view, and passes only when all of the following hold:
+
+- every signal pin has exactly one shape, on the edge and layer of its group
+  (``n_*`` north on M5, ``s_*`` south on M5, all others west on M4),
+- the supply pins have shapes on M9 only,
+- every north pin has a south partner of the same name with the same x
+  extent and layer, and every south pin a north partner,
+- the pin order view lists every signal pin of the abstract once, with the
+  same direction, edge, layer, centre and width (within 0.1 nm), in order.
+
+In run 05 it found 272 pins, 75 north-south pairs and no fault, as it did in
+run 03. It proves that the pins of two instances in orientation N meet at a
+shared edge. It does not check the orientation, the pitch of the stack, the
+supply straps or the track grid of the chip.
+
+The stack pitch is a whole number of rows (598), but not of M4 tracks (3,363.75
+tracks of 0.048 µm). On one M4 track grid for the whole column, the west pins
+of consecutive instances therefore shift by three quarters of a track, and in
+three instances of every four they lie 0.036, 0.024 or 0.012 µm off that
+grid. The chip either reaches these pins off track or gives each instance its
+own M4 track offset. Routing to the west pins of a stacked column has not been
+tried.
+
+Clocks
+======
+
+Clock pins
+----------
+
+The macro has two clock pins on the west edge, both on M4. ``clk`` is at y =
+80.748 µm and runs at 714 ps in mode func and 5 ns in mode shift. ``pclk`` is
+at y = 81.132 µm and runs at 10 ns in mode func and 5 ns in mode shift,
+asynchronous to ``clk``. Each pin drives one clock input buffer, from which
+the block's own tree reaches every register. The 18 macro clock pins
+(``pp_ram`` has two) hang on the ``clk`` tree, and ``pclk`` reaches only
+registers.
+
+Insertion delay and skew
+------------------------
+
+The arrival of the rising clock edge at every register clock pin and macro
+clock pin was measured on run 05 with ``make clock-arrival``. It times the
+routed netlist with the parasitics of each corner, one corner per session,
+under the clocks and case analysis of mode func, with propagated clocks, the
+driving cell of the constraints at each port and no derate. The minimum, mean
+and maximum are taken over every sink in the late analysis, and the skew is
+their difference. The early analysis gives somewhat earlier arrivals without
+any derate, because the cell libraries give each input pin a range of
+capacitance, and its earliest arrival is listed as well. The figures are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 10 11 11 11 11 14
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+     - Earliest, early analysis (ps)
+   * - SS
+     - ``clk``
+     - 19,480
+     - 203.5
+     - 216.3
+     - 231.4
+     - 27.9
+     - 192.5
+   * - SS
+     - ``pclk``
+     - 173
+     - 57.4
+     - 62.9
+     - 63.8
+     - 6.4
+     - 53.9
+   * - TT
+     - ``clk``
+     - 19,480
+     - 157.0
+     - 167.3
+     - 178.4
+     - 21.4
+     - 149.6
+   * - TT
+     - ``pclk``
+     - 173
+     - 43.4
+     - 47.6
+     - 48.5
+     - 5.1
+     - 40.9
+   * - FF
+     - ``clk``
+     - 19,480
+     - 133.2
+     - 142.1
+     - 150.7
+     - 17.5
+     - 127.1
+   * - FF
+     - ``pclk``
+     - 173
+     - 36.2
+     - 39.6
+     - 40.6
+     - 4.4
+     - 34.4
+
+The earliest and latest sinks in this table are registers at every corner,
+and without the macro clock pins every mean stays the same to 0.1 ps. The 18 macro
+clock pins alone arrive as listed below in the late analysis (run 05). Their
+load is that of the typical-only SRAM model at every corner, so the SS and FF
+figures are estimates.
+
+======  ============  =============  ============
+Corner  Min (ps)      Mean (ps)      Max (ps)
+======  ============  =============  ============
+SS      209.2 (est.)  217.0 (est.)   227.3 (est.)
+TT      163.2         168.0          175.8
+FF      139.2 (est.)  142.7 (est.)   148.9 (est.)
+======  ============  =============  ============
+
+The chain budgets count from the mean register clock arrival of each
+instance. The cluster tree of the chip therefore takes each ``clk`` pin as a
+sink whose insertion delay is the mean above (216.3 ps at SS, 167.3 ps at TT
+and 142.1 ps at FF, run 05), and balances the eight instances on it. The
+timing of the column in `Column timing`_ assumes at most 60 ps of skew
+between the ``clk`` pins of neighbouring instances. The ``pclk`` ports carry
+the 5 ns APB budgets, against which the ``pclk`` arrivals are small.
+
+The project's clock check (``make check-clock``), which applies the 5%
+derates of the constraints, gave on run 05 a latest late arrival of 243.0 ps
+and a skew of 26.2 ps over the 19,480 ``clk`` sinks at SS, against limits of
+380 ps and 60 ps. Run 03 gave the same figures.
+
+Insertion delay in the Liberty models
+-------------------------------------
+
+The Liberty models carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, tabulated against the
+input transition at the pin. The transition that the driving cell of the
+constraints gives at the ports is 19.8 ps at SS, 13.4 ps at TT and 10.1 ps at
+FF on ``clk``, and 24.6 ps, 16.6 ps and 12.6 ps on ``pclk`` (run 05). At these
+transitions the rising arcs of the run 05 models read as listed below, taken
+linearly between the table points.
+
+======  ==============  ==============  ==============  ==============
+Corner  ``clk`` min     ``clk`` max     ``pclk`` min    ``pclk`` max
+======  ==============  ==============  ==============  ==============
+SS      189.0 ps        226.2 ps        48.0 ps         56.3 ps
+TT      147.3 ps        174.9 ps        37.2 ps         43.8 ps
+FF      125.1 ps        148.1 ps        31.5 ps         37.1 ps
+======  ==============  ==============  ==============  ==============
+
+A tree builder that reads only the models takes its insertion delay from
+these arcs, and they do not match the measured arrivals. At SS the ``clk`` maximum lies 9.9
+ps above the measured mean, and the ``pclk`` maximum 6.6 ps below it. The
+model check (``make check-views``) compares the port arcs only, so these arcs
+are not checked against the layout, and the measured table governs where they
+differ. The models were written with the typical view of the SRAM macros at
+every corner, so every SS and FF arc that passes a macro is an estimate.
+
+Power
+=====
+
+Supply pins
+-----------
+
+The supply pins are ``VDD`` and ``VSS``, each a set of vertical straps on M9,
+the top layer of the block. They are listed below from the abstract LEF of run
+05 and the settings of the power grid.
+
+==================  ============================  ============================
+Item                ``VDD``                       ``VSS``
+==================  ============================  ============================
+Layer               M9                            M9
+Straps              39                            40
+Width               1.96 µm                       1.96 µm
+Pitch per net       6.0 µm                        6.0 µm
+Centres             x = 7.74 to 235.74 µm         x = 4.74 to 238.74 µm
+Extent              y = 1.550 to 159.309 µm       y = 2.151 to 159.309 µm
+==================  ============================  ============================
+
+``VDD`` and ``VSS`` alternate every 3.0 µm, which leaves 1.04 µm between
+neighbouring straps. The horizontal M8 straps below them (1.96 µm wide, 5.94
+µm per net) and the M5 straps over the rails and the macros are internal and
+lie under the obstructions of the abstract.
+
+The straps stop 2.151 µm below the north edge and 1.550 µm (``VDD``) or 2.151
+µm (``VSS``) above the south edge. The straps of stacked instances line up in
+x but do not touch, with gaps of 3.701 µm for ``VDD`` and 4.302 µm for ``VSS``.
+The chip may join them across the gap on M9 with the same x and width, but the
+IR figures of the block do not count on it.
+
+Bump alignment of the IR analysis
+---------------------------------
+
+The static IR analysis of the sign-off feeds each rail at points on its M9
+straps under an assumed bump array. The bump script generates the points from
+the final DEF into the power sources of the sign-off configuration. The array
+is listed below.
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+Bump                16 µm, every 50 µm in x and y for each rail
+``VDD`` centres     (25 + 50 i, 25 + 50 j) µm from the die origin
+``VSS`` centres     (50 i, 50 j) µm from the die origin
+Feed points         at y − 6, y and y + 6 µm of the bump centre, on every
+                    strap of the rail whose centre lies within 8 µm of the
+                    bump centre in x, and at least 1 µm inside the strap ends
+Bumps counted       every bump whose pad reaches into the die, also those
+                    that straddle its edge
+Points              126 on ``VDD``, 121 on ``VSS`` (run 03)
+==================  ==========================================================
+
+In the column the instances stand 161.46 µm apart, which is not a multiple of
+50 µm. A bump array that runs on over the column meets the instances at
+different offsets in y (0, 11.46, 22.92, 34.38, 45.84, 7.30, 18.76 and 30.22
+µm for instances 0 to 7 when the top one is aligned), so at most one instance
+in the column has the alignment that was analysed. Other alignments have not
+been analysed.
+
+IR budget
+---------
+
+The limit is a static drop of 2% of 0.63 V, that is 12.6 mV per rail. The
+sign-off measures it from the feed points, held at the nominal supply, to
+every cell, so the whole 2% is the block's own budget and the chip grid, the
+bumps and the package take no share of it. The chip holds the feed points at
+the nominal supply within a budget of its own, on top of the block's 2%. If
+the chip were held to a single 2% from the bumps to the cells, its grid would
+be left with what the block does not use, 0.50% on ``VDD`` and 0.04% on
+``VSS`` in run 03 (est.), which is no workable share.
+
+Power figures
+-------------
+
+The power and IR figures are listed below. They were measured by the
+sign-off in run 03 and were not measured again on run 05. All of them rest on
+the stated macro power and the typical-only SRAM model.
+
+==========================================  ========================  =====
+Figure                                      Value                     Run
+==========================================  ========================  =====
+Power at SS, workload activity              124.3 mW (est.)           03
+Macro power within it                       95.2 mW (est.)            03
+Supply current at 0.63 V                    197 mA (est.)             03
+Column of eight instances                   994 mW, 1.58 A (est.)     03
+Static IR drop, ``VDD``                     1.50 %, 9.5 mV (est.)     03
+Static IR drop, ``VSS``                     1.96 %, 12.3 mV (est.)    03
+==========================================  ========================  =====
+
+The current is the power divided by 0.63 V, and the column figures are eight
+times those of one instance. The ``VSS`` drop peaks at the west end of a row
+in the pin channel between ``dwk_bank[0]`` and ``dwk_bank[1]``, where the rows
+end just short of a supply pick-up strap. Run 05 adds a pick-up strap of each
+net at every row end cut by a macro or the chain column, and the figures above
+do not include it.
+
+Resets
+======
+
+Each clock domain has its own active-low reset pin on the west edge:
+``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. Each reset asserts
+asynchronously and is released through a two-flop synchronizer followed by two
+ordinary flops of its domain, from the last of which every register of the
+domain is reset synchronously. ``n_tready``, ``s_tvalid`` and ``pready`` go
+low at once when their reset asserts. The registers of a domain take their
+reset values at the third rising edge of its clock after its reset pin falls,
+also for a pulse shorter than a clock period, so both clocks must run while
+the resets are applied and released.
+
+``rst_n`` is a column reset. The chip gives it to all eight instances and to
+the source and sink at both ends of the column together, because a core reset
+discards the beats held in an instance and can cut one packet on each chain
+port. The APB bridge must be reset by the same ``presetn``, because
+``pready`` falls with ``presetn`` through the synchronizer's clear on an
+untimed path, and the bridge may sample it only after the release. The two
+resets may be released in either order. A sequence for power-up is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Step
+     - Action
+     - Wait
+   * - 1
+     - Hold ``rst_n`` and ``presetn`` low, ``scan_en`` and ``scan_mode`` at
+       0, and start ``clk`` and ``pclk``.
+     - at least three cycles of each clock
+   * - 2
+     - Release ``presetn``.
+     - ``pready`` high, no later than the sixth rising edge of ``pclk``
+   * - 3
+     - Write CHAIN of each instance (INSTANCE_ID, OUT_DEST) over APB.
+     - none
+   * - 4
+     - Release ``rst_n`` to every instance and both ends of the column.
+     - ``n_tready`` high, about 60 and never more than 80 ``clk`` cycles
+       with ``pclk`` at 10 ns
+   * - 5
+     - Load weights and write SHAPE, CTRL and START, as the Scapolite-RBE
+       Interface Specification gives.
+     - TAKEN in STATUS
+
+After the release of ``rst_n``, ``n_tready`` stays low until the core has
+fetched its copy of CHAIN. A beat offered earlier waits and is then routed by
+the fetched ID. A CHAIN written after step 4 reaches the core as well, but
+until then every packet passes the instance. The behaviour of each reset
+alone is given in the Scapolite-RBE Interface Specification, section Resets.
+
+Scan
+====
+
+Chains and modes
+----------------
+
+The macro has full scan with 16 chains. Each chain starts at a falling-edge
+input retiming flop and ends at a falling-edge output retiming flop, with L
+scan flops between them. A bit driven after rising edge e is delivered after
+edge e + L + 1. The chains of run 05 are listed below, as the flow recorded
+them when it stitched them.
+
+=========  ========  ==================  ==================  ====================
+Chains     Clock     Scan flops L        Flops in all        Shift cycles, in to
+                                                             out (L + 1)
+=========  ========  ==================  ==================  ====================
+0 to 14    ``clk``   1,295 each          1,297 each          1,296
+15         ``pclk``  161                 163                 162
+=========  ========  ==================  ==================  ====================
+
+The settings of mode shift are listed below. In mode func the chip holds
+``scan_en`` and ``scan_mode`` at 0, and ``scan_out`` then reads 0.
+
+============================  ================================================
+Signal                        Mode shift
+============================  ================================================
+``scan_en``, ``scan_mode``    1
+``rst_n``, ``presetn``        1, held by the tester
+``clk``, ``pclk``             5 ns
+``scan_in``                   driven 3.5 to 5.0 ns after a rising edge of its
+                              chain's clock at the pins
+``scan_out``                  strobed 3.5 to 5.0 ns after a rising edge of its
+                              chain's clock at the pins
+============================  ================================================
+
+Scan port timing
+----------------
+
+The Liberty models were written under the constraints of mode func, in which
+``scan_in`` and ``scan_out`` are gated off, so they carry no timing of the
+scan ports in mode shift. The chip times the scan ports with the hand-off
+constraints of mode shift on the netlist and parasitics, and the figures of
+the macro alone are listed below as worst slack over the 16 ports at each
+check, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 16 16 26
+
+   * - Corner
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - ``scan_out`` setup
+     - ``scan_out`` hold
+     - Window held, 3.5 to 5.0 ns
+   * - SS
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - TT
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - FF
+     - open
+     - open
+     - open
+     - open
+     - open
+
+A cell marked open holds a figure that has not been measured. ``make
+scan-window`` times these checks on the routed layout of run 05 at SS, TT
+and FF and writes them to ``reports/scan_window.txt`` in the layout's build
+folder, and the table takes its figures from that report.
+
+Keep-outs and routing
+=====================
+
+The abstract LEF obstructs M1 to M8 over the whole die. Each M4 and M5 pin
+has a cut-out in the obstruction of its own layer, as wide as the layer's
+spacing on the sides that face into the die, so that it can be reached from
+its edge. The chip therefore reaches each west pin on M4 from the west and
+the chain pins at the ends of the column on M5 from the north or south, and
+routes nothing over the die on M1 to M8.
+
+M9 carries the supply straps of the block, and the abstract does not obstruct
+it between them. The chip places no signal on M9 over the die, because the
+block was extracted and timed with nothing on M9 but its own straps. A
+routing blockage on M9 over the die, outside the straps, keeps the chip's
+router off it. The chip may extend the straps across the gaps between
+instances, as `Supply pins`_ states, and lands its bumps on the straps
+through V9.
+
+The core lies 3.24 µm inside the die east and west and 2.16 µm north and
+south. The block holds no cells in that margin. Chip-level DRC with the macro
+placed has not been run.
+
+Column timing
+=============
+
+The chain crossings between two abutted instances are timed on the Liberty
+models by ``make column-timing``, setup at SS and hold at FF, with a clock
+skew of 60 ps between the two instances. Its report of run 05
+(``reports/column_timing.txt`` in the layout's build folder) gives the figures
+below.
+
+=====================  ===========  ===========================================  =======
+Check                  Worst slack  Crossing                                     Result
+=====================  ===========  ===========================================  =======
+Setup at SS, 60 ps     −69.7 ps     ``n_tready`` of the lower instance to         fail
+                                    ``s_tready`` of the upper one
+Hold at FF, 60 ps      +38.5 ps     ``s_tdata[41]`` to ``n_tdata[41]``           pass
+=====================  ===========  ===========================================  =======
+
+The skew is added to the clock uncertainty of the constraints, which gives
+80 ps for setup and 68 ps for hold, and the 5% derates and the
+``BUFx4_ASAP7_75t_R`` driver of the constraints are kept. No chain crossing
+passes a macro, so these figures do not rest on the SRAM model.
+
+Two of the 75 crossings fail setup, both of them handshake signals:
+``n_tready`` to ``s_tready`` at −69.7 ps and ``s_tvalid`` to ``n_tvalid`` at
+−61.7 ps. Every crossing meets hold. The column is therefore not shown to
+run at 714 ps at SS with 60 ps of skew between neighbouring instances, and
+this item is open.
+
+Hand-off views
+==============
+
+The hand-off views are written by ``make views`` into ``views/`` of the
+layout's build folder and are listed below. Every view of the hand-off comes
+from run 05, a build from a clean checkout whose commit the Run record
+gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 16 38
+
+   * - View
+     - File
+     - Make target
+     - Source
+   * - GDS
+     - ``rbe.gds``
+     - ``make views``
+     - the final GDS of ``make layout`` with the cell layouts merged. The 17
+       SRAM macros are black boxes with their LEF pins only, because the kit
+       has no layout for them, so the chip merges their layouts.
+   * - Abstract LEF
+     - ``rbe.lef``
+     - ``make views``
+     - the routed database, pins as placed, M9 supply straps, obstructions
+       on M1 to M8
+   * - Liberty, SS, TT and FF
+     - ``rbe_SS.lib``, ``rbe_TT.lib``, ``rbe_FF.lib``
+     - ``make views``
+     - the routed database, one session per corner, constraints of mode func
+       without the input drivers
+   * - Netlist
+     - ``rbe.v``
+     - ``make views``
+     - the netlist after the ECO stage
+   * - SPEF, SS, TT and FF
+     - ``rbe_SS.spef``, ``rbe_TT.spef``, ``rbe_FF.spef``
+     - ``make views``
+     - extraction of the routed database at each corner
+   * - SDC of each mode
+     - ``rbe_func.sdc``, ``rbe_shift.sdc``
+     - ``make views``
+     - the constraints of mode func and mode shift for the routed macro
+   * - Pin order
+     - ``rbe_pins.csv``
+     - ``make views``
+     - the routed database, as `Pin order view`_ gives it
+   * - Reference model
+     - ``reference/``
+     - ``make views``
+     - the bit-exact Python reference model with one test case
+
+The views are judged before hand-off by ``make check-views`` (Liberty models
+against full timing within 5 ps or 2%), ``make check-pins`` and the sign-off
+of the same run. In run 03 the models lay within 0.99 ps (SS), 0.91 ps (TT)
+and 0.71 ps (FF) of full timing.
+
+Open items
+==========
+
+The items below are open or unchecked at hand-off.
+
+- The column misses setup at SS on the two handshake crossings with 60 ps of
+  skew between neighbours, as `Column timing`_ gives it.
+- The IR analysis assumed one alignment of the bump array, which at most one
+  instance of the column has.
+- The west pins of three instances of every four lie off a column-wide M4
+  track grid. Routing to them has not been tried.
+- The insertion delay arcs of the Liberty models differ from the measured
+  arrivals and are not checked against the layout.
+- The power and IR figures come from run 03 and are estimates. The ``VSS``
+  drop leaves 0.04 % of margin (est.).
+- The timing of the scan ports in mode shift is not in the Liberty models.
+- The abstract leaves M9 open between the straps, so the chip adds its own
+  blockage there. Chip-level DRC and routing with the abstract have not been
+  run.
