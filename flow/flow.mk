@@ -13,7 +13,7 @@ COMMON_SETTINGS = \
     PLATFORM_DIR=$(PLATFORM_DIR) \
     FLOW_DIR=flow \
     RESULT_DIR=$(RBE_DIR) \
-    SDC_FILE=constraints/rbe_func.sdc
+    SDC_FILE=constraints/rbe_layout.sdc
 
 floorplan_SETTINGS = \
     NETLIST=$(SYNTH_DIR)/rbe.v \
@@ -285,7 +285,7 @@ check-floorplan: $(RBE_DIR)/7_place.odb
 # which the timer reports as a warning while the constraints are read.
 .PHONY: route-ci
 route-ci: $(RBE_DIR)/12_eco.odb
-	@env $(COMMON_SETTINGS) CHECK_STAGE=12_eco $(LAYOUT_RUN) flow/route_check.tcl \
+	@env $(COMMON_SETTINGS) SDC_FILE=constraints/rbe_func.sdc CHECK_STAGE=12_eco $(LAYOUT_RUN) flow/route_check.tcl \
 	    > $(LOG_DIR)/12_eco_ci.log 2>&1; status=$$?; \
 	    grep -h "^route-ci:\|^Error" $(LOG_DIR)/12_eco_ci.log; \
 	    unmatched=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\(not found\|does nothing\)" $(LOG_DIR)/12_eco_ci.log); \
