@@ -359,3 +359,9 @@ signoff:
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Integration checks
+# ------------------------------------------------------------------------------
+
+include flow/column.mk flow/integration.mk
