@@ -212,10 +212,6 @@ $(VIEW_DIR)/rbe.v: $(RBE_DIR)/final.def
 	@mkdir -p $(@D)
 	cp $(RBE_DIR)/final.v $@
 
-$(VIEW_DIR)/rbe_%.sdc: constraints/rbe_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 # The timing models are written without the outside drivers, which the model
 # writer would count into every arc.
 $(VIEW_DIR)/model/rbe_func.sdc: constraints/rbe_func.sdc
@@ -243,6 +239,36 @@ $(VIEW_DIR)/rbe_%.lib $(VIEW_DIR)/rbe_%.spef: $(RBE_DIR)/final.def $(VIEW_DIR)/m
 	    VIEW_TOOL_SETTINGS='$(LAYOUT_VIEW_SETTINGS)' \
 	    $(LAYOUT_RUN) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(LOG_DIR)/views_$*.log
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR := $(RBE_DIR)/handoff
+STA_THREADS ?= 4
+STA_RUN      = $(STA_TOOL) -threads $(STA_THREADS)
+
+timing_SETTINGS = \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
+    TIMING_NETLIST=$(VIEW_DIR)/rbe.v
+
+# Mean register clock arrivals under the committed constraints of one mode, at
+# SS for the -max delays and at FF for the -min delays
+define handoff_arrivals
+$(HANDOFF_DIR)/rbe_$(1)_$(2).txt: constraints/rbe_$(1).sdc $(VIEW_DIR)/rbe.v $(VIEW_DIR)/rbe_$(2).spef \
+                                  flow/handoff_sdc.tcl flow/timing_load.tcl
+	@mkdir -p $$(@D) $(LOG_DIR)
+	env $(timing_SETTINGS) TIMING_CORNER=$(2) TIMING_SPEF=$(VIEW_DIR)/rbe_$(2).spef HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	    $$(STA_RUN) -no_splash -exit flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/handoff_$(1)_$(2).log; exit 1; }
+	@grep -h "^handoff_sdc:" $(LOG_DIR)/handoff_$(1)_$(2).log
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(eval $(call handoff_arrivals,$(mode),$(corner)))))
+
+$(VIEW_DIR)/rbe_%.sdc: constraints/rbe_%.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/rbe_%_SS.txt $(HANDOFF_DIR)/rbe_%_FF.txt
+	@mkdir -p $(@D)
+	python3 flow/handoff_sdc.py --sdc $< --slow $(word 3,$^) --fast $(word 4,$^) --out $@
 
 # ------------------------------------------------------------------------------
 # Pictures, checks and early sign-off
@@ -311,6 +337,20 @@ check-views: $(VIEW_FILES)
 
 check-pins: $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe_pins.csv
 	python3 scripts/check_pins.py $< --pins $(VIEW_DIR)/rbe_pins.csv
+
+# Each hand-off SDC read alone on the routed layout, and its port slacks
+# against those of the committed SDC, setup at SS and hold at FF. rst_n is
+# accepted: it reaches s_tvalid under the reset bound, which leaves the clock
+# latency out, while the hand-off output delay of s_tvalid has the clk arrival
+# taken off, so that one path is looser by that arrival in the hand-off SDC.
+CHECK_SDC_ACCEPT = rst_n
+
+.PHONY: check-sdc
+check-sdc: $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc) $(VIEW_DIR)/rbe_SS.spef $(VIEW_DIR)/rbe_FF.spef \
+           scripts/check_handoff_sdc.py scripts/check_handoff_sdc.tcl
+	python3 scripts/check_handoff_sdc.py --handoff-dir $(VIEW_DIR) --committed-dir constraints --modes '$(VIEW_MODES)' \
+	    --views $(VIEW_DIR) --netlist $(VIEW_DIR)/rbe.v --platform $(PLATFORM_DIR) \
+	    --accept '$(CHECK_SDC_ACCEPT)' --sta '$(STA_RUN)' --work $(RBE_DIR)/check_sdc
 
 check-clock: $(RBE_DIR)/final.def
 	python3 scripts/check_clock.py --reports $(RBE_DIR)/reports --stage 12_eco --database $(RBE_DIR)/12_eco.odb \
