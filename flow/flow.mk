@@ -271,6 +271,19 @@ $(VIEW_DIR)/rbe_%.sdc: constraints/rbe_%.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/
 	python3 flow/handoff_sdc.py --sdc $< --slow $(word 3,$^) --fast $(word 4,$^) --out $@
 
 # ------------------------------------------------------------------------------
+# Scan port window in mode shift
+# ------------------------------------------------------------------------------
+
+SCAN_TESTER_WINDOW_PS = 3500 5000
+
+.PHONY: scan-window
+scan-window: $(VIEW_DIR)/rbe.v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rbe_$(corner).spef) \
+             constraints/rbe_shift.sdc scripts/scan_window.py scripts/scan_window.tcl flow/timing_load.tcl
+	python3 scripts/scan_window.py --sdc constraints/rbe_shift.sdc --views $(VIEW_DIR) --netlist $(VIEW_DIR)/rbe.v \
+	    --platform $(PLATFORM_DIR) --corners '$(VIEW_CORNERS)' --tester $(SCAN_TESTER_WINDOW_PS) \
+	    --sta '$(STA_RUN)' --work $(RBE_DIR)/scan_window --out $(RBE_DIR)/reports/scan_window.txt
+
+# ------------------------------------------------------------------------------
 # Pictures, checks and early sign-off
 # ------------------------------------------------------------------------------
 
