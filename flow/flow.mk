@@ -197,9 +197,16 @@ views_SETTINGS = \
     VIEW_SUPPLY_LAYER=M9 \
     VIEW_OBSTRUCTION_LAYERS='M1 M2 M3 M4 M5 M6 M7 M8'
 
+REFERENCE_DIR  := $(VIEW_DIR)/reference
+REFERENCE_CASE := arith_16x16k3
+
+REFERENCE_FILES = $(addprefix $(REFERENCE_DIR)/,rbe_model.py run_case.py README.rst) \
+                  $(addprefix $(REFERENCE_DIR)/cases/$(REFERENCE_CASE)/,config.hex weights.hex acts.hex out.hex)
+
 VIEW_FILES = $(VIEW_DIR)/rbe.gds $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe.v $(VIEW_DIR)/rbe_pins.csv \
              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rbe_$(corner).lib $(VIEW_DIR)/rbe_$(corner).spef) \
-             $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc)
+             $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc) \
+             $(REFERENCE_FILES)
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -269,6 +276,22 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(eval $(call handoff_arriva
 $(VIEW_DIR)/rbe_%.sdc: constraints/rbe_%.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/rbe_%_SS.txt $(HANDOFF_DIR)/rbe_%_FF.txt
 	@mkdir -p $(@D)
 	python3 flow/handoff_sdc.py --sdc $< --slow $(word 3,$^) --fast $(word 4,$^) --out $@
+
+# ------------------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------------------
+
+$(REFERENCE_DIR)/rbe_model.py: model/rbe_model.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REFERENCE_DIR)/%: views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REFERENCE_DIR)/cases/%: tests/cases/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Scan port window in mode shift
