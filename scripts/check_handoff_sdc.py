@@ -50,8 +50,9 @@ def run_session(args, mode, side, sdc, corner, delay):
 
 # Each port's slack difference against the common one of the ports that
 # share its direction and clock. A wrong number on any delay line stands out
-# from that offset, and a port under a bound without a clock, whose lines are
-# copied as they are, must not move at all.
+# from that offset, or moves the inputs and outputs of its clock by other than
+# opposite amounts, which one arrival of the clock must give. A port under a
+# bound without a clock, whose lines are copied as they are, must not move.
 def compare(handoff, committed, tolerance, accepted):
     faults = []
     waived = []
@@ -82,6 +83,12 @@ def compare(handoff, committed, tolerance, accepted):
             if abs(difference - offset) > tolerance:
                 fault = f"{port} moves by {difference:+.2f} ps, the {direction}s of {clock} by {offset:+.2f} ps"
                 (waived if port in accepted else faults).append(fault)
+    for clock in sorted({clock for _, clock in offsets if clock != "none"}):
+        if ("input", clock) in offsets and ("output", clock) in offsets:
+            moved_in, moved_out = offsets[("input", clock)][0], offsets[("output", clock)][0]
+            if abs(moved_in + moved_out) > tolerance:
+                faults.append(f"inputs of {clock} move by {moved_in:+.2f} ps and outputs by {moved_out:+.2f} ps, "
+                              "not by opposite amounts")
     return rows, offsets, faults, waived
 
 
