@@ -96,17 +96,22 @@ def main():
     lines += ["", "Window at the pins, tester delay after the rising edge at the clock pin", "",
               f"{'Corner':8s}{'scan_in from':>14s}{'to':>9s}{'scan_out from':>15s}{'to':>9s}"
               f"  Holds {earliest / 1000:.1f} to {latest / 1000:.1f} ns"]
+    misses = []
     for corner, window in windows.items():
         holds = all(window[ports]["earliest"] <= earliest and window[ports]["latest"] >= latest
                     for ports in ("scan_in", "scan_out"))
         lines.append(f"{corner:8s}{window['scan_in']['earliest']:14.2f}{window['scan_in']['latest']:9.2f}"
                      f"{window['scan_out']['earliest']:15.2f}{window['scan_out']['latest']:9.2f}  "
                      + ("yes" if holds else "no"))
+        if not holds:
+            misses.append(corner)
 
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 0
+    print(f"scan-window: the window of {earliest / 1000:.1f} to {latest / 1000:.1f} ns "
+          + (f"fails at {' '.join(misses)}" if misses else "holds at every corner"))
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
