@@ -405,7 +405,8 @@ early: $(RBE_DIR)/7_place.odb
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_STEPS := scan-sim xcheck check-floorplan check-views check-pins check-clock check-vt
+SIGNOFF_STEPS := scan-sim xcheck check-floorplan check-views check-pins check-sdc check-clock check-vt \
+                 scan-window column-timing clock-arrival
 
 # Rebuilds what is stale, from synthesis to the ECO stage, GDS and views, then
 # runs the project's own checks and the sign-off command on this layout. Only
