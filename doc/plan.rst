@@ -305,6 +305,15 @@ clock-to-output and wire from the south output register to a south pin.
 ``n_tready`` and ``s_tvalid`` come from registers, and ``s_tready`` drives
 only the control of the south stage.
 
+The block budgets do not add up across the boundary of two abutted
+instances, where a crossing runs from a register in one to a register in the
+other within one period. With 20 ps of uncertainty and the skew limit of
+60 ps between instances, the two insides may take 714 − 20 − 60 = 634 ps
+together. The layout constraints therefore hold each chain port to an
+outside of 380 ps, which leaves each inside 714 − 20 − 380 = 314 ps and two
+of them 628 ps. Sign-off keeps the budgets of the table, and the column
+timing of two instances by their models checks the crossings.
+
 The timing exceptions are listed below, each with its reason. No other
 exception is used, and no multicycle path exists in the functional logic.
 
@@ -472,8 +481,11 @@ long edges north and south::
 
 The core is 224 µm × 150 µm (33,600 µm², 62.7% filled). The die outline is
 the core outline, so the aspect ratio and the pin positions hold for both.
-The floorplan script sizes the core from the synthesized netlist instead of
-the estimate, and the outline it builds is given in `Floorplan as built`_.
+The outline was sized from the synthesized netlist and is frozen with the
+RTL at a die of 242.19 µm × 161.46 µm and a core of 235.71 µm × 157.14 µm,
+which the floorplan script sets as fixed values. It stops when a netlist
+would fill more than 64.5 % of that core. The outline is given in
+`Floorplan as built`_.
 
 Drawing
 -------
@@ -666,7 +678,9 @@ The supply mesh is on M8 and M9, and signals route on M1 to M7. The M1 and M2
 rails follow the rows, and via stacks reach the mesh only at its nodes. M5
 straps over each macro reach its M4 supply pins. The M9 straps run north to
 south and are the block's supply pins, so they line up between stacked
-instances. The straps are listed below.
+instances. Thin M5 straps under the M9 straps pick up the rails, and each
+row end that a macro or the chain column cuts gets a strap of every net that
+has none within 0.6 µm inside the row. The straps are listed below.
 
 =====  ==========  ======  =============  ===============================================
 Layer  Direction   Width   Pitch per net  Placement
