@@ -297,3 +297,31 @@ listed below.
      - At 8/8 k=3 (P = 24) no read meets a write of the same word on one
        edge, and the results stay bit-exact at one group every P cycles.
      - ``test=shapes`` (8/8 k=3, 8/24 k=3, 8/40 k=5)
+
+Findings after the review
+=========================
+
+The column timing of two abutted instances found one case that the review
+had not raised. It is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (run, passed)
+   * - B5
+     - The chain budgets of 250 ps on each side leave each inside 444 ps,
+       and two insides do not fit in one period across the shared edge. With
+       60 ps of skew between instances, ``n_tready`` to ``s_tready`` missed
+       setup by 69.7 ps and ``s_tvalid`` to ``n_tvalid`` by 61.7 ps at SS,
+       where hold repair had also sized three port buffers to delay cells.
+     - high
+     - The layout holds the chain ports to an outside of 380 ps, so that two
+       insides take at most 628 ps of the 634 ps left. Sign-off keeps the
+       block budgets.
+     - ``make column-timing`` on the models of run 05: setup +151.7 ps at
+       SS, hold +14.9 ps at FF
