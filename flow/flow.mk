@@ -375,11 +375,11 @@ check-pins: $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe_pins.csv
 	python3 scripts/check_pins.py $< --pins $(VIEW_DIR)/rbe_pins.csv
 
 # Each hand-off SDC read alone on the routed layout, and its port slacks
-# against those of the committed SDC, setup at SS and hold at FF. rst_n is
-# accepted: it reaches s_tvalid under the reset bound, which leaves the clock
-# latency out, while the hand-off output delay of s_tvalid has the clk arrival
-# taken off, so that one path is looser by that arrival in the hand-off SDC.
-CHECK_SDC_ACCEPT = rst_n
+# against those of the committed SDC, setup at SS and hold at FF. rst_n and the
+# outputs that it gates, n_tready and s_tvalid, are accepted: their worst paths
+# run under the reset bound, which leaves the clock latency out in both files,
+# so they do not move with the clock arrival as the other ports do.
+CHECK_SDC_ACCEPT = rst_n n_tready s_tvalid
 
 .PHONY: check-sdc
 check-sdc: $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc) $(VIEW_DIR)/rbe_SS.spef $(VIEW_DIR)/rbe_FF.spef \

@@ -13,6 +13,7 @@ RULE = "# " + "-" * 78
 ARRIVAL_VARIABLE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 HELPER_SOURCE = re.compile(r"^\s*source\s+\S*sdc\.tcl\s*$")
 PORT_DELAY = re.compile(r"^(\s*set_(?:input|output)_delay\s+)\{\*\}\$(\w+)(\s+)-(max|min)(\s+)(-?\d+(?:\.\d+)?)(\s.*)$")
+RESET_BOUND = re.compile(r"^\s*set_max_delay\s+(\d+(?:\.\d+)?)\s+-ignore_clock_latency\s+-from\s+(\[get_ports\s.*\])\s*$")
 UNRESOLVED = ("at_mean_arrival", "mean_clock_arrival", "-reference_pin", "{*}$", "source ")
 
 
@@ -33,6 +34,7 @@ def read_arrivals(path):
 def convert(lines, slow, fast):
     variables = {}
     body = []
+    outputs = []
     for number, line in enumerate(lines, 1):
         match = ARRIVAL_VARIABLE.match(line)
         if match:
@@ -53,6 +55,20 @@ def convert(lines, slow, fast):
             # captured later by it, which leaves it less external delay.
             shift = arrivals[clock][0] if "input" in head else -arrivals[clock][0]
             body.append((head, clock, kind, float(value) + shift, tail))
+            if "output" in head and kind == "max":
+                outputs.append((clock, tail.strip()))
+            continue
+        match = RESET_BOUND.match(line)
+        if match:
+            # A bound that ignores clock latency counts the output delay from
+            # the ideal edge, where the committed delay had the arrival in it.
+            # Each output then gets the bound less its clock's arrival, so the
+            # reset-to-output paths keep the committed required time.
+            body.append(line)
+            bound, ports = match.groups()
+            for clock, tail in outputs:
+                body.append(f"set_max_delay {float(bound) - slow[clock][0]:.2f} -ignore_clock_latency "
+                            f"-from {ports} -to {tail}")
             continue
         if any(word in line for word in UNRESOLVED) and not line.lstrip().startswith("#"):
             raise ValueError(f"line {number}: not resolved: {line.strip()}")
