@@ -96,8 +96,9 @@ set_output_delay {*}$apb  -min 0    [get_ports {scan_out[15]}]
 # Resets
 # ------------------------------------------------------------------------------
 
-# rst_n and presetn are asynchronous and reach only the clear and set pins of
-# the reset synchronizers, so they get a bound of one core period and no hold check.
+# rst_n and presetn are asynchronous. They reach the clear and set pins of the
+# reset synchronizers and the gates that drop n_tready, s_tvalid and pready at
+# once, so they get a bound of one core period and no hold check.
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
