@@ -21,9 +21,10 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. Run 03 is the signed-off layout, which run 04 judged again. Run 05 is
-the layout from which the hand-off views are taken, and the figures marked
-run 05 were measured on it. A figure marked (est.) rests on the typical-only
+record. Run 03 is the layout signed off by run 04. Runs 05 and 06 built the
+same closure layout, run 05 from the working tree at commit 7801353 and run 06
+from a clean checkout of commit a7b2f65, and the figures marked run 05 or
+run 06 were measured on it. A figure marked (est.) rests on the typical-only
 timing model of the SRAM macros or on the stated macro power of 1.5 mW and
 1.0 mW, and is an estimate.
 
@@ -400,32 +401,31 @@ bumps and the package take no share of it. The chip holds the feed points at
 the nominal supply within a budget of its own, on top of the block's 2%. If
 the chip were held to a single 2% from the bumps to the cells, its grid would
 be left with what the block does not use, 0.50% on ``VDD`` and 0.04% on
-``VSS`` in run 03 (est.), which is no workable share.
+``VSS`` in run 03 (est.), and 0.50% and 0.74% in run 06 (est.), which is no
+workable share.
 
 Power figures
 -------------
 
 The power and IR figures are listed below. They were measured by the
-sign-off in run 03 and were not measured again on run 05. All of them rest on
+sign-off in runs 03 and 06 as marked. All of them rest on
 the stated macro power and the typical-only SRAM model.
 
 ==========================================  ========================  =====
 Figure                                      Value                     Run
 ==========================================  ========================  =====
-Power at SS, workload activity              124.3 mW (est.)           03
+Power at SS, workload activity              125.4 mW (est.)           06
 Macro power within it                       95.2 mW (est.)            03
 Supply current at 0.63 V                    197 mA (est.)             03
 Column of eight instances                   994 mW, 1.58 A (est.)     03
-Static IR drop, ``VDD``                     1.50 %, 9.5 mV (est.)     03
-Static IR drop, ``VSS``                     1.96 %, 12.3 mV (est.)    03
+Static IR drop, ``VDD``                     1.50 %, 9.5 mV (est.)     06
+Static IR drop, ``VSS``                     1.26 %, 7.9 mV (est.)     06
 ==========================================  ========================  =====
 
 The current is the power divided by 0.63 V, and the column figures are eight
-times those of one instance. The ``VSS`` drop peaks at the west end of a row
-in the pin channel between ``dwk_bank[0]`` and ``dwk_bank[1]``, where the rows
-end just short of a supply pick-up strap. Run 05 adds a pick-up strap of each
-net at every row end cut by a macro or the chain column, and the figures above
-do not include it.
+times those of one instance. In run 06 the ``VDD`` drop peaks inside
+``pp_ram`` and the ``VSS`` drop inside ``res_bank[3]``, after the pick-up
+straps at the row ends removed the row-end peak of run 03 (1.96 %).
 
 Resets
 ======
@@ -537,28 +537,27 @@ check, in ps.
      - ``scan_out`` hold
      - Window held, 3.5 to 5.0 ns
    * - SS
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 2,269.9
+     - 989.7
+     - 677.5
+     - 1,139.9
+     - yes
    * - TT
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 2,329.3
+     - 985.2
+     - 779.7
+     - 1,092.0
+     - yes
    * - FF
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 2,367.3
+     - 984.2
+     - 829.3
+     - 1,064.5
+     - yes
 
-A cell marked open holds a figure that has not been measured. ``make
-scan-window`` times these checks on the routed layout of run 05 at SS, TT
-and FF and writes them to ``reports/scan_window.txt`` in the layout's build
-folder, and the table takes its figures from that report.
+The figures are those of run 06 from ``make scan-window``, which also gives
+the window at the pins per corner in ``reports/scan_window.txt`` of the
+layout's build folder.
 
 Keep-outs and routing
 =====================
@@ -594,21 +593,23 @@ below.
 =====================  ===========  ===========================================  =======
 Check                  Worst slack  Crossing                                     Result
 =====================  ===========  ===========================================  =======
-Setup at SS, 60 ps     −69.7 ps     ``n_tready`` of the lower instance to         fail
-                                    ``s_tready`` of the upper one
-Hold at FF, 60 ps      +38.5 ps     ``s_tdata[41]`` to ``n_tdata[41]``           pass
+Setup at SS, 60 ps     +151.7 ps    ``s_tvalid`` of the upper instance to        pass
+                                    ``n_tvalid`` of the lower one
+Hold at FF, 60 ps      +14.9 ps     ``s_tdata[1]`` to ``n_tdata[1]``             pass
 =====================  ===========  ===========================================  =======
+
+These are the figures of run 06. The layout holds each chain port to an
+outside of 380 ps, which the Scapolite-RBE Design Specification derives, so
+that two instances meet at the boundary.
 
 The skew is added to the clock uncertainty of the constraints, which gives
 80 ps for setup and 68 ps for hold, and the 5% derates and the
 ``BUFx4_ASAP7_75t_R`` driver of the constraints are kept. No chain crossing
 passes a macro, so these figures do not rest on the SRAM model.
 
-Two of the 75 crossings fail setup, both of them handshake signals:
-``n_tready`` to ``s_tready`` at −69.7 ps and ``s_tvalid`` to ``n_tvalid`` at
-−61.7 ps. Every crossing meets hold. The column is therefore not shown to
-run at 714 ps at SS with 60 ps of skew between neighbouring instances, and
-this item is open.
+All 75 crossings meet setup and hold. The same script failed with 300 ps of
+skew between the instances, and on the layout before the chain port margin it
+missed setup by 69.7 ps on ``n_tready`` to ``s_tready``.
 
 Hand-off views
 ==============
@@ -665,25 +666,24 @@ gives.
 
 The views are judged before hand-off by ``make check-views`` (Liberty models
 against full timing within 5 ps or 2%), ``make check-pins`` and the sign-off
-of the same run. In run 03 the models lay within 0.99 ps (SS), 0.91 ps (TT)
-and 0.71 ps (FF) of full timing.
+of the same run. In run 06 the models lay within 1.14 ps (SS), 0.80 ps (TT)
+and 0.63 ps (FF) of full timing.
 
 Open items
 ==========
 
 The items below are open or unchecked at hand-off.
 
-- The column misses setup at SS on the two handshake crossings with 60 ps of
-  skew between neighbours, as `Column timing`_ gives it.
 - The IR analysis assumed one alignment of the bump array, which at most one
   instance of the column has.
 - The west pins of three instances of every four lie off a column-wide M4
   track grid. Routing to them has not been tried.
 - The insertion delay arcs of the Liberty models differ from the measured
   arrivals and are not checked against the layout.
-- The power and IR figures come from run 03 and are estimates. The ``VSS``
-  drop leaves 0.04 % of margin (est.).
-- The timing of the scan ports in mode shift is not in the Liberty models.
+- The power and IR figures are estimates, because of the stated macro
+  power and the typical-only SRAM model.
+- The timing of the scan ports in mode shift is not in the Liberty models,
+  only in `Scan port timing`_.
 - The abstract leaves M9 open between the straps, so the chip adds its own
   blockage there. Chip-level DRC and routing with the abstract have not been
   run.
