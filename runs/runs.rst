@@ -62,9 +62,30 @@ the figure was not measured.
      - 0 router, 0 deck
      - 14,149 cells, 11,470 macros
 
+   * - 05
+     - 7801353
+     - GDS, views, full sign-off, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +3.2
+     - 0
+     - 0 router, 0 deck
+     - 14,083 cells, 11,470 macros
+   * - 06
+     - a7b2f65
+     - make signoff from a clean checkout, SIGNOFF PASS, check-sdc failed
+     - +22.4
+     - 0
+     - +3.2
+     - 0
+     - 0 router, 0 deck
+     - 14,083 cells, 11,470 macros
+
 Records:
 
 * `Run 01: trial netlist through placement <01_trial_placement.rst>`_
 * `Run 02: first routed layout and first full sign-off <02_first_signoff.rst>`_
 * `Run 03: full group period, grid repair and sign-off <03_period_and_grid.rst>`_
 * `Run 04: sign-off of the run 03 layout <04_signoff_pass.rst>`_
+* `Run 05: closure layout at the frozen outline <05_closure_layout.rst>`_
+* `Run 06: one-command sign-off from a clean checkout <06_clean_signoff.rst>`_
