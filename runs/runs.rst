@@ -80,6 +80,16 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,083 cells, 11,470 macros
+   * - 07
+     - 233a95a
+     - make signoff from a clean checkout, SIGNOFF PASS, 12 of 12 own checks;
+       signs off release 1.0
+     - +22.4
+     - 0
+     - +3.2
+     - 0
+     - 0 router, 0 deck
+     - 14,083 cells, 11,470 macros
 
 Records:
 
@@ -89,3 +99,4 @@ Records:
 * `Run 04: sign-off of the run 03 layout <04_signoff_pass.rst>`_
 * `Run 05: closure layout at the frozen outline <05_closure_layout.rst>`_
 * `Run 06: one-command sign-off from a clean checkout <06_clean_signoff.rst>`_
+* `Run 07: one-command sign-off of release 1.0 <07_release_signoff.rst>`_
