@@ -21,10 +21,13 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. Run 03 is the layout signed off by run 04. Runs 05 and 06 built the
-same closure layout, run 05 from the working tree at commit 7801353 and run 06
-from a clean checkout of commit a7b2f65, and the figures marked run 05 or
-run 06 were measured on it. A figure marked (est.) rests on the typical-only
+record. Run 03 is the layout signed off by run 04. Runs 05, 06 and 07 built
+the same closure layout, run 05 from the working tree at commit 7801353, run 06
+from a clean checkout of commit a7b2f65 and run 07, the run that signs off
+release 1.0, from a clean checkout of commit 233a95a. The views of the
+hand-off and every figure marked run 07 come from run 07. A figure marked
+with another run was measured on that run, and the Run record gives its
+layout. A figure marked (est.) rests on the typical-only
 timing model of the SRAM macros or on the stated macro power of 1.5 mW and
 1.0 mW, and is an estimate.
 
@@ -35,7 +38,7 @@ Outline
 -------
 
 The outline is frozen with the RTL. Its figures are listed below, as built in
-run 05.
+run 07.
 
 ==================  ==========================================================
 Item                Value
@@ -54,7 +57,7 @@ Pin map
 
 Every signal pin is a rectangle on M4 or M5 that touches the die edge, 0.192
 µm deep and 0.024 µm (one wire width) along the edge. The pins are listed
-below by edge, as placed in run 05. The east edge has no pins.
+below by edge, as placed in run 07. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +129,7 @@ Column         Content
 ``width_um``   extent of the pin along its edge in µm
 =============  ===============================================================
 
-In run 05 the view lists 270 pins (75 north, 75 south and 120 west), and the
+In run 07 the view lists 270 pins (75 north, 75 south and 120 west), and the
 pin check found no difference between it and the abstract LEF.
 
 Abutment
@@ -174,7 +177,7 @@ view, and passes only when all of the following hold:
 - the pin order view lists every signal pin of the abstract once, with the
   same direction, edge, layer, centre and width (within 0.1 nm), in order.
 
-In run 05 it found 272 pins, 75 north-south pairs and no fault, as it did in
+In run 07 it found 272 pins, 75 north-south pairs and no fault, as it did in
 run 03. It proves that the pins of two instances in orientation N meet at a
 shared edge. It does not check the orientation, the pitch of the stack, the
 supply straps or the track grid of the chip.
@@ -205,7 +208,7 @@ Insertion delay and skew
 ------------------------
 
 The arrival of the rising clock edge at every register clock pin and macro
-clock pin was measured on run 05 with ``make clock-arrival``. It times the
+clock pin was measured on run 07 with ``make clock-arrival``. It times the
 routed netlist with the parasitics of each corner, one corner per session,
 under the clocks and case analysis of mode func, with propagated clocks, the
 driving cell of the constraints at each port and no derate. The minimum, mean
@@ -230,78 +233,80 @@ listed below.
    * - SS
      - ``clk``
      - 19,480
-     - 203.5
-     - 216.3
-     - 231.4
-     - 27.9
-     - 192.5
+     - 201.0
+     - 220.2
+     - 230.2
+     - 29.2
+     - 191.4
    * - SS
      - ``pclk``
      - 173
-     - 57.4
-     - 62.9
-     - 63.8
-     - 6.4
-     - 53.9
+     - 58.5
+     - 61.0
+     - 61.9
+     - 3.4
+     - 54.4
    * - TT
      - ``clk``
      - 19,480
      - 157.0
-     - 167.3
-     - 178.4
-     - 21.4
-     - 149.6
+     - 171.1
+     - 179.6
+     - 22.6
+     - 150.1
    * - TT
      - ``pclk``
      - 173
-     - 43.4
-     - 47.6
-     - 48.5
-     - 5.1
-     - 40.9
+     - 44.2
+     - 46.3
+     - 47.1
+     - 2.9
+     - 41.3
    * - FF
      - ``clk``
      - 19,480
-     - 133.2
-     - 142.1
-     - 150.7
-     - 17.5
-     - 127.1
+     - 134.3
+     - 145.6
+     - 153.5
+     - 19.2
+     - 128.8
    * - FF
      - ``pclk``
      - 173
-     - 36.2
-     - 39.6
-     - 40.6
-     - 4.4
-     - 34.4
+     - 36.8
+     - 38.8
+     - 39.7
+     - 2.9
+     - 34.6
 
-The earliest and latest sinks in this table are registers at every corner,
-and without the macro clock pins every mean stays the same to 0.1 ps. The 18 macro
-clock pins alone arrive as listed below in the late analysis (run 05). Their
+The earliest and latest sinks in this table are registers, except the latest
+sink at SS, which is the clock pin of ``dwk_bank[1]`` (230.2 ps, the latest
+register at 229.4 ps). Without the macro clock pins every mean stays the same
+to 0.1 ps. The 18 macro
+clock pins alone arrive as listed below in the late analysis (run 07). Their
 load is that of the typical-only SRAM model at every corner, so the SS and FF
 figures are estimates.
 
 ======  ============  =============  ============
 Corner  Min (ps)      Mean (ps)      Max (ps)
 ======  ============  =============  ============
-SS      209.2 (est.)  217.0 (est.)   227.3 (est.)
-TT      163.2         168.0          175.8
-FF      139.2 (est.)  142.7 (est.)   148.9 (est.)
+SS      218.8 (est.)  225.2 (est.)   230.2 (est.)
+TT      169.0         174.5          177.9
+FF      142.9 (est.)  147.9 (est.)   151.3 (est.)
 ======  ============  =============  ============
 
 The chain budgets count from the mean register clock arrival of each
 instance. The cluster tree of the chip therefore takes each ``clk`` pin as a
-sink whose insertion delay is the mean above (216.3 ps at SS, 167.3 ps at TT
-and 142.1 ps at FF, run 05), and balances the eight instances on it. The
+sink whose insertion delay is the mean above (220.2 ps at SS, 171.1 ps at TT
+and 145.6 ps at FF, run 07), and balances the eight instances on it. The
 timing of the column in `Column timing`_ assumes at most 60 ps of skew
 between the ``clk`` pins of neighbouring instances. The ``pclk`` ports carry
 the 5 ns APB budgets, against which the ``pclk`` arrivals are small.
 
 The project's clock check (``make check-clock``), which applies the 5%
-derates of the constraints, gave on run 05 a latest late arrival of 243.0 ps
-and a skew of 26.2 ps over the 19,480 ``clk`` sinks at SS, against limits of
-380 ps and 60 ps. Run 03 gave the same figures.
+derates of the constraints, gave on run 07 a latest late arrival of 241.7 ps
+and a skew of 28.6 ps over the 19,480 ``clk`` sinks at SS, against limits of
+380 ps and 60 ps. Run 03 gave 243.0 ps and 26.2 ps.
 
 Insertion delay in the Liberty models
 -------------------------------------
@@ -309,22 +314,23 @@ Insertion delay in the Liberty models
 The Liberty models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, tabulated against the
 input transition at the pin. The transition that the driving cell of the
-constraints gives at the ports is 19.8 ps at SS, 13.4 ps at TT and 10.1 ps at
-FF on ``clk``, and 24.6 ps, 16.6 ps and 12.6 ps on ``pclk`` (run 05). At these
-transitions the rising arcs of the run 05 models read as listed below, taken
-linearly between the table points.
+constraints gives at the ports is 21.7 ps at SS, 14.7 ps at TT and 11.1 ps at
+FF on ``clk``, and 25.0 ps, 16.8 ps and 12.8 ps on ``pclk`` (run 07, from
+``make clock-arrival``). At these transitions the rising arcs of the run 07
+models read as listed below, taken linearly between the table points.
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` min     ``clk`` max     ``pclk`` min    ``pclk`` max
 ======  ==============  ==============  ==============  ==============
-SS      189.0 ps        226.2 ps        48.0 ps         56.3 ps
-TT      147.3 ps        174.9 ps        37.2 ps         43.8 ps
-FF      125.1 ps        148.1 ps        31.5 ps         37.1 ps
+SS      186.8 ps        224.0 ps        48.4 ps         54.4 ps
+TT      147.1 ps        175.6 ps        37.4 ps         42.3 ps
+FF      126.5 ps        150.5 ps        31.7 ps         36.1 ps
 ======  ==============  ==============  ==============  ==============
 
 A tree builder that reads only the models takes its insertion delay from
-these arcs, and they do not match the measured arrivals. At SS the ``clk`` maximum lies 9.9
-ps above the measured mean, and the ``pclk`` maximum 6.6 ps below it. The
+these arcs, and they do not match the measured arrivals. At SS the ``clk``
+maximum lies 3.8 ps above the measured mean, and the ``pclk`` maximum 6.6 ps
+below it. The
 model check (``make check-views``) compares the port arcs only, so these arcs
 are not checked against the layout, and the measured table governs where they
 differ. The models were written with the typical view of the SRAM macros at
@@ -381,7 +387,7 @@ Feed points         at y − 6, y and y + 6 µm of the bump centre, on every
                     bump centre in x, and at least 1 µm inside the strap ends
 Bumps counted       every bump whose pad reaches into the die, also those
                     that straddle its edge
-Points              126 on ``VDD``, 121 on ``VSS`` (run 03)
+Points              126 on ``VDD``, 121 on ``VSS`` (runs 03 and 07)
 ==================  ==========================================================
 
 In the column the instances stand 161.46 µm apart, which is not a multiple of
@@ -401,29 +407,29 @@ bumps and the package take no share of it. The chip holds the feed points at
 the nominal supply within a budget of its own, on top of the block's 2%. If
 the chip were held to a single 2% from the bumps to the cells, its grid would
 be left with what the block does not use, 0.50% on ``VDD`` and 0.04% on
-``VSS`` in run 03 (est.), and 0.50% and 0.74% in run 06 (est.), which is no
+``VSS`` in run 03 (est.), and 0.50% and 0.74% in run 07 (est.), which is no
 workable share.
 
 Power figures
 -------------
 
 The power and IR figures are listed below. They were measured by the
-sign-off in runs 03 and 06 as marked. All of them rest on
+sign-off in run 07. All of them rest on
 the stated macro power and the typical-only SRAM model.
 
 ==========================================  ========================  =====
 Figure                                      Value                     Run
 ==========================================  ========================  =====
-Power at SS, workload activity              125.4 mW (est.)           06
-Macro power within it                       95.2 mW (est.)            03
-Supply current at 0.63 V                    197 mA (est.)             03
-Column of eight instances                   994 mW, 1.58 A (est.)     03
-Static IR drop, ``VDD``                     1.50 %, 9.5 mV (est.)     06
-Static IR drop, ``VSS``                     1.26 %, 7.9 mV (est.)     06
+Power at SS, workload activity              125.4 mW (est.)           07
+Macro power within it                       95.2 mW (est.)            07
+Supply current at 0.63 V                    199 mA (est.)             07
+Column of eight instances                   1,003 mW, 1.59 A (est.)   07
+Static IR drop, ``VDD``                     1.50 %, 9.5 mV (est.)     07
+Static IR drop, ``VSS``                     1.26 %, 7.9 mV (est.)     07
 ==========================================  ========================  =====
 
 The current is the power divided by 0.63 V, and the column figures are eight
-times those of one instance. In run 06 the ``VDD`` drop peaks inside
+times those of one instance. In run 07 the ``VDD`` drop peaks inside
 ``pp_ram`` and the ``VSS`` drop inside ``res_bank[3]``, after the pick-up
 straps at the row ends removed the row-end peak of run 03 (1.96 %).
 
@@ -490,7 +496,7 @@ Chains and modes
 The macro has full scan with 16 chains. Each chain starts at a falling-edge
 input retiming flop and ends at a falling-edge output retiming flop, with L
 scan flops between them. A bit driven after rising edge e is delivered after
-edge e + L + 1. The chains of run 05 are listed below, as the flow recorded
+edge e + L + 1. The chains of run 07 are listed below, as the flow recorded
 them when it stitched them.
 
 =========  ========  ==================  ==================  ====================
@@ -555,7 +561,7 @@ check, in ps.
      - 1,064.5
      - yes
 
-The figures are those of run 06 from ``make scan-window``, which also gives
+The figures are those of run 07 from ``make scan-window``, which also gives
 the window at the pins per corner in ``reports/scan_window.txt`` of the
 layout's build folder.
 
@@ -586,7 +592,7 @@ Column timing
 
 The chain crossings between two abutted instances are timed on the Liberty
 models by ``make column-timing``, setup at SS and hold at FF, with a clock
-skew of 60 ps between the two instances. Its report of run 05
+skew of 60 ps between the two instances. Its report of run 07
 (``reports/column_timing.txt`` in the layout's build folder) gives the figures
 below.
 
@@ -598,9 +604,9 @@ Setup at SS, 60 ps     +151.7 ps    ``s_tvalid`` of the upper instance to       
 Hold at FF, 60 ps      +14.9 ps     ``s_tdata[1]`` to ``n_tdata[1]``             pass
 =====================  ===========  ===========================================  =======
 
-These are the figures of run 06. The layout holds each chain port to an
-outside of 380 ps, which the Scapolite-RBE Design Specification derives, so
-that two instances meet at the boundary.
+These are the figures of run 07, as they were of runs 05 and 06. The layout
+holds each chain port to an outside of 380 ps, which the Scapolite-RBE Design
+Specification derives, so that two instances meet at the boundary.
 
 The skew is added to the clock uncertainty of the constraints, which gives
 80 ps for setup and 68 ps for hold, and the 5% derates and the
@@ -616,8 +622,8 @@ Hand-off views
 
 The hand-off views are written by ``make views`` into ``views/`` of the
 layout's build folder and are listed below. Every view of the hand-off comes
-from run 05, a build from a clean checkout whose commit the Run record
-gives.
+from run 07, the ``make signoff`` run from a clean checkout of commit
+233a95a that signs off release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +672,7 @@ gives.
 
 The views are judged before hand-off by ``make check-views`` (Liberty models
 against full timing within 5 ps or 2%), ``make check-pins`` and the sign-off
-of the same run. In run 06 the models lay within 1.14 ps (SS), 0.80 ps (TT)
+of the same run. In run 07 the models lay within 1.14 ps (SS), 0.80 ps (TT)
 and 0.63 ps (FF) of full timing.
 
 Open items
@@ -674,6 +680,8 @@ Open items
 
 The items below are open or unchecked at hand-off.
 
+- Hold slack is +3.2 ps at FF in run 07, on a scan input inside the block in
+  mode func. It is met, with little margin.
 - The IR analysis assumed one alignment of the bump array, which at most one
   instance of the column has.
 - The west pins of three instances of every four lie off a column-wide M4
