@@ -731,32 +731,36 @@ Every legal shape reaches P. A sweep of 62 shapes in simulation of the RTL
 each at exactly P, bit-exact with random back-pressure. The testbench's
 workload run measured 512 cycles per group at 64/64 7×7.
 
-The layout figures below come from run 03 (commit 8dc5061), whose record is
-in the Run record with the reports it quotes. Run 04 judged the same layout
-again. The hand-off checks ran on that same layout.
+The layout figures below come from run 07, the ``make signoff`` run from a
+clean checkout of commit 233a95a that signs off release 1.0, whose record is
+in the Run record with the reports it quotes. The hand-off checks ran in the
+same run, on the same layout.
 
 =====================================  ==============================================
-Figure (run 03)                        Value
+Figure (run 07)                        Value
 =====================================  ==============================================
-Setup slack at sign-off                +21.0 ps, every mode and corner
-Hold slack at sign-off                 +9.6 ps, every mode and corner
-Clock insertion delay, SS              243.0 ps (latest late arrival)
-Clock skew, SS                         26.2 ps over 19,480 sinks, the 18 macro
+Setup slack at sign-off                +22.4 ps, every mode and corner
+Hold slack at sign-off                 +3.2 ps, every mode and corner
+Clock insertion delay, SS              241.7 ps (latest late arrival)
+Clock skew, SS                         28.6 ps over 19,480 sinks, the 18 macro
                                        clock pins included
-Utilization after routing              69.6 %
-Placed standard cells                  85,491
-SLVT share                             9.2 %
-Power, workload activity               124.3 mW, of which 95.2 mW is macro power
-IR drop                                VDD 1.50 %, VSS 1.96 %
-Liberty models against full timing     worst 0.99 ps (SS), 0.91 ps (TT), 0.71 ps (FF)
+Utilization after routing              69.4 %
+Placed standard cells                  83,766, fill and taps aside
+SLVT share                             16.7 %
+Power, workload activity               125.4 mW, of which 95.2 mW is macro power
+IR drop                                VDD 1.50 %, VSS 1.26 %
+Liberty models against full timing     worst 1.14 ps (SS), 0.80 ps (TT), 0.63 ps (FF)
 North to south pin match               75 pairs on the abstract LEF
+Column of two abutted instances        setup +151.7 ps, hold +14.9 ps at 60 ps skew
 =====================================  ==============================================
 
 The power and IR figures are estimates, because the macros' power is only
 what their Liberty models and the per-macro figures of `Power grid`_ give.
-The VSS drop leaves 0.04 % of margin at the west end of a row in the pin
-channel between ``dwk_bank[0]`` and ``dwk_bank[1]``, where the rows end just
-short of the VSS pick-up strap on M5.
+Run 03, the first layout signed off, had the VSS drop at 1.96 % at the end
+of a row in a south pin channel, where the rows ended just short of the VSS
+pick-up strap on M5. The power grid now adds a strap of each net at every
+row end that a macro or the chain column cuts, where no strap of that net lies
+within 0.6 µm inside the row, and the VSS drop peaks inside ``res_bank[3]``.
 
 This document gives the planned values and their derivation, and beside them
 only the lane count, the floorplan as built and the figures above.
