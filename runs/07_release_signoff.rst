@@ -107,7 +107,51 @@ TT      2,329.3         985.2          779.7            1,092.0
 FF      2,367.3         984.2          829.3            1,064.5
 ======  ==============  =============  ===============  ==============
 
-3. Weaknesses
+3. Worst paths
+==============
+
+The five worst setup paths at SS, mode func, are listed below from the
+sign-off's timing report (``timing/func/SS/setup.rpt``), with the clock
+``clk`` paths apart from the reset and port paths, which have 184 ps and more.
+All run in the depthwise multipliers of the lanes, from a kernel tap or a
+partial product register to the product or row sum register.
+
+=====  ====================================  ======================================
+Slack  Start point                           End point
+=====  ====================================  ======================================
++22.4  ``u_dw[1].u_lane.entry_tap[1][1]``     ``u_dw[1].u_lane.product[1][13]``
++26.8  ``u_dw[1].u_lane.product[0][8]``       ``u_dw[1].u_lane.row_sum[17]``
++32.4  ``u_dw[1].u_lane.entry_tap[5][6]``     ``u_dw[1].u_lane.product[5][15]``
++34.2  ``u_dw[2].u_lane.product[4][6]``       ``u_dw[2].u_lane.row_sum[17]``
++34.2  ``u_dw[3].u_lane.product[0][7]``       ``u_dw[3].u_lane.row_sum[14]``
+=====  ====================================  ======================================
+
+The five worst hold paths at FF, mode func, are listed below from
+``timing/func/FF/hold.rpt``. All five end at the scan input of a line
+buffer, chain or sequencer register, whose scan neighbour lies close by, in
+mode func.
+
+=====  ==========================================  ==================================
+Slack  Start point                                 End point
+=====  ==========================================  ==================================
++3.2   ``u_lbuf.g_fetch[0].g_word[3].held[13]``     ``u_lbuf.active[173]``
++3.7   ``u_lbuf.g_fetch[0].g_word[3].held[45]``     ``u_lbuf.active[29]``
++3.8   ``u_dw[0].u_lane.sum_tag[4]``                ``u_chain.u_middle.out_data[70]``
++4.0   ``u_dw[0].u_lane.sum_tag[1]``                ``u_seq.u_pw_seq.delay_first[1]``
++4.5   ``u_lbuf.window_bytes[2]``                   ``u_lbuf.active[558]``
+=====  ==========================================  ==================================
+
+The +21.0 ps of run 03 held, at +22.4 ps. Setup margin would come next from
+the depthwise multiply: a retimed product register or a wider adder map in
+those lanes, with placement of each lane's taps next to its multipliers. A
+hold margin of 10 ps in the routed stages would take the hold slack off
++3.2 ps.
+
+``runs/signoff.csv`` was written by run 05 with ``--record`` on the same
+layout. Run 07's record check compared its 15 figures and found each equal
+to the recorded value, so the file stands as run 07's as well.
+
+4. Weaknesses
 =============
 
 Hold slack is +3.2 ps at FF, on the scan input of ``u_lbuf.active[173]`` in
