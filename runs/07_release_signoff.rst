@@ -128,8 +128,8 @@ Slack  Start point                           End point
 
 The five worst hold paths at FF, mode func, are listed below from
 ``timing/func/FF/hold.rpt``. All five end at the scan input of a line
-buffer, chain or sequencer register, whose scan neighbour lies close by, in
-mode func.
+buffer, chain or sequencer register in mode func, driven by the flop before
+it in its scan chain.
 
 =====  ==========================================  ==================================
 Slack  Start point                                 End point
