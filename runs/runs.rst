@@ -90,6 +90,16 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,083 cells, 11,470 macros
+   * - 08
+     - 47ea5db
+     - make signoff from a clean checkout with ``--release``, locked limits
+       compared, SIGNOFF PASS, 12 of 12 own checks
+     - +22.4
+     - 0
+     - +3.2
+     - 0
+     - 0 router, 0 deck
+     - 14,083 cells, 11,470 macros
 
 Records:
 
@@ -100,3 +110,4 @@ Records:
 * `Run 05: closure layout at the frozen outline <05_closure_layout.rst>`_
 * `Run 06: one-command sign-off from a clean checkout <06_clean_signoff.rst>`_
 * `Run 07: one-command sign-off of release 1.0 <07_release_signoff.rst>`_
+* `Run 08: release sign-off with the locked limits <08_release_bars.rst>`_
