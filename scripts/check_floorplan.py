@@ -18,6 +18,7 @@ SOUTH_ROW = ("dwk_bank", "pww_bank", "res_bank")
 SHORT_ROW_UM = 14.0
 ASPECT = 1.5
 KEEP_PLAIN = ("u_core_reset.", "u_apb_reset.", ".first_stage$")
+GRID_TOLERANCE_UM = 1e-4
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -41,6 +42,20 @@ def read_lef_sizes(platform):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_track_grid(platform, layer):
+    path = os.path.join(platform, "openRoad", "make_tracks.tcl")
+    grids = []
+    with open(path) as tracks:
+        for line in tracks:
+            words = line.split()
+            if words[:2] == ["make_tracks", layer]:
+                options = dict(zip(words[2::2], words[3::2]))
+                grids.append((float(options["-y_offset"]), float(options["-y_pitch"])))
+    if len(grids) != 1:
+        raise ValueError("%s has %d track lines for %s, not one" % (path, len(grids), layer))
+    return grids[0]
 
 
 def section(text, name, needed=True):
@@ -153,6 +168,20 @@ def main():
                  "%.3f x %.3f um, %.4f" % (die_width, die_height, die_width / die_height))
     checks.judge("core_aspect", abs(core_width / core_height - ASPECT) < 2e-3,
                  "%.3f x %.3f um, %.4f" % (core_width, core_height, core_width / core_height))
+
+    # Die height on the row and M4 grids of the column
+    row_ys = sorted({round(r[1], 4) for r in rows})
+    row_height = min((b - a for a, b in zip(row_ys, row_ys[1:])), default=0.0)
+    row_count = die_height / row_height if row_height > 0 else 0.0
+    checks.judge("die_height_rows", row_height > 0 and abs(die_height - round(row_count) * row_height) < GRID_TOLERANCE_UM,
+                 "%.3f um is %.3f rows of %.3f um" % (die_height, row_count, row_height))
+    try:
+        _, track_pitch = read_track_grid(args.platform, "M4")
+        track_count = die_height / track_pitch
+        checks.judge("die_height_tracks", abs(die_height - round(track_count) * track_pitch) < GRID_TOLERANCE_UM,
+                     "%.3f um is %.3f M4 tracks of %.3f um" % (die_height, track_count, track_pitch))
+    except (OSError, KeyError, ValueError) as error:
+        checks.judge("die_height_tracks", False, "no M4 track pitch: %s" % error)
 
     # Utilization at the floorplan, from the synthesized cells and the macros
     target = float(settings["CORE_UTILIZATION"])

@@ -1,15 +1,31 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# check_pins.py    Pin edges, chain pairs and pin order of the abstract
+# check_pins.py    Pin edges, track grid and supply layer of the abstract
 # ------------------------------------------------------------------------------
 
 import argparse
 import csv
+import os
 import sys
 
 EDGES = ("north", "east", "south", "west", "none")
 PIN_COLUMNS = ["name", "bus_index", "direction", "edge", "layer", "x_um", "y_um", "width_um"]
 TOLERANCE_UM = 1e-4
+
+# Coordinates in 0.01 nm, finer than any LEF database unit, so that the
+# coverage of the supply layer is summed exactly
+SCALE = 100000
+
+
+def read_rect(words, path, number):
+    if len(words) > 2 and words[1] == "MASK":
+        words = words[2:]
+    if len(words) < 6 or words[5] != ";":
+        raise ValueError(f"{path}:{number}: unreadable shape")
+    try:
+        return tuple(map(float, words[1:5]))
+    except ValueError:
+        raise ValueError(f"{path}:{number}: unreadable shape")
 
 
 def read_lef(path):
@@ -17,10 +33,33 @@ def read_lef(path):
     pins = {}
     pin = None
     layer = None
+    obstructions = None
+    in_obstruction = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words:
             continue
+
+        # Obstructions, a layer and its rectangles
+        if in_obstruction:
+            if words == ["END"]:
+                in_obstruction = False
+            elif words[0] == "LAYER" and len(words) >= 2:
+                layer = words[1]
+            elif words[0] == "RECT" and layer is not None:
+                obstructions.append((layer, *read_rect(words, path, number)))
+            else:
+                raise ValueError(f"{path}:{number}: unreadable obstruction line")
+            continue
+        if words[0] == "OBS" and pin is None:
+            if obstructions is not None:
+                raise ValueError(f"{path}:{number}: second OBS section")
+            obstructions = []
+            in_obstruction = True
+            layer = None
+            continue
+
+        # Pins
         if words[0] == "SIZE" and pin is None:
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
@@ -33,15 +72,34 @@ def read_lef(path):
         elif pin is not None and words[0] == "LAYER":
             layer = words[1]
         elif pin is not None and words[0] == "RECT":
-            if layer is None or len(words) < 6:
+            if layer is None:
                 raise ValueError(f"{path}:{number}: unreadable pin shape")
-            pins[pin]["rects"].append((layer, *map(float, words[1:5])))
+            pins[pin]["rects"].append((layer, *read_rect(words, path, number)))
         elif pin is not None and words[:2] == ["END", pin]:
             pin = None
             layer = None
     if size is None or not pins:
         raise ValueError(f"{path}: no SIZE or no PIN")
-    return size, pins
+    if obstructions is None or in_obstruction:
+        raise ValueError(f"{path}: no complete OBS section")
+    return size, pins, obstructions
+
+
+def read_track_grid(platform, layer):
+    path = os.path.join(platform, "openRoad", "make_tracks.tcl")
+    grids = []
+    with open(path) as tracks:
+        for line in tracks:
+            words = line.split()
+            if words[:2] == ["make_tracks", layer]:
+                options = dict(zip(words[2::2], words[3::2]))
+                try:
+                    grids.append((float(options["-y_offset"]), float(options["-y_pitch"])))
+                except (KeyError, ValueError):
+                    raise ValueError(f"{path}: unreadable track line for {layer}")
+    if len(grids) != 1:
+        raise ValueError(f"{path}: {len(grids)} track lines for {layer}, not one")
+    return grids[0]
 
 
 def edge(rect, size):
@@ -124,6 +182,90 @@ def compare_pin_order(rows, pins, size):
     return faults
 
 
+# West pins of every instance in the column against one M4 track grid
+def check_west_grid(pins, size, grid, stack):
+    offset, pitch = grid
+    west = {name: pin["rects"][0] for name, pin in pins.items()
+            if pin["use"] not in ("POWER", "GROUND") and pin["rects"] and not name.startswith(("n_", "s_"))}
+    off = []
+    for instance in range(stack):
+        for name, (_, _, y0, _, y1) in sorted(west.items()):
+            y = (y0 + y1) / 2 + instance * size[1]
+            if abs(y - offset - round((y - offset) / pitch) * pitch) > TOLERANCE_UM:
+                off.append((instance, name, y))
+    instances = sorted({instance for instance, _, _ in off})
+    summary = (f"{len(west)} west pins in {stack} instances on the grid {offset:.3f} + n * {pitch:.3f} um, "
+               f"{len(off)} pin positions off in {len(instances)} instances")
+    faults = []
+    if not west:
+        faults.append("no west pin")
+    if off:
+        examples = ", ".join(f"{name} in instance {instance} at y {y:.3f}" for instance, name, y in
+                             [next(entry for entry in off if entry[0] == instance) for instance in instances[:3]])
+        faults.append(f"west pins off the grid in instances {' '.join(map(str, instances))} ({examples} um)")
+    return summary, faults
+
+
+# Supply straps from the south edge to the north edge
+def check_straps(pins, size, layer):
+    straps = [(name, rect) for name, pin in sorted(pins.items()) if pin["use"] in ("POWER", "GROUND")
+              for rect in pin["rects"] if rect[0] == layer]
+    short = [(name, rect) for name, rect in straps
+             if abs(rect[2]) > TOLERANCE_UM or abs(rect[4] - size[1]) > TOLERANCE_UM]
+    summary = f"{len(straps)} supply straps on {layer}, {len(short)} short of the north or south edge"
+    faults = []
+    if not straps:
+        faults.append(f"no supply strap on {layer}")
+    if short:
+        name, (_, x0, y0, x1, y1) = short[0]
+        faults.append(f"{len(short)} {layer} straps stop short of the die edges "
+                      f"(such as {name} at x {x0:.3f}-{x1:.3f}, y {y0:.3f}-{y1:.3f} um)")
+    return summary, faults
+
+
+# The supply layer is strap or obstruction over the whole die
+def check_coverage(pins, obstructions, size, layer):
+    def scaled(rect):
+        return tuple(round(value * SCALE) for value in rect[1:])
+
+    width, height = round(size[0] * SCALE), round(size[1] * SCALE)
+    straps = [scaled(rect) for pin in pins.values() if pin["use"] in ("POWER", "GROUND")
+              for rect in pin["rects"] if rect[0] == layer]
+    blocked = [scaled(rect) for rect in obstructions if rect[0] == layer]
+
+    # Sweep the slabs between distinct x edges and merge the y spans in each
+    shapes = [(max(x0, 0), max(y0, 0), min(x1, width), min(y1, height)) for x0, y0, x1, y1 in straps + blocked]
+    shapes = [shape for shape in shapes if shape[0] < shape[2] and shape[1] < shape[3]]
+    edges = sorted({0, width} | {shape[0] for shape in shapes} | {shape[2] for shape in shapes})
+    open_area = 0
+    open_spot = None
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((y0, y1) for x0, y0, x1, y1 in shapes if x0 <= left and x1 >= right)
+        reach = 0
+        for y0, y1 in spans + [(height, height)]:
+            if y0 > reach:
+                open_area += (right - left) * (y0 - reach)
+                if open_spot is None:
+                    open_spot = (left, reach, right, y0)
+            reach = max(reach, y1)
+
+    overlaps = [(obstruction, strap) for obstruction in blocked for strap in straps
+                if obstruction[0] < strap[2] and strap[0] < obstruction[2]
+                and obstruction[1] < strap[3] and strap[1] < obstruction[3]]
+    summary = (f"{layer} has {len(straps)} strap and {len(blocked)} obstruction shapes, "
+               f"{open_area / SCALE ** 2:.4f} um2 open, {len(overlaps)} overlaps of an obstruction and a strap")
+    faults = []
+    if open_spot:
+        x0, y0, x1, y1 = (value / SCALE for value in open_spot)
+        faults.append(f"{layer} is open over {open_area / SCALE ** 2:.4f} um2 "
+                      f"(such as x {x0:.3f}-{x1:.3f}, y {y0:.3f}-{y1:.3f} um)")
+    if overlaps:
+        x0, y0, x1, y1 = (value / SCALE for value in overlaps[0][0])
+        faults.append(f"{len(overlaps)} {layer} obstructions overlap a strap "
+                      f"(such as the obstruction at x {x0:.3f}-{x1:.3f}, y {y0:.3f}-{y1:.3f} um)")
+    return summary, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
@@ -131,11 +273,14 @@ def main():
     parser.add_argument("--chain-layer", default="M5")
     parser.add_argument("--west-layer", default="M4")
     parser.add_argument("--supply-layer", default="M9")
+    parser.add_argument("--platform", required=True, help="kit folder with openRoad/make_tracks.tcl")
+    parser.add_argument("--stack", type=int, default=8, help="instances abutted north to south")
     args = parser.parse_args()
 
     try:
-        size, pins = read_lef(args.lef)
+        size, pins, obstructions = read_lef(args.lef)
         rows = read_pin_order(args.pins)
+        grid = read_track_grid(args.platform, args.west_layer)
     except (OSError, ValueError) as error:
         print(f"check-pins: {error}")
         print("check-pins: FAIL")
@@ -184,9 +329,18 @@ def main():
     order_faults = compare_pin_order(rows, pins, size)
     faults += order_faults
 
+    # Column of instances
+    grid_summary, grid_faults = check_west_grid(pins, size, grid, args.stack)
+    strap_summary, strap_faults = check_straps(pins, size, args.supply_layer)
+    cover_summary, cover_faults = check_coverage(pins, obstructions, size, args.supply_layer)
+    faults = grid_faults + strap_faults + cover_faults + faults
+
     pairs = len(set(north) & set(south))
     print(f"check-pins: {len(pins)} pins, {pairs} north-south pairs, die {size[0]:.3f} x {size[1]:.3f} um")
     print(f"check-pins: pin order has {len(rows)} pins, {len(order_faults)} differences from the abstract")
+    print(f"check-pins: {grid_summary}")
+    print(f"check-pins: {strap_summary}")
+    print(f"check-pins: {cover_summary}")
     for fault in faults[:20]:
         print(f"  {fault}")
     if len(faults) > 20:
