@@ -54,6 +54,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # Supply pins on the top grid layer
 # ------------------------------------------------------------------------------
 
+set strap_boxes [dict create]
 foreach {net_name use} {VDD POWER VSS GROUND} {
     set net [$block findNet $net_name]
     lappend lines "  PIN $net_name" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT" \
@@ -62,7 +63,11 @@ foreach {net_name use} {VDD POWER VSS GROUND} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $::env(VIEW_SUPPLY_LAYER)} continue
-            lappend lines "        [rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $strap_boxes $::env(VIEW_SUPPLY_LAYER)]
+                    && $corners in [dict get $strap_boxes $::env(VIEW_SUPPLY_LAYER)]} continue
+            dict lappend strap_boxes $::env(VIEW_SUPPLY_LAYER) $corners
+            lappend lines "        [rect $corners]"
             incr straps
         }
     }
@@ -122,12 +127,17 @@ proc cover {die holes} {
 }
 
 # Each pin keeps a clearance of its layer's spacing on the sides that face
-# the macro, so that it can be reached from the edge.
+# the macro, so that it can be reached from the edge. On the supply layer the
+# obstruction fills the space between the straps exactly, so that the chip
+# router keeps off that layer over the macro without a blockage of its own.
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 lappend lines "  OBS"
 foreach layer_name $::env(VIEW_OBSTRUCTION_LAYERS) {
     set clearance [[$tech findLayer $layer_name] getSpacing]
     set holes {}
+    if {[dict exists $strap_boxes $layer_name]} {
+        set holes [dict get $strap_boxes $layer_name]
+    }
     if {[dict exists $pin_boxes $layer_name]} {
         foreach box [dict get $pin_boxes $layer_name] {
             lassign $box x0 y0 x1 y1

@@ -55,7 +55,9 @@ foreach kind {max_slew max_capacitance max_fanout} {
 }
 puts [format "12_eco: before setup %.1f ps, hold %.1f ps, electrical violations %d" $setup $hold $electrical]
 
-set changed [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+# Hold is repaired up to its margin, which covers the difference between this
+# extraction and sign-off's and the few ps that a column of instances loses.
+set changed [expr {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $electrical > 0}]
 
 # ------------------------------------------------------------------------------
 # Repair

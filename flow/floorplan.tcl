@@ -24,9 +24,17 @@ proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # The outline is frozen with the RTL, since eight instances stack in one
 # column. Its rows are an even count, so both edges carry VSS, and 7.5 sites a
-# row keep the core at exactly 3:2.
+# row keep the core at exactly 3:2. The die height is a whole number of rows
+# and of M4 tracks, so the rows and the west pins of every instance in the
+# column fall on one grid.
 set die_width   $::env(DIE_WIDTH)
 set die_height  $::env(DIE_HEIGHT)
+foreach {pitch name} {0.27 rows 0.048 "M4 tracks"} {
+    set count [expr {$die_height / $pitch}]
+    if {abs($count - round($count)) > 1e-6} {
+        error [format "floorplan: the die height of %.3f um is %.3f %s, not a whole number" $die_height $count $name]
+    }
+}
 set core_width  $::env(CORE_WIDTH)
 set core_height $::env(CORE_HEIGHT)
 set margin_x [expr {($die_width - $core_width) / 2.0}]

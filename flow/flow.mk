@@ -17,10 +17,10 @@ COMMON_SETTINGS = \
 
 floorplan_SETTINGS = \
     NETLIST=$(SYNTH_DIR)/rbe.v \
-    DIE_WIDTH=242.19 \
-    DIE_HEIGHT=161.46 \
-    CORE_WIDTH=235.71 \
-    CORE_HEIGHT=157.14 \
+    DIE_WIDTH=239.76 \
+    DIE_HEIGHT=159.84 \
+    CORE_WIDTH=233.28 \
+    CORE_HEIGHT=155.52 \
     CORE_UTILIZATION=0.63 \
     UTILIZATION_TOLERANCE=0.015 \
     MACRO_CHANNEL=10 \
@@ -106,7 +106,7 @@ eco_SETTINGS = \
     $(finish_SETTINGS) \
     SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
     SETUP_MARGIN=5 \
-    HOLD_MARGIN=2 \
+    HOLD_MARGIN=8 \
     ROUTE_ITERATIONS=64
 
 # ------------------------------------------------------------------------------
@@ -195,7 +195,7 @@ views_SETTINGS = \
     VIEW_DIR=$(VIEW_DIR) \
     VIEW_DATABASE=$(RBE_DIR)/final.odb \
     VIEW_SUPPLY_LAYER=M9 \
-    VIEW_OBSTRUCTION_LAYERS='M1 M2 M3 M4 M5 M6 M7 M8'
+    VIEW_OBSTRUCTION_LAYERS='M1 M2 M3 M4 M5 M6 M7 M8 M9'
 
 REFERENCE_DIR  := $(VIEW_DIR)/reference
 REFERENCE_CASE := arith_16x16k3
@@ -372,7 +372,7 @@ check-views: $(VIEW_FILES)
 	    --sta $(STA_TOOL) --work $(RBE_DIR)/check_views
 
 check-pins: $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe_pins.csv
-	python3 scripts/check_pins.py $< --pins $(VIEW_DIR)/rbe_pins.csv
+	python3 scripts/check_pins.py $< --pins $(VIEW_DIR)/rbe_pins.csv --platform $(PLATFORM_DIR)
 
 # Each hand-off SDC read alone on the routed layout, and its port slacks
 # against those of the committed SDC, setup at SS and hold at FF. rst_n and the

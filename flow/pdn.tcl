@@ -39,8 +39,11 @@ add_pdn_stripe -grid core -layer M5 -width $rail_strap -pitch $m9_pitch \
     -spacing [expr {$m9_pitch / 2.0 - $rail_strap}] -offset [expr {$m9_offset + ($mesh_width - $rail_strap) / 2.0}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch \
     -spacing [expr {$m8_gap - $mesh_width}] -offset $m8_offset -starts_with POWER
+
+# The M9 straps run to the north and south die edges, so that each meets the
+# strap of its net in the instances above and below by abutment.
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $m9_pitch \
-    -spacing [expr {$m9_pitch / 2.0 - $mesh_width}] -offset $m9_offset
+    -spacing [expr {$m9_pitch / 2.0 - $mesh_width}] -offset $m9_offset -extend_to_boundary
 
 # M6 may be at most 0.64 um across its routing direction, and a stack under
 # a 1.96 um M8 strap would otherwise fill the crossing with 25 rows of cuts.
