@@ -397,6 +397,9 @@ check-vt: $(RBE_DIR)/final.def
 
 SIGNOFF_JOBS ?= 4
 
+# Options of the sign-off command, such as --release or --record
+SIGNOFF_ARGS ?=
+
 .PHONY: early
 early: $(RBE_DIR)/7_place.odb
 	signoff run signoff/rbe.toml -j $(SIGNOFF_JOBS) --early $(RBE_DIR)/7_place.def
@@ -406,7 +409,7 @@ early: $(RBE_DIR)/7_place.odb
 # ------------------------------------------------------------------------------
 
 SIGNOFF_STEPS := scan-sim xcheck check-floorplan check-views check-pins check-sdc check-clock check-vt \
-                 scan-window column-timing clock-arrival
+                 scan-window column-timing clock-arrival ir-sweep
 
 # Rebuilds what is stale, from synthesis to the ECO stage, GDS and views, then
 # runs the project's own checks and the sign-off command on this layout. Only
@@ -426,7 +429,7 @@ signoff:
 	done; \
 	echo "=== sign-off"; \
 	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/rbe \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/rbe \
 	    2>&1 | tee $(BUILD)/signoff/rbe.log; \
 	if tail -1 $(BUILD)/signoff/rbe.log | grep -q "^SIGNOFF PASS"; then \
 	  passed=$$((passed + 1)); \
@@ -441,4 +444,4 @@ signoff:
 # Integration checks
 # ------------------------------------------------------------------------------
 
-include flow/column.mk flow/integration.mk
+include flow/column.mk flow/integration.mk flow/ir.mk
