@@ -325,3 +325,80 @@ had not raised. It is listed below.
        block budgets.
      - ``make column-timing`` on the models of run 05: setup +151.7 ps at
        SS, hold +14.9 ps at FF
+
+Column faults of release 1.0
+============================
+
+The integration notes of release 1.0 listed faults that a chip meets as soon
+as the macro is arrayed, and the choice of the new outline raised more cases.
+They were worked through in the same way, each with its failing case, and
+release 1.1 carries the fixes. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (run, passed)
+   * - C1
+     - The stack pitch of 161.46 µm is 598 rows but 3,363.75 M4 tracks. On
+       one M4 track grid for the column, 720 west pin positions of
+       instances 1, 2, 3, 5, 6 and 7 lie 0.012 to 0.036 µm off track.
+     - medium
+     - The die height is a multiple of 2.16 µm, the least common multiple of
+       the row height and the M4 pitch: 159.84 µm, 592 rows and 3,330
+       tracks. The floorplan stops on a height off either grid.
+     - ``make check-floorplan`` (whole rows and tracks) and ``make
+       check-pins`` (eight stacked instances on one grid), both failing on
+       the 1.0 layout; run 09
+   * - C2
+     - The other grid height near 161.46 µm, 162.00 µm at 3:2 (243.00 µm ×
+       162.00 µm), has a die area of 39,366 µm², over the die-area goal of
+       at most 39,105 µm².
+     - high
+     - The lower height, 239.76 µm × 159.84 µm (38,323 µm²), whose start
+       utilization of 64.1% lies inside the floorplan's 63 ± 1.5%.
+     - the sign-off's die-area goal and ``make check-floorplan``
+       (start utilization); run 09
+   * - C3
+     - The M9 straps stopped 1.55 to 2.15 µm short of the north and south
+       edges, so two stacked instances left gaps of 3.70 µm (``VDD``) and
+       4.30 µm (``VSS``) between the strap ends. The abstract left M9 open
+       between the straps, so the chip had to add a blockage of its own.
+     - medium
+     - The M9 straps run to both die edges and meet the straps of the
+       neighbours by abutment. The abstract obstructs M9 between them.
+     - ``make check-pins`` (straps to both edges, M9 covered), failing on
+       the 1.0 abstract; run 09
+   * - C4
+     - At a stack pitch that is not a multiple of the 50 µm bump pitch, the
+       instances meet the bump array at eight offsets in y, and only offset
+       0 was analysed. ``VDD`` peaks inside ``pp_ram`` and ``VSS`` elsewhere,
+       so the two rails have different worst offsets.
+     - medium
+     - ``make ir-sweep`` runs the sign-off's IR check at each offset. Each
+       rail takes the feed points of its own worst offset in the sign-off
+       configuration (``VDD`` 18.88 µm, ``VSS`` 49.20 µm), and the sweep
+       fails when the configuration holds other points.
+     - ``make ir-sweep`` (failing on the feed points of 1.0) and the
+       sign-off's IR check; run 09
+   * - C5
+     - The IR figures hold only for the x position of the column against the
+       bump array that was analysed, which no document fixed.
+     - low
+     - The integration notes state that x alignment as part of the
+       integration contract.
+     - Scapolite-RBE Integration Notes, section Bump alignment
+   * - C6
+     - A bump whose pad straddles the shared edge of two instances lands on
+       the straps of both. The analysis of each instance holds it at the
+       nominal supply and counts it in full, though it carries the current
+       of both.
+     - low
+     - The integration notes give the current per bump of one instance and
+       state that the chip's grid and bump drop, with a shared bump's current
+       from both instances, come on top of the block's figure.
+     - Scapolite-RBE Integration Notes, section Bumps and current; run 09

@@ -21,15 +21,14 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. Run 03 is the layout signed off by run 04. Runs 05, 06 and 07 built
-the same closure layout, run 05 from the working tree at commit 7801353, run 06
-from a clean checkout of commit a7b2f65 and run 07, the run that signs off
-release 1.0, from a clean checkout of commit 233a95a. The views of the
-hand-off and every figure marked run 07 come from run 07. A figure marked
-with another run was measured on that run, and the Run record gives its
-layout. A figure marked (est.) rests on the typical-only
-timing model of the SRAM macros or on the stated macro power of 1.5 mW and
-1.0 mW, and is an estimate.
+record. These notes describe release 1.1, whose layout was built and signed
+off by run 09 from a clean checkout. The views of the hand-off and every
+figure marked run 09 come from run 09. A figure marked with another run was
+measured on that run, and the Run record gives its layout. Release 1.0 (runs
+07 and 08) had another outline, and its figures are not repeated here. A
+figure marked (est.) rests on the typical-only timing model of the SRAM
+macros or on the stated macro power of 1.5 mW and 1.0 mW, and is an
+estimate.
 
 Outline and pins
 ================
@@ -37,18 +36,22 @@ Outline and pins
 Outline
 -------
 
-The outline is frozen with the RTL. Its figures are listed below, as built in
-run 07.
+The outline is fixed for the column. Its height is a whole number of rows
+and of M4 tracks (a multiple of 2.16 µm), so the rows and the M4 tracks of
+every instance in the column fall on one grid. Its figures are listed below,
+as built in run 09.
 
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
-Die                 242.19 µm × 161.46 µm (3:2), origin at the lower left
-Core                235.71 µm × 157.14 µm, 3.24 µm inside the die east and
+Die                 239.76 µm × 159.84 µm (3:2), origin at the lower left
+Core                233.28 µm × 155.52 µm, 3.24 µm inside the die east and
                     west and 2.16 µm north and south
-Rows                582 rows of 0.27 µm in the core, site ``asap7sc7p5t``
+Rows                576 rows of 0.27 µm in the core, site ``asap7sc7p5t``
                     of 0.054 µm
-Die in sites        4,485 sites wide and 598 rows high
+Die in sites        4,440 sites wide and 592 rows high
+Die in M4 tracks    3,330 tracks of 0.048 µm high
+Rails at the edges  both die edges fall on ``VSS`` rail positions
 Class               hard block, no cells of the chip over it
 ==================  ==========================================================
 
@@ -57,7 +60,7 @@ Pin map
 
 Every signal pin is a rectangle on M4 or M5 that touches the die edge, 0.192
 µm deep and 0.024 µm (one wire width) along the edge. The pins are listed
-below by edge, as placed in run 07. The east edge has no pins.
+below by edge, as placed in run 09. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -73,20 +76,20 @@ below by edge, as placed in run 07. The east edge has no pins.
      - M5
      - 75
      - 0.240 µm (five tracks)
-     - x = 112.236 to 129.996 µm
+     - x = 110.988 to 128.748 µm
      - ``n_tdata[0]`` to ``[63]``, ``n_tuser[0]`` to ``[7]``, ``n_tlast``,
        ``n_tvalid``, ``n_tready``, west to east
    * - South
      - M5
      - 75
      - 0.240 µm (five tracks)
-     - x = 112.236 to 129.996 µm
+     - x = 110.988 to 128.748 µm
      - the ``s_*`` pins in the same order, each at the x of its north partner
    * - West
      - M4
      - 120
      - 0.384 µm (eight tracks)
-     - y = 55.020 to 100.716 µm
+     - y = 54.204 to 99.900 µm
      - as listed in the next table
 
 The west pins are listed below from south to north.
@@ -94,16 +97,16 @@ The west pins are listed below from south to north.
 ==========================================  ======================
 Pins                                        Centres y (µm)
 ==========================================  ======================
-``scan_out[15]``, ``scan_in[15]``, ...,     55.020 to 66.924
+``scan_out[15]``, ``scan_in[15]``, ...,     54.204 to 66.108
 ``scan_out[0]``, ``scan_in[0]``
-``prdata[31]`` to ``prdata[0]``             67.308 to 79.212
-``scan_mode``, ``scan_en``, ``rst_n``       79.596, 79.980, 80.364
-``clk``                                     80.748
-``pclk``, ``presetn``                       81.132, 81.516
-``psel``, ``penable``, ``pwrite``,          81.900 to 83.820
+``prdata[31]`` to ``prdata[0]``             66.492 to 78.396
+``scan_mode``, ``scan_en``, ``rst_n``       78.780, 79.164, 79.548
+``clk``                                     79.932
+``pclk``, ``presetn``                       80.316, 80.700
+``psel``, ``penable``, ``pwrite``,          81.084 to 83.004
 ``pready``, ``pslverr``, ``irq``
-``paddr[0]`` to ``paddr[11]``               84.204 to 88.428
-``pwdata[0]`` to ``pwdata[31]``             88.812 to 100.716
+``paddr[0]`` to ``paddr[11]``               83.388 to 87.612
+``pwdata[0]`` to ``pwdata[31]``             87.996 to 99.900
 ==========================================  ======================
 
 Pin order view
@@ -129,14 +132,14 @@ Column         Content
 ``width_um``   extent of the pin along its edge in µm
 =============  ===============================================================
 
-In run 07 the view lists 270 pins (75 north, 75 south and 120 west), and the
+In run 09 the view lists 270 pins (75 north, 75 south and 120 west), and the
 pin check found no difference between it and the abstract LEF.
 
 Abutment
 ========
 
 Instances stack in orientation N, one directly below the next, with the same
-x and a vertical pitch of exactly 161.46 µm, so no gap is left between them.
+x and a vertical pitch of exactly 159.84 µm, so no gap is left between them.
 The south edge of one instance is then the north edge of the next, and the
 pins meet in the pairs listed below.
 
@@ -163,7 +166,7 @@ register clock arrival, 4 fF of load).
 No instance is mirrored. Orientation FS (mirrored about the x axis) would
 put the chain inputs on the south edge. Orientation FN (mirrored about the y
 axis) would move the west pins to the east edge and reverse the chain pins,
-whose span is centred at x = 121.116 µm and not at the die centre of 121.095
+whose span is centred at x = 119.868 µm and not at the die centre of 119.880
 µm, so the pairs would miss each other.
 
 The pin check (``make check-pins``) reads the abstract LEF and the pin order
@@ -175,20 +178,21 @@ view, and passes only when all of the following hold:
 - every north pin has a south partner of the same name with the same x
   extent and layer, and every south pin a north partner,
 - the pin order view lists every signal pin of the abstract once, with the
-  same direction, edge, layer, centre and width (within 0.1 nm), in order.
+  same direction, edge, layer, centre and width (within 0.1 nm), in order,
+- in a stack of eight instances at the pitch of the die height, the centre of
+  every west pin of every instance lies on the kit's M4 track grid
+  (y = 0.012 + n × 0.048 µm from the origin of the bottom instance),
+- every M9 strap runs from the south edge to the north edge,
+- M9 is covered by the straps and the M9 obstructions over the whole die,
+  and no obstruction overlaps a strap.
 
-In run 07 it found 272 pins, 75 north-south pairs and no fault, as it did in
-run 03. It proves that the pins of two instances in orientation N meet at a
-shared edge. It does not check the orientation, the pitch of the stack, the
-supply straps or the track grid of the chip.
-
-The stack pitch is a whole number of rows (598), but not of M4 tracks (3,363.75
-tracks of 0.048 µm). On one M4 track grid for the whole column, the west pins
-of consecutive instances therefore shift by three quarters of a track, and in
-three instances of every four they lie 0.036, 0.024 or 0.012 µm off that
-grid. The chip either reaches these pins off track or gives each instance its
-own M4 track offset. Routing to the west pins of a stacked column has not been
-tried.
+In run 09 it found 272 pins, 75 north-south pairs, the 120 west pins of all
+eight instances on the grid, 78 straps that reach both edges and no open M9
+area. On the abstract of release 1.0 it failed on 720 west pin positions off
+the grid in six of the eight instances, 79 straps short of the edges and
+14,723.7 µm² of open M9, as the Run record shows for run 09. The check does
+not cover the orientation of the instances or routing of the chip to the
+pins, which has not been tried.
 
 Clocks
 ======
@@ -197,8 +201,8 @@ Clock pins
 ----------
 
 The macro has two clock pins on the west edge, both on M4. ``clk`` is at y =
-80.748 µm and runs at 714 ps in mode func and 5 ns in mode shift. ``pclk`` is
-at y = 81.132 µm and runs at 10 ns in mode func and 5 ns in mode shift,
+79.932 µm and runs at 714 ps in mode func and 5 ns in mode shift. ``pclk`` is
+at y = 80.316 µm and runs at 10 ns in mode func and 5 ns in mode shift,
 asynchronous to ``clk``. Each pin drives one clock input buffer, from which
 the block's own tree reaches every register. The 18 macro clock pins
 (``pp_ram`` has two) hang on the ``clk`` tree, and ``pclk`` reaches only
@@ -208,7 +212,7 @@ Insertion delay and skew
 ------------------------
 
 The arrival of the rising clock edge at every register clock pin and macro
-clock pin was measured on run 07 with ``make clock-arrival``. It times the
+clock pin was measured on run 09 with ``make clock-arrival``. It times the
 routed netlist with the parasitics of each corner, one corner per session,
 under the clocks and case analysis of mode func, with propagated clocks, the
 driving cell of the constraints at each port and no derate. The minimum, mean
@@ -233,80 +237,79 @@ listed below.
    * - SS
      - ``clk``
      - 19,480
-     - 201.0
-     - 220.2
-     - 230.2
-     - 29.2
-     - 191.4
+     - 201.6
+     - 217.4
+     - 233.5
+     - 31.8
+     - 191.7
    * - SS
      - ``pclk``
      - 173
-     - 58.5
-     - 61.0
-     - 61.9
+     - 56.0
+     - 59.6
+     - 60.6
+     - 4.7
+     - 51.9
+   * - TT
+     - ``clk``
+     - 19,480
+     - 156.4
+     - 167.8
+     - 177.7
+     - 21.3
+     - 149.4
+   * - TT
+     - ``pclk``
+     - 173
+     - 42.3
+     - 44.9
+     - 45.7
      - 3.4
-     - 54.4
-   * - TT
-     - ``clk``
-     - 19,480
-     - 157.0
-     - 171.1
-     - 179.6
-     - 22.6
-     - 150.1
-   * - TT
-     - ``pclk``
-     - 173
-     - 44.2
-     - 46.3
-     - 47.1
-     - 2.9
-     - 41.3
+     - 39.6
    * - FF
      - ``clk``
      - 19,480
-     - 134.3
-     - 145.6
-     - 153.5
-     - 19.2
-     - 128.8
+     - 133.4
+     - 142.2
+     - 149.6
+     - 16.3
+     - 127.8
    * - FF
      - ``pclk``
      - 173
-     - 36.8
-     - 38.8
-     - 39.7
-     - 2.9
-     - 34.6
+     - 35.5
+     - 37.4
+     - 38.1
+     - 2.6
+     - 33.4
 
-The earliest and latest sinks in this table are registers, except the latest
-sink at SS, which is the clock pin of ``dwk_bank[1]`` (230.2 ps, the latest
-register at 229.4 ps). Without the macro clock pins every mean stays the same
-to 0.1 ps. The 18 macro
-clock pins alone arrive as listed below in the late analysis (run 07). Their
-load is that of the typical-only SRAM model at every corner, so the SS and FF
-figures are estimates.
+The earliest sink at every corner is a register. The latest sink at SS and
+TT is the clock pin of ``res_bank[0]`` (233.5 ps at SS, the latest register
+at 230.4 ps), and at FF a register. Without the macro clock pins every mean
+stays the same to 0.1 ps. The 18 macro clock pins alone arrive as listed
+below in the late analysis (run 09). Their load is that of the typical-only
+SRAM model at every corner, so the SS and FF figures are estimates.
 
 ======  ============  =============  ============
 Corner  Min (ps)      Mean (ps)      Max (ps)
 ======  ============  =============  ============
-SS      218.8 (est.)  225.2 (est.)   230.2 (est.)
-TT      169.0         174.5          177.9
-FF      142.9 (est.)  147.9 (est.)   151.3 (est.)
+SS      214.8 (est.)  222.5 (est.)   233.5 (est.)
+TT      165.9         171.2          177.7
+FF      140.6 (est.)  144.6 (est.)   148.5 (est.)
 ======  ============  =============  ============
 
 The chain budgets count from the mean register clock arrival of each
 instance. The cluster tree of the chip therefore takes each ``clk`` pin as a
-sink whose insertion delay is the mean above (220.2 ps at SS, 171.1 ps at TT
-and 145.6 ps at FF, run 07), and balances the eight instances on it. The
+sink whose insertion delay is the mean above (217.4 ps at SS, 167.8 ps at TT
+and 142.2 ps at FF, run 09), and balances the eight instances on it. The
 timing of the column in `Column timing`_ assumes at most 60 ps of skew
 between the ``clk`` pins of neighbouring instances. The ``pclk`` ports carry
 the 5 ns APB budgets, against which the ``pclk`` arrivals are small.
 
 The project's clock check (``make check-clock``), which applies the 5%
-derates of the constraints, gave on run 07 a latest late arrival of 241.7 ps
-and a skew of 28.6 ps over the 19,480 ``clk`` sinks at SS, against limits of
-380 ps and 60 ps. Run 03 gave 243.0 ps and 26.2 ps.
+derates of the constraints, gave on run 09 a latest late arrival of 245.1 ps
+and a skew of 31.8 ps over the 19,480 ``clk`` sinks at SS, against limits of
+380 ps and 60 ps. Release 1.0 (run 07) gave 241.7 ps and 28.6 ps.
 
 Insertion delay in the Liberty models
 -------------------------------------
@@ -314,22 +317,22 @@ Insertion delay in the Liberty models
 The Liberty models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, tabulated against the
 input transition at the pin. The transition that the driving cell of the
-constraints gives at the ports is 21.7 ps at SS, 14.7 ps at TT and 11.1 ps at
-FF on ``clk``, and 25.0 ps, 16.8 ps and 12.8 ps on ``pclk`` (run 07, from
-``make clock-arrival``). At these transitions the rising arcs of the run 07
+constraints gives at the ports is 22.0 ps at SS, 14.9 ps at TT and 11.3 ps at
+FF on ``clk``, and 24.6 ps, 16.5 ps and 12.6 ps on ``pclk`` (run 09, from
+``make clock-arrival``). At these transitions the rising arcs of the run 09
 models read as listed below, taken linearly between the table points.
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` min     ``clk`` max     ``pclk`` min    ``pclk`` max
 ======  ==============  ==============  ==============  ==============
-SS      186.8 ps        224.0 ps        48.4 ps         54.4 ps
-TT      147.1 ps        175.6 ps        37.4 ps         42.3 ps
-FF      126.5 ps        150.5 ps        31.7 ps         36.1 ps
+SS      186.8 ps        227.1 ps        46.0 ps         53.1 ps
+TT      146.3 ps        173.7 ps        35.8 ps         40.9 ps
+FF      125.4 ps        146.6 ps        30.5 ps         34.5 ps
 ======  ==============  ==============  ==============  ==============
 
 A tree builder that reads only the models takes its insertion delay from
 these arcs, and they do not match the measured arrivals. At SS the ``clk``
-maximum lies 3.8 ps above the measured mean, and the ``pclk`` maximum 6.6 ps
+maximum lies 9.7 ps above the measured mean, and the ``pclk`` maximum 6.5 ps
 below it. The
 model check (``make check-views``) compares the port arcs only, so these arcs
 are not checked against the layout, and the measured table governs where they
@@ -344,58 +347,104 @@ Supply pins
 
 The supply pins are ``VDD`` and ``VSS``, each a set of vertical straps on M9,
 the top layer of the block. They are listed below from the abstract LEF of run
-05 and the settings of the power grid.
+09 and the settings of the power grid.
 
 ==================  ============================  ============================
 Item                ``VDD``                       ``VSS``
 ==================  ============================  ============================
 Layer               M9                            M9
-Straps              39                            40
+Straps              39                            39
 Width               1.96 µm                       1.96 µm
 Pitch per net       6.0 µm                        6.0 µm
-Centres             x = 7.74 to 235.74 µm         x = 4.74 to 238.74 µm
-Extent              y = 1.550 to 159.309 µm       y = 2.151 to 159.309 µm
+Centres             x = 7.74 to 235.74 µm         x = 4.74 to 232.74 µm
+Extent              y = 0 to 159.84 µm            y = 0 to 159.84 µm
 ==================  ============================  ============================
 
 ``VDD`` and ``VSS`` alternate every 3.0 µm, which leaves 1.04 µm between
-neighbouring straps. The horizontal M8 straps below them (1.96 µm wide, 5.94
-µm per net) and the M5 straps over the rails and the macros are internal and
-lie under the obstructions of the abstract.
+neighbouring straps. Every strap runs from the south to the north die edge,
+so in the column it meets the strap of the same net in the instances above
+and below by abutment, and the M9 straps of the eight instances form one
+continuous set from the top of the column to its bottom. The horizontal M8
+straps below them (1.96 µm wide, 5.94 µm per net) and the M5 straps over the
+rails and the macros are internal and lie under the obstructions of the
+abstract.
 
-The straps stop 2.151 µm below the north edge and 1.550 µm (``VDD``) or 2.151
-µm (``VSS``) above the south edge. The straps of stacked instances line up in
-x but do not touch, with gaps of 3.701 µm for ``VDD`` and 4.302 µm for ``VSS``.
-The chip may join them across the gap on M9 with the same x and width, but the
-IR figures of the block do not count on it.
-
-Bump alignment of the IR analysis
----------------------------------
+Bump alignment
+--------------
 
 The static IR analysis of the sign-off feeds each rail at points on its M9
-straps under an assumed bump array. The bump script generates the points from
-the final DEF into the power sources of the sign-off configuration. The array
-is listed below.
+straps under the bump array of the chip. The bump script generates the points
+from the final DEF into the power sources of the sign-off configuration. The
+array is listed below.
 
 ==================  ==========================================================
 Item                Value
 ==================  ==========================================================
 Bump                16 µm, every 50 µm in x and y for each rail
-``VDD`` centres     (25 + 50 i, 25 + 50 j) µm from the die origin
-``VSS`` centres     (50 i, 50 j) µm from the die origin
+``VDD`` centres     (25 + 50 i, 25 + 50 j + d) µm from the die origin
+``VSS`` centres     (50 i, 50 j + d) µm from the die origin
+Offset d            the y offset of the array at the instance, below
 Feed points         at y − 6, y and y + 6 µm of the bump centre, on every
                     strap of the rail whose centre lies within 8 µm of the
-                    bump centre in x, and at least 1 µm inside the strap ends
-Bumps counted       every bump whose pad reaches into the die, also those
-                    that straddle its edge
-Points              126 on ``VDD``, 121 on ``VSS`` (runs 03 and 07)
+                    bump centre in x, and at least 1 µm inside the die
+Bumps counted       every bump whose pad reaches at least 1 µm onto a strap,
+                    also those that straddle the die edge
 ==================  ==========================================================
 
-In the column the instances stand 161.46 µm apart, which is not a multiple of
-50 µm. A bump array that runs on over the column meets the instances at
-different offsets in y (0, 11.46, 22.92, 34.38, 45.84, 7.30, 18.76 and 30.22
-µm for instances 0 to 7 when the top one is aligned), so at most one instance
-in the column has the alignment that was analysed. Other alignments have not
-been analysed.
+The x position of the column against the bump array is part of the
+integration contract. The chip places the column so that the ``VDD`` bumps
+are centred at x = 25 + 50 i µm and the ``VSS`` bumps at x = 50 i µm from the
+die origin of every instance, as analysed. Another x alignment has not been
+analysed.
+
+In y the column cannot be aligned for every instance. The instances stand
+159.84 µm apart, which is not a multiple of the 50 µm bump pitch. With the
+top instance aligned at d = 0, the eight instances meet the array at the
+offsets listed in the next table (instance 0 is the top one).
+
+IR drop at each offset
+----------------------
+
+The static drop of each rail was analysed at each of the eight offsets by
+``make ir-sweep``, which runs the sign-off's own power and IR checks once for
+each offset with the feed points of that offset, on the layout of run 09.
+The figures below are estimates, because they rest on the stated macro power
+and the typical-only SRAM model.
+
+======  ========  ============  ===========================  ============  ===============================
+Inst.   d (µm)    ``VDD`` (%)   ``VDD`` worst point          ``VSS`` (%)   ``VSS`` worst point
+======  ========  ============  ===========================  ============  ===============================
+0       0.00      1.5414        ``pp_ram`` (103.65, 78.72)   1.2457        ``pp_ram`` (103.65, 78.72)
+1       9.84      1.5335        ``pp_ram`` (103.65, 78.72)   1.1419        ``pp_ram`` (103.65, 78.72)
+2       19.68     1.6049        ``pp_ram`` (103.65, 78.72)   1.1514        ``lb_bank[7]`` (228.03, 136.78)
+3       29.52     1.5527        ``pp_ram`` (103.65, 78.72)   1.0746        ``res_bank[3]`` (228.03, 22.94)
+4       39.36     1.5883        ``pp_ram`` (103.65, 78.72)   1.1975        ``res_bank[3]`` (228.03, 22.94)
+5       49.20     1.5508        ``pp_ram`` (103.65, 78.72)   1.2495        ``pp_ram`` (103.65, 78.72)
+6       9.04      1.5216        ``pp_ram`` (103.65, 78.72)   1.2067        ``pp_ram`` (103.65, 78.72)
+7       18.88     1.6263        ``pp_ram`` (103.65, 78.72)   1.1503        ``lb_bank[7]`` (228.03, 136.78)
+======  ========  ============  ===========================  ============  ===============================
+
+``VDD`` is worst at d = 18.88 µm (1.6263 %, 10.2 mV) and ``VSS`` at d = 49.20
+µm (1.2495 %, 7.9 mV). The sign-off configuration feeds ``VDD`` from the
+points of the first offset and ``VSS`` from those of the second, so the
+signed-off figure of each rail is the worst of the column, and ``make
+ir-sweep`` fails when the configuration holds other points. Both rails stay
+within the limit of 2 % at every offset analysed. The sweep does not cover
+offsets between those analysed, another bump pitch or pad size, another x
+alignment, or a chip with more than eight instances in the column.
+
+Bumps and current
+-----------------
+
+One instance draws 197 mA (est.) from each rail, 124.3 mW at 0.63 V in run
+09. Depending on the offset, 15 or 20 bumps of each rail land on its straps,
+so each bump carries 9.9 to 13.2 mA (est.) of that instance's current. A
+bump whose pad straddles the shared edge of two instances lands on the straps
+of both and feeds both, so it carries the share of each. The block's analysis
+holds every feed point at the nominal supply and counts such a bump in full
+for each instance, so the drop in the chip's grid, the bumps and the package,
+with the current of both instances in a shared bump, comes on top of the
+block's figure.
 
 IR budget
 ---------
@@ -406,32 +455,29 @@ every cell, so the whole 2% is the block's own budget and the chip grid, the
 bumps and the package take no share of it. The chip holds the feed points at
 the nominal supply within a budget of its own, on top of the block's 2%. If
 the chip were held to a single 2% from the bumps to the cells, its grid would
-be left with what the block does not use, 0.50% on ``VDD`` and 0.04% on
-``VSS`` in run 03 (est.), and 0.50% and 0.74% in run 07 (est.), which is no
-workable share.
+be left with what the block does not use at its worst offset, 0.37% on
+``VDD`` and 0.75% on ``VSS`` in run 09 (est.), which is no workable share.
 
 Power figures
 -------------
 
 The power and IR figures are listed below. They were measured by the
-sign-off in run 07. All of them rest on
-the stated macro power and the typical-only SRAM model.
+sign-off in run 09. All of them rest on the stated macro power and the
+typical-only SRAM model.
 
 ==========================================  ========================  =====
 Figure                                      Value                     Run
 ==========================================  ========================  =====
-Power at SS, workload activity              125.4 mW (est.)           07
-Macro power within it                       95.2 mW (est.)            07
-Supply current at 0.63 V                    199 mA (est.)             07
-Column of eight instances                   1,003 mW, 1.59 A (est.)   07
-Static IR drop, ``VDD``                     1.50 %, 9.5 mV (est.)     07
-Static IR drop, ``VSS``                     1.26 %, 7.9 mV (est.)     07
+Power at SS, workload activity              124.3 mW (est.)           09
+Macro power within it                       95.2 mW (est.)            09
+Supply current at 0.63 V                    197 mA (est.)             09
+Column of eight instances                   995 mW, 1.58 A (est.)     09
+Static IR drop, ``VDD``, worst offset       1.63 %, 10.2 mV (est.)    09
+Static IR drop, ``VSS``, worst offset       1.25 %, 7.9 mV (est.)     09
 ==========================================  ========================  =====
 
 The current is the power divided by 0.63 V, and the column figures are eight
-times those of one instance. In run 07 the ``VDD`` drop peaks inside
-``pp_ram`` and the ``VSS`` drop inside ``res_bank[3]``, after the pick-up
-straps at the row ends removed the row-end peak of run 03 (1.96 %).
+times those of one instance.
 
 Resets
 ======
@@ -496,7 +542,7 @@ Chains and modes
 The macro has full scan with 16 chains. Each chain starts at a falling-edge
 input retiming flop and ends at a falling-edge output retiming flop, with L
 scan flops between them. A bit driven after rising edge e is delivered after
-edge e + L + 1. The chains of run 07 are listed below, as the flow recorded
+edge e + L + 1. The chains of run 09 are listed below, as the flow recorded
 them when it stitched them.
 
 =========  ========  ==================  ==================  ====================
@@ -543,25 +589,25 @@ check, in ps.
      - ``scan_out`` hold
      - Window held, 3.5 to 5.0 ns
    * - SS
-     - 2,269.9
-     - 989.7
-     - 677.5
-     - 1,139.9
+     - 2,300.3
+     - 1,000.1
+     - 705.1
+     - 1,118.7
      - yes
    * - TT
-     - 2,329.3
-     - 985.2
-     - 779.7
-     - 1,092.0
+     - 2,356.2
+     - 992.2
+     - 796.7
+     - 1,080.3
      - yes
    * - FF
-     - 2,367.3
-     - 984.2
-     - 829.3
-     - 1,064.5
+     - 2,384.4
+     - 988.8
+     - 842.9
+     - 1,056.8
      - yes
 
-The figures are those of run 07 from ``make scan-window``, which also gives
+The figures are those of run 09 from ``make scan-window``, which also gives
 the window at the pins per corner in ``reports/scan_window.txt`` of the
 layout's build folder.
 
@@ -575,13 +621,13 @@ its edge. The chip therefore reaches each west pin on M4 from the west and
 the chain pins at the ends of the column on M5 from the north or south, and
 routes nothing over the die on M1 to M8.
 
-M9 carries the supply straps of the block, and the abstract does not obstruct
-it between them. The chip places no signal on M9 over the die, because the
-block was extracted and timed with nothing on M9 but its own straps. A
-routing blockage on M9 over the die, outside the straps, keeps the chip's
-router off it. The chip may extend the straps across the gaps between
-instances, as `Supply pins`_ states, and lands its bumps on the straps
-through V9.
+M9 carries the supply straps of the block, which are its supply pins, and
+the abstract obstructs M9 everywhere between them, up to their edges. M9 over
+the die is therefore strap or obstruction, and the chip's router keeps off it
+with no blockage of its own, because the block was extracted and timed with
+nothing on M9 but its own straps. The straps of stacked instances join by
+abutment, as `Supply pins`_ states, and the chip lands its bumps on the
+straps through V9.
 
 The core lies 3.24 µm inside the die east and west and 2.16 µm north and
 south. The block holds no cells in that margin. Chip-level DRC with the macro
@@ -592,19 +638,20 @@ Column timing
 
 The chain crossings between two abutted instances are timed on the Liberty
 models by ``make column-timing``, setup at SS and hold at FF, with a clock
-skew of 60 ps between the two instances. Its report of run 07
+skew of 60 ps between the two instances. Its report of run 09
 (``reports/column_timing.txt`` in the layout's build folder) gives the figures
 below.
 
 =====================  ===========  ===========================================  =======
 Check                  Worst slack  Crossing                                     Result
 =====================  ===========  ===========================================  =======
-Setup at SS, 60 ps     +151.7 ps    ``s_tvalid`` of the upper instance to        pass
+Setup at SS, 60 ps     +113.2 ps    ``s_tvalid`` of the upper instance to        pass
                                     ``n_tvalid`` of the lower one
-Hold at FF, 60 ps      +14.9 ps     ``s_tdata[1]`` to ``n_tdata[1]``             pass
+Hold at FF, 60 ps      +25.4 ps     ``s_tdata[4]`` to ``n_tdata[4]``             pass
 =====================  ===========  ===========================================  =======
 
-These are the figures of run 07, as they were of runs 05 and 06. The layout
+These are the figures of run 09, on its models. Release 1.0 gave +151.7 ps
+and +14.9 ps on the models of run 07. The layout
 holds each chain port to an outside of 380 ps, which the Scapolite-RBE Design
 Specification derives, so that two instances meet at the boundary.
 
@@ -622,8 +669,8 @@ Hand-off views
 
 The hand-off views are written by ``make views`` into ``views/`` of the
 layout's build folder and are listed below. Every view of the hand-off comes
-from run 07, the ``make signoff`` run from a clean checkout of commit
-233a95a that signs off release 1.0.
+from run 09, the ``make signoff`` run from a clean checkout of commit
+860121f that signs off release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -642,8 +689,8 @@ from run 07, the ``make signoff`` run from a clean checkout of commit
    * - Abstract LEF
      - ``rbe.lef``
      - ``make views``
-     - the routed database, pins as placed, M9 supply straps, obstructions
-       on M1 to M8
+     - the routed database, pins as placed, M9 supply straps from edge to
+       edge, obstructions on M1 to M8 and on M9 between the straps
    * - Liberty, SS, TT and FF
      - ``rbe_SS.lib``, ``rbe_TT.lib``, ``rbe_FF.lib``
      - ``make views``
@@ -672,26 +719,23 @@ from run 07, the ``make signoff`` run from a clean checkout of commit
 
 The views are judged before hand-off by ``make check-views`` (Liberty models
 against full timing within 5 ps or 2%), ``make check-pins`` and the sign-off
-of the same run. In run 07 the models lay within 1.14 ps (SS), 0.80 ps (TT)
-and 0.63 ps (FF) of full timing.
+of the same run. In run 09 the models lay within 1.11 ps (SS), 0.87 ps (TT)
+and 0.70 ps (FF) of full timing.
 
 Open items
 ==========
 
 The items below are open or unchecked at hand-off.
 
-- Hold slack is +3.2 ps at FF in run 07, on a scan input inside the block in
-  mode func. It is met, with little margin.
-- The IR analysis assumed one alignment of the bump array, which at most one
-  instance of the column has.
-- The west pins of three instances of every four lie off a column-wide M4
-  track grid. Routing to them has not been tried.
+- The IR analysis covers the eight bump offsets of a column of eight at the
+  x alignment of `Bump alignment`_, one bump pitch and pad size, and no
+  offset between those. A bump on the shared edge of two instances is counted
+  in full for each, and the chip's grid and bump drop come on top.
 - The insertion delay arcs of the Liberty models differ from the measured
   arrivals and are not checked against the layout.
 - The power and IR figures are estimates, because of the stated macro
   power and the typical-only SRAM model.
 - The timing of the scan ports in mode shift is not in the Liberty models,
   only in `Scan port timing`_.
-- The abstract leaves M9 open between the straps, so the chip adds its own
-  blockage there. Chip-level DRC and routing with the abstract have not been
-  run.
+- Chip-level DRC and routing with the abstract have not been run, and routing
+  to the west pins of a stacked column has not been tried.

@@ -481,11 +481,54 @@ long edges north and south::
 
 The core is 224 µm × 150 µm (33,600 µm², 62.7% filled). The die outline is
 the core outline, so the aspect ratio and the pin positions hold for both.
-The outline was sized from the synthesized netlist and is frozen with the
-RTL at a die of 242.19 µm × 161.46 µm and a core of 235.71 µm × 157.14 µm,
-which the floorplan script sets as fixed values. It stops when a netlist
-would fill more than 64.5 % of that core. The outline is given in
-`Floorplan as built`_.
+The outline was sized from the synthesized netlist and frozen with the RTL.
+Release 1.1 moved it onto the column grid derived below, to a die of
+239.76 µm × 159.84 µm and a core of 233.28 µm × 155.52 µm, which the
+floorplan script sets as fixed values. It stops when a netlist would fill
+more than 64.5 % of that core, or when the die height is not a whole number
+of rows and of M4 tracks. The outline is given in `Floorplan as built`_.
+
+Column grid
+-----------
+
+Eight instances stack at a pitch equal to the die height. The rows and the
+west pins of every instance line up with those of the others only when the
+die height is a whole number of rows (0.27 µm) and of M4 tracks (0.048 µm).
+The least common multiple of the two is the grid pitch::
+
+    0.270 um = 2 * 3^3 * 5 nm
+    0.048 um = 2^4 * 3 nm
+    lcm      = 2^4 * 3^3 * 5 nm = 2,160 nm = 2.16 um = 8 rows = 45 tracks
+
+Release 1.0 had a die height of 161.46 µm, which is 598 rows but 3,363.75
+tracks, so on one M4 track grid for the whole column the west pins of three
+instances in every four lay 0.012 to 0.036 µm off track. The two grid heights
+nearest to it are compared below, each at 3:2 with the margins of 3.24 µm
+east and west and 2.16 µm north and south, for the same netlist of
+23,273 µm² of cells and macros at the floorplan.
+
+===================  ======================  ======================
+Item                 74 × 2.16 µm            75 × 2.16 µm
+===================  ======================  ======================
+Die                  239.76 µm × 159.84 µm   243.00 µm × 162.00 µm
+Die area             38,323 µm²              39,366 µm²
+Core                 233.28 µm × 155.52 µm   236.52 µm × 157.68 µm
+Rows in the core     576                     584
+Start utilization    64.1%                   62.4%
+===================  ======================  ======================
+
+The taller outline would exceed the die-area goal of the specification's
+limits, at most 39,105 µm², so the die is 159.84 µm high. Its start
+utilization of 64.1% lies inside the floorplan's tolerance of 63 ± 1.5%. The
+width of 239.76 µm keeps the 3:2 ratio and is 4,440 sites of 0.054 µm, and
+the core is 4,320 sites wide.
+
+The rows of the core are an even count, and the margins are 8 rows high, so
+the die holds 592 rows. The rails alternate VSS and VDD from the core's lower
+edge, which carries VSS, and on the same alternation both die edges fall on
+VSS. Across the shared edge of two instances the 16 rows of the two margins
+keep the alternation, so the rails of the column follow one pattern from the
+top instance to the bottom one.
 
 Drawing
 -------
@@ -605,11 +648,11 @@ the floorplan script are listed below beside the derivation.
      - As built
    * - Core
      - 224 µm × 150 µm
-     - 235.71 µm × 157.14 µm (3:2), 62.8% filled at the floorplan
+     - 233.28 µm × 155.52 µm (3:2), 64.1% filled at the floorplan
    * - Die
      - the core outline
-     - 242.19 µm × 161.46 µm (3:2), a margin of 3.24 µm east and west and
-       2.16 µm north and south
+     - 239.76 µm × 159.84 µm (3:2), a margin of 3.24 µm east and west and
+       2.16 µm north and south, on the column grid of 2.16 µm
    * - Row ends
      - 13 µm
      - none, the macro groups stand flush with the core edges
@@ -622,11 +665,11 @@ the floorplan script are listed below beside the derivation.
        obstructions
    * - Chain column
      - 20.24 µm
-     - 61.5 µm between the macro groups, at the centre of both macro rows
+     - 59.1 µm between the macro groups, at the centre of both macro rows
    * - North row
      - flush with the north core edge
      - moved down to the first row at which the pins of the mirrored
-       macros land on M4 tracks, 1.74 µm below the north core edge
+       macros land on M4 tracks, 0.12 µm below the north core edge
    * - ``pp_ram``
      - on the centre line, orientation N
      - 12 µm west of the centre line, orientation FN, its pins facing the
@@ -690,8 +733,16 @@ M8     horizontal  2 µm    5.94 µm        22 rows, so each strap is centred on
 M9     vertical    2 µm    6 µm           37 per net over the 224 µm width
 =====  ==========  ======  =============  ===============================================
 
+As built, the straps are 1.96 µm wide, and the core of 233.28 µm holds 39 M9
+straps per net. The M9 straps run from the south to the north die edge, so
+the straps of stacked instances meet by abutment, and the abstract obstructs
+M9 between them.
+
 For IR analysis each rail is fed at points on its M9 straps on a 50 µm grid,
-standing for the bump array over the column. Each 256×64 macro adds 1.5 mW
+standing for the bump array over the column. The stack pitch of 159.84 µm is
+not a multiple of 50 µm, so the eight instances meet the array at eight
+offsets in y. Each is analysed, and the sign-off feeds each rail from the
+offset that is worst for it. Each 256×64 macro adds 1.5 mW
 and the two-port macro 1.0 mW, which is 25 mW or about 40 mA at 0.63 V. With
 the logic the total is estimated at 105 mA. The limit is 2% of 0.63 V, that
 is 12.6 mV per rail. The mesh is estimated at about 9.5 mV per 100 mA per
@@ -719,9 +770,12 @@ which includes the locked limits. The project's own scripts cover what that
 command does not measure: the scan shift simulation through every chain, a
 four-state check that no control output is unknown after reset, utilization
 and aspect ratio, pin sides and the north to south pin match, macro
-orientation and keep-outs, clock insertion delay and skew over registers and
-macros, the SLVT share, and the Liberty models against full timing on the
-same paths (within 5 ps or 2%).
+orientation and keep-outs, the die height on the column grid, the west pins
+of a stacked column on one M4 track grid and the M9 straps and obstructions
+of the abstract, clock insertion delay and skew over registers and macros,
+the SLVT share, the Liberty models against full timing on the same paths
+(within 5 ps or 2%), and the sign-off's IR check at each bump offset of the
+column.
 
 Measured results
 ================
@@ -731,27 +785,27 @@ Every legal shape reaches P. A sweep of 62 shapes in simulation of the RTL
 each at exactly P, bit-exact with random back-pressure. The testbench's
 workload run measured 512 cycles per group at 64/64 7×7.
 
-The layout figures below come from run 07, the ``make signoff`` run from a
-clean checkout of commit 233a95a that signs off release 1.0, whose record is
+The layout figures below come from run 09, the ``make signoff`` run from a
+clean checkout of commit 860121f that signs off release 1.1, whose record is
 in the Run record with the reports it quotes. The hand-off checks ran in the
 same run, on the same layout.
 
 =====================================  ==============================================
-Figure (run 07)                        Value
+Figure (run 09)                        Value
 =====================================  ==============================================
-Setup slack at sign-off                +22.4 ps, every mode and corner
-Hold slack at sign-off                 +3.2 ps, every mode and corner
-Clock insertion delay, SS              241.7 ps (latest late arrival)
-Clock skew, SS                         28.6 ps over 19,480 sinks, the 18 macro
+Setup slack at sign-off                +18.4 ps, every mode and corner
+Hold slack at sign-off                 +9.6 ps, every mode and corner
+Clock insertion delay, SS              245.1 ps (latest late arrival)
+Clock skew, SS                         31.8 ps over 19,480 sinks, the 18 macro
                                        clock pins included
-Utilization after routing              69.4 %
-Placed standard cells                  83,766, fill and taps aside
-SLVT share                             16.7 %
-Power, workload activity               125.4 mW, of which 95.2 mW is macro power
-IR drop                                VDD 1.50 %, VSS 1.26 %
-Liberty models against full timing     worst 1.14 ps (SS), 0.80 ps (TT), 0.63 ps (FF)
+Utilization after routing              71.1 %
+Placed standard cells                  86,092, fill and taps aside
+SLVT share                             10.6 %
+Power, workload activity               124.3 mW, of which 95.2 mW is macro power
+IR drop, worst of eight bump offsets   VDD 1.63 % (18.88 µm), VSS 1.25 % (49.20 µm)
+Liberty models against full timing     worst 1.11 ps (SS), 0.87 ps (TT), 0.70 ps (FF)
 North to south pin match               75 pairs on the abstract LEF
-Column of two abutted instances        setup +151.7 ps, hold +14.9 ps at 60 ps skew
+Column of two abutted instances        setup +113.2 ps, hold +25.4 ps at 60 ps skew
 =====================================  ==============================================
 
 The power and IR figures are estimates, because the macros' power is only
@@ -760,7 +814,15 @@ Run 03, the first layout signed off, had the VSS drop at 1.96 % at the end
 of a row in a south pin channel, where the rows ended just short of the VSS
 pick-up strap on M5. The power grid now adds a strap of each net at every
 row end that a macro or the chain column cuts, where no strap of that net lies
-within 0.6 µm inside the row, and the VSS drop peaks inside ``res_bank[3]``.
+within 0.6 µm inside the row. In run 09 both rails peak inside ``pp_ram`` at
+their worst offsets.
+
+Release 1.0 (run 07) had a setup slack of +22.4 ps and a hold slack of +3.2
+ps. Release 1.1 repairs hold to a margin of 8 ps in the ECO stage, which adds
+2,678 hold buffers and took the hold slack to +9.6 ps.
+The setup slack of +18.4 ps comes from the smaller core, not from the hold
+buffers: the routed slack of the flow was the same before and after the ECO
+stage.
 
 This document gives the planned values and their derivation, and beside them
 only the lane count, the floorplan as built and the figures above.

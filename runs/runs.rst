@@ -100,6 +100,17 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,083 cells, 11,470 macros
+   * - 09
+     - 860121f
+     - make signoff from a clean checkout at the 159.84 µm outline, locked
+       limits compared, SIGNOFF PASS, 12 of 12 own checks with the IR sweep;
+       signs off release 1.1
+     - +18.4
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 14,183 cells, 11,470 macros
 
 Records:
 
@@ -111,3 +122,4 @@ Records:
 * `Run 06: one-command sign-off from a clean checkout <06_clean_signoff.rst>`_
 * `Run 07: one-command sign-off of release 1.0 <07_release_signoff.rst>`_
 * `Run 08: release sign-off with the locked limits <08_release_bars.rst>`_
+* `Run 09: column-grid outline, sign-off of release 1.1 <09_release_1_1.rst>`_
