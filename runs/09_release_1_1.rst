@@ -249,5 +249,5 @@ on the shared edge in full for each instance. The DRC deck ran on 77 of 384
 windows. The sign-off's rtl check compared mode func only and rests 2,030 of
 63,335 points on random cycles. Mutants 14 and 29 survive. The release bars
 were not applied, and the record check did not compare in this run, because
-the run wrote the record. The comment above the die-area goal in the locked
+the run wrote the record. Run 10 applied both to this layout. The comment above the die-area goal in the locked
 limits still names the 1.0 outline; the goal is unchanged and met.

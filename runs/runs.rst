@@ -111,6 +111,16 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,183 cells, 11,470 macros
+   * - 10
+     - 0039fd0
+     - sign-off alone with ``--release`` on the run 09 layout, record
+       compared, SIGNOFF PASS
+     - +18.4
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 14,183 cells, 11,470 macros
 
 Records:
 
@@ -123,3 +133,4 @@ Records:
 * `Run 07: one-command sign-off of release 1.0 <07_release_signoff.rst>`_
 * `Run 08: release sign-off with the locked limits <08_release_bars.rst>`_
 * `Run 09: column-grid outline, sign-off of release 1.1 <09_release_1_1.rst>`_
+* `Run 10: release bars on the release 1.1 layout <10_release_bars_1_1.rst>`_
