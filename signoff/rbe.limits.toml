@@ -112,8 +112,8 @@ max    = 512
 # Outline
 # ------------------------------------------------------------------------------
 
-# Frozen with the RTL: a 3:2 die of 242.19 um x 161.46 um, in which the
-# synthesized cells and the 17 macros fill 63% of the core.
+# Set at RTL freeze: the area of the 3:2 die whose core the synthesized
+# cells and the 17 macros fill to 63%. The outline itself is the floorplan's.
 [[goal]]
 figure = "die_area_um2"
 max    = 39105
