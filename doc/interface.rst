@@ -308,7 +308,7 @@ The register map is listed below.
 ========  ==========  ======  ===============  ==========================================
 Offset    Name        Access  Reset            Description
 ========  ==========  ======  ===============  ==========================================
-0x000     VERSION     RO      0x5242_0100      Version
+0x000     VERSION     RO      0x5242_0102      Version
 0x004     CHAIN       RW      0x0000_0000      Instance ID and output destination
 0x008     SHAPE       RW      0x0000_0000      Strip shape
 0x00C     CTRL        RW      0x0000_0000      ReLU, residual enable and residual scale
@@ -344,8 +344,14 @@ STATUS      [10]       ABORTED          W1C     Core reset while a strip was bus
 STATUS      [11]       LOAD_IN_STRIP    W1C     Weight-load header consumed while a strip was active
 STATUS      [12]       RESERVED_KIND    W1C     Packet of reserved kind addressed to this instance
 STATUS      [13]       MALFORMED        W1C     Malformed packet addressed to this instance
-IRQ_ENABLE  [13:8]     ENABLE           RW      Enable of the event bit in STATUS at the same position
+STATUS      [14]       DW_SATURATED     W1C     A depthwise requantization of a finished strip saturated
+STATUS      [15]       PW_SATURATED     W1C     A final requantization of a finished strip saturated
+IRQ_ENABLE  [15:8]     ENABLE           RW      Enable of the event bit in STATUS at the same position
 ==========  =========  ===============  ======  ========================================================
+
+VERSION reads 0x5242_0102 in release 1.2. Release 1.1 reads 0x5242_0100 and
+has neither saturation event, so its STATUS[15:14] and IRQ_ENABLE[15:14] read
+0 and ignore writes.
 
 SHAPE and CTRL hold any value written to their fields, valid or not, and are
 checked only when START is written. A W1C bit is cleared by writing 1 to it,
@@ -371,7 +377,8 @@ DONE. DONE sets, and the strip ends, when its last output beat moves from the
 output buffer into the south chain stage. That beat then leaves the instance
 under the ordinary flow control.
 
-BUSY and the events DONE, LOAD_IN_STRIP, RESERVED_KIND and MALFORMED reach
+BUSY and the events DONE, LOAD_IN_STRIP, RESERVED_KIND, MALFORMED,
+DW_SATURATED and PW_SATURATED reach
 ``pclk`` by status snapshots, which the core sends back to back, about 50 to
 70 ns apart with ``pclk`` at 10 ns. Each snapshot carries whether the core has an active strip and
 every event since the previous snapshot, so several events of one kind before
@@ -383,10 +390,60 @@ cycle of the last output beat. DONE then arrives while BUSY still reads 1,
 and BUSY falls with the next snapshot. Outside a reset, BUSY never falls
 before DONE sets.
 
+Saturation events
+-----------------
+
+A requantization saturates when its shifted value lies outside −128 to 127,
+so that its output takes the constant 127 or −128. With ReLU on, a value
+below −128 gives 0, which is no saturation, and a value above 127 gives 127,
+which is one. A saturation of the first requantization, after the depthwise
+convolution, is a depthwise saturation. A saturation of the final
+requantization, after the pointwise convolution and the residual add, is a
+pointwise saturation. Every output of every pixel group of the strip counts,
+for each channel up to Cin and Cout.
+
+The events belong to strips. The core keeps one pair of saturation flags for
+each configuration bank, which the saturations of the pixel groups of that
+bank set. With the DONE of a strip, the core sends the pair of its bank as
+the events DW_SATURATED and PW_SATURATED and clears it. Both events reach
+``pclk`` in the same snapshot as that DONE, so STATUS sets them in the same
+``pclk`` cycle as DONE, never earlier. A strip's last output is counted
+before its DONE is sent.
+
+The outcomes that software relies on are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Strip whose only saturation is in its last pixel
+     - DW_SATURATED or PW_SATURATED sets with that strip's DONE.
+   * - Strips back to back, where the second saturates in its first pixel
+       group before the first strip's DONE
+     - The first strip's DONE comes without the second strip's events. After
+       a W1C of DONE and both events, the second strip's DONE sets them. No
+       event moves from one strip to another.
+   * - Several saturating strips before a clear
+     - One set bit of each kind.
+   * - Write of 1 to DW_SATURATED or PW_SATURATED in the cycle in which the
+       event sets it
+     - The bit stays set, as for every event.
+   * - Core reset during a strip
+     - The strip ends without DONE, and its events and those of every strip
+       not yet done are discarded. Bits already in STATUS stay set.
+   * - APB reset
+     - STATUS[15:14] and IRQ_ENABLE[15:14] clear, as the other events and
+       enables do. The events travel in DONE's snapshot, so a strip whose
+       DONE sets after the reset sets its events with it.
+   * - Weight load during a strip
+     - The events of that strip are undefined, as its results are.
+
 Interrupt
 ---------
 
-``irq`` is the OR over bits 13:8 of STATUS AND IRQ_ENABLE, registered, so it
+``irq`` is the OR over bits 15:8 of STATUS AND IRQ_ENABLE, registered, so it
 follows those bits one ``pclk`` cycle later. It is a level in the ``pclk``
 domain and is low while the APB logic is in reset.
 

@@ -834,3 +834,76 @@ The RTL is frozen at commit 8463d3a, the last change to ``rtl/``. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded with that reason.
 
+
+Release 1.2: saturation events
+==============================
+
+Release 1.2 adds the events DW_SATURATED and PW_SATURATED to STATUS, as the
+interface specification gives them under Saturation events. The chip holds
+the abstract and models of release 1.1 in its floorplan, so the change is a
+functional ECO on the routed 1.1 database: outline, pins, abstract and the
+placement of every 1.1 cell stay as they are.
+
+Logic
+-----
+
+The RTL change is a patch against the frozen RTL, kept with the bench and
+model changes in ``eco/``. The frozen RTL, the scripts and the 1.1 database
+stay buildable unchanged, and make applies the patches to a copy in the build
+folder. The registers that the change adds are listed below.
+
+==========================================  =====  ======  ===============================================
+Register                                    Bits   Clock   Function
+==========================================  =====  ======  ===============================================
+``u_dw[i].u_lane.u_requant.sat_high``       1 × 4  clk     127 select of the output mux, no logic in front
+``u_dw[i].u_lane.u_requant.sat_low_n``      1 × 4  clk     −128 select, active low, no logic in front
+``u_pw[i].u_lane.u_requant.sat_high``       1 × 4  clk     as above, final requantization
+``u_pw[i].u_lane.u_requant.sat_low_n``      1 × 4  clk     as above, final requantization
+``dw_saturated_bank``                       2      clk     depthwise flag of each configuration bank
+``pw_saturated_bank``                       2      clk     pointwise flag of each configuration bank
+``u_apb.events[5:4]``                       2      clk     events since the last snapshot
+``u_apb.status_hold[6:5]``                  2      clk     snapshot, above BUSY
+``u_apb.sticky[7:6]``                       2      pclk    STATUS[15:14]
+``u_apb.irq_enable[7:6]``                   2      pclk    IRQ_ENABLE[15:14]
+==========================================  =====  ======  ===============================================
+
+A requantizer's output is a constant when ``sat_high`` is set, or when
+``sat_low_n`` is clear and ``out_value[7]`` is set, since ``out_value[7]``
+holds the sign only where ReLU kept a negative value. The four lanes run in
+lock-step, so lane 0's valid and tag qualify the outputs of all four. A
+depthwise tag names the ping-pong bank, whose group descriptor holds the
+configuration bank, and a pointwise tag names the output buffer slot, which
+holds it too. A flag is set one cycle after the output and cleared by the
+DONE of its bank's strip, which sends it as an event. A strip's last
+pointwise output leaves the output buffer several cycles after it set its
+flag, so DONE always reads it, and the testbench asserts this on every strip.
+The two banks alternate, so the flags of the next strip are kept apart from
+those of the strip that ends (design review finding E1). New bits of the
+status path sit above the 1.1 bits, so every 1.1 register keeps its name and
+function, except ``u_apb.irq`` and ``u_apb.prdata[15:14]``, whose inputs
+gain the new bits.
+
+VERSION changes from 0x5242_0100 to 0x5242_0102.
+
+Layout
+------
+
+The ECO stage starts from the routed, hold-repaired database of 1.1 as make
+rebuilds it. It fixes every start cell, makes the gate-level edits, places the
+new cells in free sites near their loads and legalizes only them, routes
+incrementally, and repairs timing at SS and FF with new buffers and with
+resizes that keep the footprint. The select flops take their inputs from the
+nets that already drive each requantizer's constant outputs, found by
+simulating the output mux's fan-in with the cell functions. Stage 3 of the
+requantizer is not rebuilt, since a second range check would cost about 300
+cells a unit. The other new registers take their logic from the resynthesized
+patched RTL, copied down to registers and ports. New flops are scan flops,
+named as the patched RTL's registers, and join the chain of their clock and
+region.
+
+The ECO has a sign-off configuration of its own, with the same locked limits,
+a frozen check against the 1.1 database (ports, pins, pin order, outline and
+placement) and targets set from the change list before the first ECO run.
+Every hand-off view except the abstract is rebuilt. The abstract must equal
+1.1's, and each Liberty arc must be within 5 ps or 2% of 1.1's, so the chip's
+timing with the 1.1 models stays valid until it takes the new ones.
