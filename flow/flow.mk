@@ -444,4 +444,4 @@ signoff:
 # Integration checks
 # ------------------------------------------------------------------------------
 
-include flow/column.mk flow/integration.mk flow/ir.mk
+include flow/column.mk flow/integration.mk flow/ir.mk flow/eco.mk
