@@ -4,9 +4,10 @@
 
 EQUIV_TOOL    ?= eqcheck
 EQUIV_STAGE   ?= final
-EQUIV_NETLIST  = $(BUILD)/rbe/$(EQUIV_STAGE).v
-EQUIV_SOURCE   = $(BUILD)/rbe/$(EQUIV_STAGE)$(if $(filter final,$(EQUIV_STAGE)),.def,$(if $(filter synth/%,$(EQUIV_STAGE)),.v,.odb))
-EQUIV_DIR      = $(BUILD)/rbe/equiv_$(EQUIV_STAGE)
+EQUIV_LAYOUT  ?= $(BUILD)/rbe
+EQUIV_NETLIST  = $(EQUIV_LAYOUT)/$(EQUIV_STAGE).v
+EQUIV_SOURCE   = $(EQUIV_LAYOUT)/$(EQUIV_STAGE)$(if $(filter final,$(EQUIV_STAGE)),.def,$(if $(filter synth/%,$(EQUIV_STAGE)),.v,.odb))
+EQUIV_DIR      = $(EQUIV_LAYOUT)/equiv_$(EQUIV_STAGE)
 EQUIV_WALL_S  ?= 3600
 
 # Slow libraries as synthesis reads them, the macros last
@@ -26,13 +27,16 @@ space := $(empty) $(empty)
 # cannot judge several clocks. No reset is named, so every power-up state of
 # the layout has to act as one of the RTL.
 #
+# The release 1.2 ECO runs this rule with its own layout folder, synthesis
+# folder and patched RTL (EQUIV_LAYOUT, SYNTH_DIR and RTL_FILES).
+#
 # The stage's database (or the synthesized netlist) is a prerequisite, so
 # that its stamps rebuild a layout older than the RTL, whose netlist would
 # fail at the first changed register as if the layout were at fault. The RTL
 # can also change while the layout runs, so it is checked again against what
 # synthesis read.
 .PHONY: equiv
-equiv: $(EQUIV_SOURCE) $(BUILD)/rbe/synth/rbe.v
+equiv: $(EQUIV_SOURCE) $(SYNTH_DIR)/rbe.v
 	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST) from $(EQUIV_SOURCE)"; exit 1; }
 	@{ $(SYNTH_TOOL) --version; sha256sum $(SYNTH_INPUTS); } | sha256sum | cmp -s - $(SYNTH_DIR)/inputs.sha \
 	    || { echo "equiv: the RTL or the synthesis script changed after synthesis, so the layout is stale"; exit 1; }
@@ -42,7 +46,7 @@ equiv: $(EQUIV_SOURCE) $(BUILD)/rbe/synth/rbe.v
 	    --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v scan_out
-	cp -r $(BUILD)/rbe/synth/stages $(EQUIV_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
