@@ -62,18 +62,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=shapes",
-      "+test=paced +seed=3",
-      "+test=stall +seed=5",
-      "+test=passthru +seed=7",
-      "+test=b2b",
-      "+test=corereset +seed=11",
-      "+test=apbreset +seed=13",
-      "+test=errors",
-      "+test=arith",
-      "+test=apb",
-      "+test=scan"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=shapes +cases=build/eco/src/tests/cases",
+      "+test=paced +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=stall +seed=5 +cases=build/eco/src/tests/cases",
+      "+test=passthru +seed=7 +cases=build/eco/src/tests/cases",
+      "+test=b2b +cases=build/eco/src/tests/cases",
+      "+test=corereset +seed=11 +cases=build/eco/src/tests/cases",
+      "+test=apbreset +seed=13 +cases=build/eco/src/tests/cases",
+      "+test=errors +cases=build/eco/src/tests/cases",
+      "+test=arith +cases=build/eco/src/tests/cases",
+      "+test=apb +cases=build/eco/src/tests/cases",
+      "+test=scan +cases=build/eco/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
