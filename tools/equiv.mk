@@ -28,7 +28,9 @@ space := $(empty) $(empty)
 # the layout has to act as one of the RTL.
 #
 # The release 1.2 ECO runs this rule with its own layout folder, synthesis
-# folder and patched RTL (EQUIV_LAYOUT, SYNTH_DIR and RTL_FILES).
+# folder and patched RTL (EQUIV_LAYOUT, SYNTH_DIR and RTL_FILES). Its netlist
+# keeps 1.1's gates, so 1.1's synthesis stages join the hints
+# (EQUIV_EXTRA_HINTS).
 #
 # The stage's database (or the synthesized netlist) is a prerequisite, so
 # that its stamps rebuild a layout older than the RTL, whose netlist would
@@ -47,6 +49,7 @@ equiv: $(EQUIV_SOURCE) $(SYNTH_DIR)/rbe.v
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(foreach hint,$(EQUIV_EXTRA_HINTS),cp -r $(hint) $(EQUIV_DIR)/inputs/hints_$(notdir $(patsubst %/,%,$(dir $(hint))));)
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -59,7 +62,7 @@ equiv: $(EQUIV_SOURCE) $(SYNTH_DIR)/rbe.v
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['inputs/stages']"; \
+	  echo "hints: ['inputs/stages'$(foreach hint,$(EQUIV_EXTRA_HINTS),$(comma) 'inputs/hints_$(notdir $(patsubst %/,%,$(dir $(hint))))')]"; \
 	  echo "threads: $(LAYOUT_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
