@@ -164,15 +164,17 @@ $(eval $(call layout_stage,12_eco:eco,$(RBE_DIR)/11_final.odb,flow/reports.tcl $
 # ------------------------------------------------------------------------------
 
 # The ECO stage passes the routed database on unchanged when nothing fails, so
-# its output is always the final one.
+# its output is always the final one. The release 1.2 ECO names its own stage.
+FINAL_STAGE ?= 12_eco
+
 .PHONY: route layout
 route: detail-route
 layout: gds congestion $(RBE_DIR)/12_eco.png
 
-$(RBE_DIR)/final.def: $(RBE_DIR)/12_eco.odb
-	cp $(RBE_DIR)/12_eco.def $@
-	cp $(RBE_DIR)/12_eco.odb $(RBE_DIR)/final.odb
-	cp $(RBE_DIR)/12_eco.v $(RBE_DIR)/final.v
+$(RBE_DIR)/final.def: $(RBE_DIR)/$(FINAL_STAGE).odb
+	cp $(RBE_DIR)/$(FINAL_STAGE).def $@
+	cp $(RBE_DIR)/$(FINAL_STAGE).odb $(RBE_DIR)/final.odb
+	cp $(RBE_DIR)/$(FINAL_STAGE).v $(RBE_DIR)/final.v
 
 .PHONY: gds
 gds: $(RBE_DIR)/final.gds
@@ -330,10 +332,17 @@ $(RBE_DIR)/9_groute_congestion.png: $(RBE_DIR)/9_groute.odb flow/congestion.tcl
 	    $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/congestion.tcl \
 	    > $(LOG_DIR)/9_groute_congestion.log 2>&1 || { tail -20 $(LOG_DIR)/9_groute_congestion.log; exit 1; }
 
+# The release 1.2 ECO gives its final DEF and chain list in place of the
+# placement stage's
+FLOORPLAN_DEF ?= $(RBE_DIR)/2_floorplan.def
+PLACED_STAGE  ?= $(RBE_DIR)/7_place
+PLACED_DEF    ?= $(PLACED_STAGE).def
+CHAIN_LIST    ?= $(RBE_DIR)/scan_chains.tsv
+
 .PHONY: check-floorplan
-check-floorplan: $(RBE_DIR)/7_place.odb
-	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(RBE_DIR)/2_floorplan.def \
-	    --def $(RBE_DIR)/7_place.def --chains $(RBE_DIR)/scan_chains.tsv \
+check-floorplan: $(PLACED_STAGE).odb
+	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(FLOORPLAN_DEF) \
+	    --def $(PLACED_DEF) --chains $(CHAIN_LIST) \
 	    --settings "$(floorplan_SETTINGS) $(global_place_SETTINGS) $(scan_stitch_SETTINGS)"
 
 # ------------------------------------------------------------------------------
@@ -346,11 +355,11 @@ check-floorplan: $(RBE_DIR)/7_place.odb
 # signoff/pending does not list, or a constraint name that matches nothing,
 # which the timer reports as a warning while the constraints are read.
 .PHONY: route-ci
-route-ci: $(RBE_DIR)/12_eco.odb
-	@env $(COMMON_SETTINGS) SDC_FILE=constraints/rbe_func.sdc CHECK_STAGE=12_eco $(LAYOUT_RUN) flow/route_check.tcl \
-	    > $(LOG_DIR)/12_eco_ci.log 2>&1; status=$$?; \
-	    grep -h "^route-ci:\|^Error" $(LOG_DIR)/12_eco_ci.log; \
-	    unmatched=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\(not found\|does nothing\)" $(LOG_DIR)/12_eco_ci.log); \
+route-ci: $(RBE_DIR)/$(FINAL_STAGE).odb
+	@env $(COMMON_SETTINGS) SDC_FILE=constraints/rbe_func.sdc CHECK_STAGE=$(FINAL_STAGE) $(LAYOUT_RUN) flow/route_check.tcl \
+	    > $(LOG_DIR)/$(FINAL_STAGE)_ci.log 2>&1; status=$$?; \
+	    grep -h "^route-ci:\|^Error" $(LOG_DIR)/$(FINAL_STAGE)_ci.log; \
+	    unmatched=$$(grep -c "^\[WARNING STA-[0-9]*\] .*\(not found\|does nothing\)" $(LOG_DIR)/$(FINAL_STAGE)_ci.log); \
 	    echo "route-ci: unmatched constraints $$unmatched"; \
 	    test $$status -eq 0 -a $$unmatched -eq 0
 
@@ -389,7 +398,8 @@ check-sdc: $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc) $(VIEW_DIR)
 	    --accept '$(CHECK_SDC_ACCEPT)' --sta '$(STA_RUN)' --work $(RBE_DIR)/check_sdc
 
 check-clock: $(RBE_DIR)/final.def
-	python3 scripts/check_clock.py --reports $(RBE_DIR)/reports --stage 12_eco --database $(RBE_DIR)/12_eco.odb \
+	python3 scripts/check_clock.py --reports $(RBE_DIR)/reports --stage $(FINAL_STAGE) \
+	    --database $(RBE_DIR)/$(FINAL_STAGE).odb \
 	    --macro-pins $(MACRO_CLOCK_PINS) --max-latency-ps $(CLOCK_LATENCY_LIMIT_PS) --max-skew-ps $(CLOCK_SKEW_LIMIT_PS)
 
 check-vt: $(RBE_DIR)/final.def
@@ -411,12 +421,17 @@ early: $(RBE_DIR)/7_place.odb
 SIGNOFF_STEPS := scan-sim xcheck check-floorplan check-views check-pins check-sdc check-clock check-vt \
                  scan-window column-timing clock-arrival ir-sweep
 
-# Rebuilds what is stale, from synthesis to the ECO stage, GDS and views, then
-# runs the project's own checks and the sign-off command on this layout. Only
-# the verdict SIGNOFF PASS counts.
-.PHONY: signoff
-signoff:
+SIGNOFF_NAME ?= rbe
+
+# Rebuilds what is stale of release 1.1, from synthesis to the ECO stage, GDS
+# and views, then runs the project's own checks and the sign-off command on
+# this layout. Only the verdict SIGNOFF PASS counts.
+.PHONY: signoff-1.1 signoff-checks
+signoff-1.1:
 	$(MAKE) --no-print-directory layout views
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
@@ -429,9 +444,9 @@ signoff:
 	done; \
 	echo "=== sign-off"; \
 	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/rbe \
-	    2>&1 | tee $(BUILD)/signoff/rbe.log; \
-	if tail -1 $(BUILD)/signoff/rbe.log | grep -q "^SIGNOFF PASS"; then \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
+	    2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log; \
+	if tail -1 $(BUILD)/signoff/$(SIGNOFF_NAME).log | grep -q "^SIGNOFF PASS"; then \
 	  passed=$$((passed + 1)); \
 	else \
 	  failed=$$((failed + 1)); \
@@ -444,4 +459,4 @@ signoff:
 # Integration checks
 # ------------------------------------------------------------------------------
 
-include flow/column.mk flow/integration.mk flow/ir.mk flow/eco.mk
+include flow/column.mk flow/integration.mk flow/ir.mk flow/views_compare.mk flow/eco.mk flow/release.mk
