@@ -58,13 +58,20 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Always-enabled clock gates are kept as written.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_*"]
 
-synthesize -stages $result_dir/stages
+# A later release that patches the RTL builds its operators as 1.1 did, from
+# 1.1's choices, so that its netlist can be proved against 1.1's layout.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $result_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $result_dir/stages
+}
 
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
 write_netlist $result_dir/rbe.v
+report_choices            > $result_dir/choices.txt
 report_results            > $result_dir/results.txt
 report_cell_usage -flat   > $result_dir/cell_usage.txt
 report_checks -path_count 20 > $result_dir/paths.txt

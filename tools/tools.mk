@@ -22,7 +22,8 @@ LAYOUT_VIEW_SETTINGS ?= tools/views.tcl
 SYNTH_DIR   := $(BUILD)/rbe/synth
 SYNTH_SDC   ?= constraints/rbe_func.sdc
 RTL_FILES   ?= rtl/rbe_pkg.sv $(filter-out rtl/rbe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+SYNTH_LIKE  ?=
+SYNTH_INPUTS = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(SYNTH_LIKE)
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/rbe.v
@@ -34,7 +35,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(SYNTH_DIR)/rbe.v: $(SYNTH_DIR)/inputs.sha
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIKE=$(SYNTH_LIKE) \
 	    $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
