@@ -37,12 +37,14 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 # ------------------------------------------------------------------------------
 
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_RTL_ARGS   = SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$(ECO_RTL_FILES)'
+ECO_RTL_ARGS   = SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$(ECO_RTL_FILES)' SYNTH_LIKE=$(BUILD)/rbe/synth/choices.txt
 
 # Synthesis of the patched RTL, which the ECO copies its new logic from and
-# which the equivalence proof and the sign-off compare the ECO netlist with
+# which the equivalence proof and the sign-off compare the ECO netlist with.
+# It builds its operators as 1.1's synthesis did, or the sign-off could not
+# decide the multipliers of the ECO netlist against it.
 .PHONY: eco-synth
-eco-synth: eco-src
+eco-synth: eco-src $(BUILD)/rbe/synth/rbe.v
 	$(MAKE) --no-print-directory synth $(ECO_RTL_ARGS)
 
 # ------------------------------------------------------------------------------

@@ -283,15 +283,18 @@ $(VIEW_DIR)/rbe_%.sdc: constraints/rbe_%.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/
 # Reference model
 # ------------------------------------------------------------------------------
 
-$(REFERENCE_DIR)/rbe_model.py: model/rbe_model.py
+# The release 1.2 ECO hands over the patched model and vectors
+REFERENCE_SRC ?= .
+
+$(REFERENCE_DIR)/rbe_model.py: $(REFERENCE_SRC)/model/rbe_model.py
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(REFERENCE_DIR)/%: views/%
+$(REFERENCE_DIR)/%: $(REFERENCE_SRC)/views/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(REFERENCE_DIR)/cases/%: tests/cases/%
+$(REFERENCE_DIR)/cases/%: $(REFERENCE_SRC)/tests/cases/%
 	@mkdir -p $(@D)
 	cp $< $@
 

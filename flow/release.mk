@@ -13,7 +13,7 @@ ECO_MAKE = $(MAKE) --no-print-directory RBE_DIR=$(ECO_RBE_DIR) FINAL_STAGE=$(ECO
     CHAIN_LIST=$(ECO_RBE_DIR)/scan_chains.tsv \
     SCAN_STAGE=$(ECO_STAGE) SCAN_ODB=$(ECO_RBE_DIR)/$(ECO_STAGE).odb SCAN_ORDER=$(ECO_RBE_DIR)/scan_chains.tsv \
     DFT_DIR=$(ECO_DIR)/dft XCHECK_NETLISTS='synth:$(ECO_SYNTH_DIR)/rbe.v place:$(ECO_DIR)/dft/scan/rbe_$(ECO_STAGE).v' \
-    EQUIV_LAYOUT=$(ECO_RBE_DIR) EQUIV_EXTRA_HINTS=$(BASE_RBE)/synth/stages VIEWS_REFERENCE=$(BASE_RBE)/views VIEWS_COMPARE='abstract arcs' \
+    REFERENCE_SRC=$(ECO_SRC) EQUIV_LAYOUT=$(ECO_RBE_DIR) EQUIV_EXTRA_HINTS=$(BASE_RBE)/synth/stages VIEWS_REFERENCE=$(BASE_RBE)/views VIEWS_COMPARE='abstract arcs' \
     $(ECO_RTL_ARGS)
 
 # ------------------------------------------------------------------------------
@@ -42,6 +42,11 @@ eco-views: eco-final
 
 eco-route-ci eco-equiv eco-scan-sim eco-xcheck: eco-synth
 	$(ECO_MAKE) $(patsubst eco-%,%,$@) $(if $(filter eco-equiv,$@),EQUIV_STAGE=final)
+
+# The patched bench, its coverage and mutants, by the sign-off command
+.PHONY: eco-function
+eco-function: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
 
 # Any check of the ECO folder, as make eco-check STEP=NAME
 eco-check:
