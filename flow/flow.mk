@@ -339,6 +339,7 @@ $(RBE_DIR)/9_groute_congestion.png: $(RBE_DIR)/9_groute.odb flow/congestion.tcl
 # placement stage's
 FLOORPLAN_DEF ?= $(RBE_DIR)/2_floorplan.def
 PLACED_STAGE  ?= $(RBE_DIR)/7_place
+CHECK_FLOORPLAN_SETTINGS ?=
 PLACED_DEF    ?= $(PLACED_STAGE).def
 CHAIN_LIST    ?= $(RBE_DIR)/scan_chains.tsv
 
@@ -346,7 +347,7 @@ CHAIN_LIST    ?= $(RBE_DIR)/scan_chains.tsv
 check-floorplan: $(PLACED_STAGE).odb
 	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(FLOORPLAN_DEF) \
 	    --def $(PLACED_DEF) --chains $(CHAIN_LIST) \
-	    --settings "$(floorplan_SETTINGS) $(global_place_SETTINGS) $(scan_stitch_SETTINGS)"
+	    --settings "$(floorplan_SETTINGS) $(global_place_SETTINGS) $(scan_stitch_SETTINGS) $(CHECK_FLOORPLAN_SETTINGS)"
 
 # ------------------------------------------------------------------------------
 # Routed checks for CI

@@ -6,8 +6,10 @@ ECO_STAGE  := 13_saturation
 ECO_CONFIG := signoff/rbe_eco.toml
 
 # The rules of flow.mk, dft.mk and equiv.mk, run on the ECO layout folder.
-# The floorplan stage is 1.1's, which the ECO keeps.
+# The floorplan stage is 1.1's, which the ECO keeps. Each new clk flop joins
+# the chain of its region, so a core chain can grow by up to the 24 of them.
 ECO_MAKE = $(MAKE) --no-print-directory RBE_DIR=$(ECO_RBE_DIR) FINAL_STAGE=$(ECO_STAGE) \
+    CHECK_FLOORPLAN_SETTINGS=SCAN_SPREAD=25 \
     CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=rbe_eco \
     FLOORPLAN_DEF=$(BASE_RBE)/2_floorplan.def PLACED_STAGE=$(ECO_RBE_DIR)/$(ECO_STAGE) \
     CHAIN_LIST=$(ECO_RBE_DIR)/scan_chains.tsv \

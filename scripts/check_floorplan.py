@@ -308,7 +308,8 @@ def main():
         if plain:
             problems.append("chain %d holds %s" % (chain, plain[0]))
     lengths = [len(chains[c]) - 2 for c in range(count - 1) if c in chains]
-    if lengths and max(lengths) - min(lengths) > 1:
+    spread = int(settings.get("SCAN_SPREAD", "1"))
+    if lengths and max(lengths) - min(lengths) > spread:
         problems.append("core chains of %d to %d" % (min(lengths), max(lengths)))
     stitched = [m for c in chains.values() for m in c[1:-1]]
     scan_cells = {n for n, c in components.items() if c[0].startswith("SDFH")}
