@@ -402,3 +402,66 @@ release 1.1 carries the fixes. They are listed below.
        state that the chip's grid and bump drop, with a shared bump's current
        from both instances, come on top of the block's figure.
      - Scapolite-RBE Integration Notes, section Bumps and current; run 09
+
+Findings on the release 1.2 ECO
+===============================
+
+The plan of the saturation events was worked through in the same way before
+the ECO, and release 1.2 carries the fixes. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (run, passed)
+   * - E1
+     - Strip A is followed back to back by strip B, which saturates only in
+       its first pixel group. B's first depthwise groups run about 512
+       cycles before A's DONE, so a single sticky flag would put
+       DW_SATURATED into A's snapshot. Software blames A, clears the bit,
+       and B's DONE reads 0.
+     - medium
+     - One pair of flags for each configuration bank, set by the groups of
+       that bank and sent with that strip's DONE, then cleared. The events
+       set in the same snapshot as the DONE of the strip that saturated.
+     - ``test=b2b``: a clean strip, then one that saturates in its first
+       group while the south port is stalled, with a W1C after the first
+       DONE
+   * - E2
+     - Qualifying the select nets with valid and ReLU ahead of a flop adds a
+       gate level and a wire to a stage-3 requantizer path, and a load on
+       the output mux, which an ECO can only repair by buffering or sizing.
+     - medium
+     - The raw selects are registered with no logic in front, beside
+       ``out_value``, and qualified one cycle later. The last pointwise
+       output of a strip must reach its bank's flags before DONE reads
+       them, and the bench asserts it on every strip. The ECO stage reports
+       the slack of the select paths before and after the edit.
+     - the saturation check of ``make eco-bench`` on every strip (seen to
+       fail with the flag delayed by five cycles); select path slacks in
+       run 11
+   * - E3
+     - The ECO adds clock sinks, ``prdata`` and ``irq`` terms and a
+       ``pwdata`` endpoint, so the 1.1 models that the chip holds no longer
+       match the layout, while only the abstract is frozen. The scan chain
+       lengths change too.
+     - medium
+     - Every view but the abstract is rebuilt from the ECO database, the
+       models are checked against full timing, and each port arc is
+       compared with 1.1's, within 5 ps or 2%. The new chain lengths are
+       handed over.
+     - ``make check-views`` and ``make compare-arcs`` on the ECO views,
+       run 11
+   * - E4
+     - Timing repair followed by detailed placement legalizes by moving
+       cells, so an upsized driver in a dense lane pushes a start cell and
+       the frozen placement check fails.
+     - low
+     - Every start cell is locked before the edits, only new cells are
+       legalized, and a start cell may only change its threshold at the
+       same width.
+     - the sign-off's frozen check (placement, 0 changes), run 11
