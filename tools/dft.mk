@@ -61,6 +61,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_ORDER) $(DFT_MODELS)
 XCHECK_DIR      := $(DFT_DIR)/xcheck
 XCHECK_RESET_NS ?= 100
 XCHECK_DATA     := tb/xcheck/data_registers.txt
+XCHECK_BENCH    ?= tb/xcheck/xcheck_tb.sv
 
 # Synthesized and placed netlists
 XCHECK_NETLISTS ?= synth:$(BUILD)/rbe/synth/rbe.v place:$(SCAN_NETLIST)
@@ -72,7 +73,7 @@ xcheck: $(foreach entry,$(XCHECK_NETLISTS),$(word 2,$(subst :, ,$(entry)))) $(DF
 	  label=$${entry%%:*}; netlist=$${entry#*:}; run=$(XCHECK_DIR)/$$label; \
 	  rm -rf $$run && mkdir -p $$run; start=$$(date +%s.%N); \
 	  python3 tb/xcheck/xcheck.py probes --netlist $$netlist --out $$run > $$run/probes.log 2>&1; status=$$?; \
-	  { cat $(DFT_MODELS) && realpath $(DFT_MACROS) $$netlist tb/xcheck/xcheck_tb.sv; } > $$run/files.f; \
+	  { cat $(DFT_MODELS) && realpath $(DFT_MACROS) $$netlist $(XCHECK_BENCH); } > $$run/files.f; \
 	  if [ $$status -eq 0 ]; then \
 	    ( cd $$run && $(DFT_SIM) +incdir+. -f files.f --top xcheck_tb --seed $(FOUR_STATE_SEED) \
 	        +reset_ns=$(XCHECK_RESET_NS) ) > $$run/sim.log 2>&1; status=$$?; \
