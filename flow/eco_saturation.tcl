@@ -147,10 +147,12 @@ proc connect_pin {inst pin net_name} {
     dict set ::touched [$net getName] 1
 }
 
+# Names keep their brackets escaped, as the 1.1 database holds them, or the
+# parasitics name another instance than the netlist.
 proc new_inst {name master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "13_saturation: no master $master_name" }
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master [string map {[ \\[ ] \\]} $name]]
     dict set ::insts_by_name [plain_name $inst] $inst
     lappend ::added $inst
     return $inst
@@ -458,7 +460,7 @@ set channel [open $report_dir/13_saturation_added.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]] && ![string match *FILLER* [[$inst getMaster] getName]]} {
         incr new_cells
-        puts $channel [plain_name $inst]
+        puts $channel [$inst getName]
     }
 }
 close $channel

@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) --no-print-directory RBE_DIR=$(ECO_RBE_DIR) FINAL_STAGE=$(ECO
     FLOORPLAN_DEF=$(BASE_RBE)/2_floorplan.def PLACED_STAGE=$(ECO_RBE_DIR)/$(ECO_STAGE) \
     CHAIN_LIST=$(ECO_RBE_DIR)/scan_chains.tsv \
     SCAN_STAGE=$(ECO_STAGE) SCAN_ODB=$(ECO_RBE_DIR)/$(ECO_STAGE).odb SCAN_ORDER=$(ECO_RBE_DIR)/scan_chains.tsv \
-    DFT_DIR=$(ECO_DIR)/dft XCHECK_NETLISTS='synth:$(ECO_SYNTH_DIR)/rbe.v place:$(ECO_DIR)/dft/scan/rbe_$(ECO_STAGE).v' \
+    DFT_DIR=$(ECO_DIR)/dft XCHECK_BENCH=$(ECO_SRC)/tb/xcheck/xcheck_tb.sv XCHECK_NETLISTS='synth:$(ECO_SYNTH_DIR)/rbe.v place:$(ECO_DIR)/dft/scan/rbe_$(ECO_STAGE).v' \
     REFERENCE_SRC=$(ECO_SRC) EQUIV_LAYOUT=$(ECO_RBE_DIR) EQUIV_EXTRA_HINTS=$(BASE_RBE)/synth/stages VIEWS_REFERENCE=$(BASE_RBE)/views VIEWS_COMPARE='abstract arcs' \
     $(ECO_RTL_ARGS)
 
