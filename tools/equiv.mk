@@ -3,6 +3,10 @@
 # ------------------------------------------------------------------------------
 
 EQUIV_TOOL    ?= eqcheck
+
+# tools.mk sets the synthesis folder too, but is read after this file, whose
+# prerequisites need it now
+SYNTH_DIR     ?= $(BUILD)/rbe/synth
 EQUIV_STAGE   ?= final
 EQUIV_LAYOUT  ?= $(BUILD)/rbe
 EQUIV_NETLIST  = $(EQUIV_LAYOUT)/$(EQUIV_STAGE).v
