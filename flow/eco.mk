@@ -85,7 +85,15 @@ eco_saturation_SETTINGS = \
     $(finish_SETTINGS) \
     ECO_CHANGES=$(ECO_CHANGES) \
     ECO_FLOP=SDFHx1_ASAP7_75t_R \
+    ECO_PCLK_FLOP=SDFHx1_ASAP7_75t_SL \
     ECO_SCAN_HOLD_CELL=HB1xp67_ASAP7_75t_R \
+    ECO_ISOLATION_BUFFER=HB1xp67_ASAP7_75t_SL \
+    ECO_PORT_ISOLATION_BUFFER=BUFx2_ASAP7_75t_SL \
+    ECO_PORT_ISOLATION_INVERTER=INVx1_ASAP7_75t_SL \
+    ECO_WATCHED_PORTS='paddr* pwdata* pwrite penable psel prdata* pready pslverr irq' \
+    ECO_ARC_SLACK=2 \
+    ECO_ARC_LIMIT=12 \
+    ECO_ARC_ROUNDS=12 \
     SCAN_CHAINS_IN=$(BASE_RBE)/scan_chains.tsv \
     SETUP_MARGIN=12 \
     HOLD_MARGIN=8 \

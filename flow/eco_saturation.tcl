@@ -109,9 +109,65 @@ proc report_worst {tag} {
         [dict get $::worst $tag fast max] [dict get $::worst $tag slow min]]
 }
 
+# ------------------------------------------------------------------------------
+# Port timing of 1.1
+# ------------------------------------------------------------------------------
+
+# Worst slack of each watched port by edge and corner, as the models' rise
+# and fall arcs see it, and the minimum period of pclk as a negative slack
+proc port_slacks {} {
+    set slacks [dict create]
+    foreach port [get_ports $::env(ECO_WATCHED_PORTS)] {
+        set name [get_full_name $port]
+        set way [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
+        foreach scene {slow fast} {
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    set paths [find_timing_paths -${edge}_$way $port -path_delay $side -scenes $scene]
+                    if {[llength $paths]} {
+                        dict set slacks [list $name $side $edge $scene] [expr {[[lindex $paths 0] slack] * 1e12}]
+                    }
+                }
+            }
+        }
+    }
+    with_output_to_variable text { report_clock_min_period -clocks pclk }
+    if {![regexp {period_min = ([0-9.]+)} $text -> period]} { error "13_saturation: no pclk period in '$text'" }
+    dict set slacks {pclk max period slow} [expr {-$period}]
+    return $slacks
+}
+
+# Loss of each port against 1.1, positive where the port got slower
+proc port_losses {slacks} {
+    set losses [dict create]
+    dict for {key slack} $::start_slacks {
+        if {[dict exists $slacks $key]} { dict set losses $key [expr {$slack - [dict get $slacks $key]}] }
+    }
+    return $losses
+}
+
+# A swap may not push another port path beyond the limit.
+proc harmless {losses trial} {
+    dict for {key loss} $trial {
+        set before [expr {[dict exists $losses $key] ? abs([dict get $losses $key]) : 0}]
+        if {abs($loss) > $::env(ECO_ARC_LIMIT) && abs($loss) > $before + 0.1} { return 0 }
+    }
+    return 1
+}
+
+proc arc_cost {losses} {
+    set cost 0.0
+    dict for {key loss} $losses {
+        set excess [expr {abs($loss) - $::env(ECO_ARC_SLACK)}]
+        if {$excess > 0} { set cost [expr {$cost + $excess * $excess}] }
+    }
+    return $cost
+}
+
 read_routed_parasitics 12_eco_start
 report_worst before
 report_selects before
+set start_slacks [port_slacks]
 
 # ------------------------------------------------------------------------------
 # Netlist edits
@@ -262,11 +318,10 @@ dict for {chain names} $chains {
     }
 }
 
-set flop_master $::env(ECO_FLOP)
 set flops {}
 foreach flop $eco_flops {
     lassign $flop name clock data output
-    set inst [new_inst $name $flop_master]
+    set inst [new_inst $name [expr {$clock eq "pclk" ? $::env(ECO_PCLK_FLOP) : $::env(ECO_FLOP)}]]
     connect_pin $inst D $data
     connect_pin $inst QN $output
     lappend flops [list $inst $clock]
@@ -318,6 +373,145 @@ foreach item $flops {
 }
 foreach line $stitched { puts "13_saturation: scan $line" }
 place_near $scan_holds
+
+# ------------------------------------------------------------------------------
+# Isolation of new loads on start nets
+# ------------------------------------------------------------------------------
+
+# A start net that gained loads of new cells gets one small buffer beside its
+# driver, which carries all of them, so that 1.1's paths through the net see
+# one pin more and almost no wire. Scan and clock pins are left on the net:
+# a new flop only takes over the scan input of its successor, and its clock
+# is handled with the leaves.
+proc port_buffer {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    return [expr {[llength [[$input getNet] getBTerms]] > 0}]
+}
+
+set isolated {}
+foreach name [lsort [dict keys $touched]] {
+    if {![dict exists $start_nets $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver NULL
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {![dict exists $start [[$iterm getInst] getName]]
+                  && [[$iterm getMTerm] getName] ni {SE SI CLK}} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $new_loads] == 0} continue
+
+    set number [expr {[llength $isolated] + 1}]
+    set port [port_buffer $driver]
+    set inverters {}
+    if {$port} {
+        foreach iterm $new_loads {
+            set inst [$iterm getInst]
+            if {[string match INV* [[$inst getMaster] getName]]} { lappend inverters $iterm }
+        }
+    }
+
+    # On a port net that new inverters read, the isolating cell is itself an
+    # inverter and takes their place, since the new paths from a data port
+    # have to be as short as 1.1's single gate to the register. The other new
+    # loads then get the true value through one more inverter.
+    if {[llength $inverters]} {
+        set buffer [new_inst eco_sat_iso$number $::env(ECO_PORT_ISOLATION_INVERTER)]
+        connect_pin $buffer A [plain_name $net]
+        connect_pin $buffer Y eco_sat_iso_net$number
+        foreach iterm $inverters {
+            set inverter [$iterm getInst]
+            set output [[$inverter findITerm Y] getNet]
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $inverter} {
+                    connect_pin [$load getInst] [[$load getMTerm] getName] eco_sat_iso_net$number
+                }
+            }
+            dict set touched [$output getName] 1
+            dict unset insts_by_name [plain_name $inverter]
+            set position [lsearch -exact $added $inverter]
+            set added [lreplace $added $position $position]
+            odb::dbInst_destroy $inverter
+            odb::dbNet_destroy $output
+        }
+        set others {}
+        foreach iterm $new_loads {
+            if {$iterm ni $inverters} { lappend others $iterm }
+        }
+        if {[llength $others]} {
+            set restore [new_inst eco_sat_iso${number}_true $::env(ECO_PORT_ISOLATION_INVERTER)]
+            connect_pin $restore A eco_sat_iso_net$number
+            connect_pin $restore Y eco_sat_iso_true$number
+            foreach iterm $others {
+                connect_pin [$iterm getInst] [[$iterm getMTerm] getName] eco_sat_iso_true$number
+            }
+            $restore setLocation {*}[$driver getLocation]
+            $restore setPlacementStatus PLACED
+        }
+    } else {
+        set buffer [new_inst eco_sat_iso$number \
+            $::env([expr {$port ? "ECO_PORT_ISOLATION_BUFFER" : "ECO_ISOLATION_BUFFER"}])]
+        connect_pin $buffer A [plain_name $net]
+        connect_pin $buffer Y eco_sat_iso_net$number
+        foreach iterm $new_loads {
+            connect_pin [$iterm getInst] [[$iterm getMTerm] getName] eco_sat_iso_net$number
+        }
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend isolated $buffer
+    puts [format "13_saturation: isolation %-14s after %-26s %d new loads, %d inverters folded" [plain_name $net] \
+        "[plain_name $driver] ([[$driver getMaster] getName])" [llength $new_loads] [llength $inverters]]
+}
+puts "13_saturation: [llength $isolated] start nets isolated"
+
+# New gates that feed pclk registers take the lowest threshold. Their paths
+# start at APB ports, whose 1.1 arcs run through one or two gates.
+proc faster_master {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} { return NULL }
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} { return NULL }
+    return $faster
+}
+
+set pclk_ends {}
+foreach flop $eco_flops {
+    lassign $flop name clock
+    if {$clock eq "pclk"} { lappend pclk_ends [dict get $insts_by_name $name] }
+}
+foreach rewire $eco_rewired {
+    if {[string match u_apb.* [lindex $rewire 0]]} {
+        lappend pclk_ends [dict get $insts_by_name [lindex $rewire 0]]
+    }
+}
+set fast_cells 0
+set seen [dict create]
+set nets {}
+foreach inst $pclk_ends { lappend nets [[$inst findITerm D] getNet] }
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match eco_sat_* [plain_name $inst]] || [string match SDF* [[$inst getMaster] getName]]} continue
+        set faster [faster_master [$inst getMaster]]
+        if {$faster ne "NULL"} {
+            $inst swapMaster $faster
+            incr fast_cells
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { lappend nets [$input getNet] }
+        }
+    }
+}
+puts "13_saturation: $fast_cells new pclk cells at the lowest threshold"
 
 set channel [open $::result_dir/scan_chains.tsv w]
 puts $channel "chain\tclock\tposition\tinstance"
@@ -421,6 +615,111 @@ if {$fails} {
     report_worst repair
 }
 puts "13_saturation: $swapped threshold swaps"
+
+# ------------------------------------------------------------------------------
+# Port arcs of 1.1
+# ------------------------------------------------------------------------------
+
+# The new loads still slow 1.1's port paths by a few ps. Each round takes
+# the port path, long or short, that slowed most, tries a threshold swap of
+# every start cell on it, and keeps the one that leaves the least excess over
+# all watched ports and corners, if that is less than before and no other
+# port path moves beyond the limit.
+
+# Port buffers are left alone: their delay follows the input transition,
+# which the models tabulate and this timer sees at one value only.
+proc at_port {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} { return 1 }
+    }
+    return 0
+}
+
+proc path_cells {key} {
+    lassign $key name side edge scene
+    if {$name eq "pclk"} {
+        set registers [all_registers -rise_clock pclk]
+        set paths [find_timing_paths -from $registers -to $registers -path_delay max -scenes $scene]
+    } elseif {[get_property [get_ports $name] direction] eq "input"} {
+        set paths [find_timing_paths -${edge}_from [get_ports $name] -path_delay $side -scenes $scene]
+    } else {
+        set paths [find_timing_paths -${edge}_to [get_ports $name] -path_delay $side -scenes $scene]
+    }
+    set cells {}
+    foreach point [[[lindex $paths 0] path] pins] {
+        set pin [sta::sta_to_db_pin $point]
+        if {$pin eq "NULL"} continue
+        set inst [$pin getInst]
+        if {![dict exists $::start [$inst getName]] || $inst in $cells || [at_port $inst]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} continue
+        if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master]} { lappend cells $inst }
+    }
+    return $cells
+}
+
+proc one_slack {key} {
+    if {[lindex $key 0] eq "pclk"} { return [dict get [port_slacks] $key] }
+    lassign $key name side edge scene
+    set way [expr {[get_property [get_ports $name] direction] eq "input" ? "from" : "to"}]
+    set paths [find_timing_paths -${edge}_$way [get_ports $name] -path_delay $side -scenes $scene]
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+set arc_swaps {}
+set tried [dict create]
+set losses [port_losses [port_slacks]]
+set cost [arc_cost $losses]
+for {set round 0} {$round < $::env(ECO_ARC_ROUNDS)} {incr round} {
+    set target ""
+    set target_loss 0
+    dict for {key loss} $losses {
+        set slower [expr {[lindex $key 1] eq "min" ? -$loss : $loss}]
+        if {$slower > $::env(ECO_ARC_SLACK) && ![dict exists $tried $key] && $slower > $target_loss} {
+            set target $key
+            set target_loss $slower
+        }
+    }
+    if {$target eq ""} break
+    set loss $target_loss
+    set now [one_slack $target]
+    set best ""
+    foreach inst [path_cells $target] {
+        set master [$inst getMaster]
+        regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt
+        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+        if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} continue
+        $inst swapMaster $faster
+        set gain [expr {abs([one_slack $target] - $now)}]
+        set trial [port_losses [port_slacks]]
+        set trial_cost [arc_cost $trial]
+        $inst swapMaster $master
+        if {$gain > 0.5 && [harmless $losses $trial] && ($best eq "" || $trial_cost < [lindex $best 4])} {
+            set best [list $inst $master $faster $gain $trial_cost $trial]
+        }
+    }
+    dict set tried $target 1
+    if {$best eq ""} continue
+    lassign $best inst master faster gain trial_cost trial
+    if {$trial_cost >= $cost} continue
+    $inst swapMaster $faster
+    set losses $trial
+    set cost $trial_cost
+    lappend arc_swaps [plain_name $inst]
+    dict unset tried $target
+    puts [format "13_saturation: arc swap %-16s %s -> %s for %s, %.1f ps back of %.1f, excess %.1f" \
+        [plain_name $inst] [$master getName] [$faster getName] $target $gain $loss $cost]
+}
+set lines {}
+dict for {key loss} $losses {
+    if {abs($loss) > 1.0} { lappend lines [format "%-14s %-4s %-6s %-5s %+7.1f ps" {*}$key [expr {-$loss}]] }
+}
+set channel [open $report_dir/13_saturation_port_slack.txt w]
+puts $channel [join $lines "\n"]
+close $channel
+foreach line $lines { puts "13_saturation: port slack change $line" }
+puts "13_saturation: [llength $arc_swaps] threshold swaps for port arcs"
 
 # ------------------------------------------------------------------------------
 # Fill and checks

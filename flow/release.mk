@@ -8,6 +8,8 @@ ECO_CONFIG := signoff/rbe_eco.toml
 # The rules of flow.mk, dft.mk and equiv.mk, run on the ECO layout folder.
 # The floorplan stage is 1.1's, which the ECO keeps. Each new clk flop joins
 # the chain of its region, so a core chain can grow by up to the 24 of them.
+# Release 1.2 reads pwdata[15], which 1.1 left unread, so that pin's arcs and
+# capacitance are new in the models.
 ECO_MAKE = $(MAKE) --no-print-directory RBE_DIR=$(ECO_RBE_DIR) FINAL_STAGE=$(ECO_STAGE) \
     CHECK_FLOORPLAN_SETTINGS=SCAN_SPREAD=25 \
     CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=rbe_eco \
@@ -16,6 +18,7 @@ ECO_MAKE = $(MAKE) --no-print-directory RBE_DIR=$(ECO_RBE_DIR) FINAL_STAGE=$(ECO
     SCAN_STAGE=$(ECO_STAGE) SCAN_ODB=$(ECO_RBE_DIR)/$(ECO_STAGE).odb SCAN_ORDER=$(ECO_RBE_DIR)/scan_chains.tsv \
     DFT_DIR=$(ECO_DIR)/dft XCHECK_BENCH=$(ECO_SRC)/tb/xcheck/xcheck_tb.sv XCHECK_NETLISTS='synth:$(ECO_SYNTH_DIR)/rbe.v place:$(ECO_DIR)/dft/scan/rbe_$(ECO_STAGE).v' \
     REFERENCE_SRC=$(ECO_SRC) EQUIV_LAYOUT=$(ECO_RBE_DIR) EQUIV_EXTRA_HINTS=$(BASE_RBE)/synth/stages VIEWS_REFERENCE=$(BASE_RBE)/views VIEWS_COMPARE='abstract arcs' \
+    COMPARE_ARCS_NEW_PINS='pwdata[15]' \
     $(ECO_RTL_ARGS)
 
 # ------------------------------------------------------------------------------

@@ -11,6 +11,11 @@ CHAINS_REVISED   ?= $(RBE_DIR)/scan_chains.tsv
 COMPARE_DIR      ?= $(RBE_DIR)/views_compare
 VIEWS_COMPARE    := abstract arcs scan-lengths
 
+# Pins whose arcs may differ from the reference or be new, such as an input
+# that the reference release left unread. Each must differ, or the listing
+# is taken as stale and the comparison fails.
+COMPARE_ARCS_NEW_PINS ?=
+
 # ------------------------------------------------------------------------------
 # Scan chain lengths for the hand-over
 # ------------------------------------------------------------------------------
@@ -31,7 +36,8 @@ compare-abstract:
 
 compare-arcs:
 	@test -n "$(VIEWS_REFERENCE)" || { echo "compare-arcs: VIEWS_REFERENCE is not set"; exit 1; }
-	python3 scripts/compare_arcs.py --corners '$(VIEW_CORNERS)' $(VIEWS_REFERENCE) $(VIEWS_REVISED)
+	python3 scripts/compare_arcs.py --corners '$(VIEW_CORNERS)' $(foreach pin,$(COMPARE_ARCS_NEW_PINS),--new-pin '$(pin)') \
+	    $(VIEWS_REFERENCE) $(VIEWS_REVISED)
 
 compare-scan-lengths:
 	@test -n "$(CHAINS_REFERENCE)" || { echo "compare-scan-lengths: CHAINS_REFERENCE is not set"; exit 1; }

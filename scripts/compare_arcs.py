@@ -21,6 +21,12 @@ TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_
 KEY = ("related_pin", "timing_type", "timing_sense", "when", "sdf_cond")
 
 TIME_LIMITS = ("max_transition", "min_transition")
+
+# The writer's own ways_through attribute holds a count of ways and a delay in
+# the library's time unit. Its count is compared exactly and its delay with
+# the time tolerance, since the delay moves by a fraction of a ps whenever
+# the routing near the feedthrough changes.
+WAYS = "ways_through"
 CAPACITANCES = ("capacitance", "rise_capacitance", "fall_capacitance", "max_capacitance", "min_capacitance")
 CAPACITANCE_RANGES = ("rise_capacitance_range", "fall_capacitance_range")
 
@@ -227,6 +233,11 @@ def read_model(path):
             for attribute, value in group.simple.items():
                 if attribute in TIME_LIMITS:
                     pin["attributes"][attribute] = ("time", [item * time for item in numbers(value)])
+                elif attribute == WAYS:
+                    ways = numbers(value)
+                    if len(ways) != 2 or ways[0] != int(ways[0]):
+                        raise ParseError(f"pin {name}: {WAYS} '{value}' is no count and delay")
+                    pin["attributes"][attribute] = ("ways", [ways[0], ways[1] * time])
                 elif attribute in CAPACITANCES:
                     pin["attributes"][attribute] = ("capacitance", [item * capacitance for item in numbers(value)])
                 else:
@@ -326,22 +337,29 @@ def index_kind(variable):
 
 
 class Ledger:
-    def __init__(self):
+    def __init__(self, new_pins=()):
         self.misses = []
         self.missed = {}
         self.worst = {}
         self.compared = 0
+        self.new_pins = set(new_pins)
+        self.new = {}
 
-    def note(self, group, kind, reference, revised, where):
+    # A difference on a listed new pin is kept apart and does not fail.
+    def note(self, group, kind, reference, revised, where, pin=None):
         share = used(kind, reference, revised)
         self.compared += 1
-        entry = self.worst.setdefault((group, kind), [0.0, 0.0, ""])
-        if share > entry[1] or not entry[2]:
-            entry[:] = [revised - reference, share, where]
+        if pin not in self.new_pins:
+            entry = self.worst.setdefault((group, kind), [0.0, 0.0, ""])
+            if share > entry[1] or not entry[2]:
+                entry[:] = [revised - reference, share, where]
         if share > 1.0:
-            self.miss(group, f"{where}: {reference:.4g} against {revised:.4g}")
+            self.miss(group, f"{where}: {reference:.4g} against {revised:.4g}", pin)
 
-    def miss(self, group, where):
+    def miss(self, group, where, pin=None):
+        if pin in self.new_pins:
+            self.new.setdefault(pin, []).append(where)
+            return
         self.missed[group] = self.missed.get(group, 0) + 1
         self.misses.append(where)
 
@@ -354,19 +372,19 @@ def show_key(key):
     return " ".join(part for part in parts if part)
 
 
-def compare_table(ledger, group, where, reference, revised):
+def compare_table(ledger, group, where, reference, revised, pin):
     if reference["variables"] != revised["variables"]:
-        ledger.miss(group, f"{where}: variables {reference['variables']} against {revised['variables']}")
+        ledger.miss(group, f"{where}: variables {reference['variables']} against {revised['variables']}", pin)
         return
     for number, (left, right) in enumerate(zip(reference["indices"], revised["indices"])):
         kind = index_kind(reference["variables"][number])
         if len(left) != len(right):
-            ledger.miss(group, f"{where}: index_{number + 1} has {len(left)} points against {len(right)}")
+            ledger.miss(group, f"{where}: index_{number + 1} has {len(left)} points against {len(right)}", pin)
             continue
         for point, (before, after) in enumerate(zip(left, right)):
             share = used(kind, before, after)
             if share > 1.0:
-                ledger.miss(group, f"{where}: index_{number + 1}[{point}] {before:.4g} against {after:.4g}")
+                ledger.miss(group, f"{where}: index_{number + 1}[{point}] {before:.4g} against {after:.4g}", pin)
     same_grid = reference["indices"] == revised["indices"]
     for row_number, row in enumerate(reference["rows"]):
         for column_number, value in enumerate(row):
@@ -374,11 +392,11 @@ def compare_table(ledger, group, where, reference, revised):
                 other = revised["rows"][row_number][column_number]
             else:
                 other = value_at(revised, grid_point(reference["indices"], row_number, column_number))
-            ledger.note(group, "time", value, other, f"{where}[{row_number},{column_number}]")
+            ledger.note(group, "time", value, other, f"{where}[{row_number},{column_number}]", pin)
 
 
-def compare_models(reference, revised):
-    ledger = Ledger()
+def compare_models(reference, revised, new_pins=()):
+    ledger = Ledger(new_pins)
     general = []
     for label in ("library", "cell", "header", "voltages", "types", "cell_attributes", "pg_pins"):
         if reference[label] != revised[label]:
@@ -399,41 +417,46 @@ def compare_models(reference, revised):
         left, right = reference["pins"].get(name), revised["pins"].get(name)
         group = port_group(name)
         if left is None or right is None:
-            ledger.miss(group, f"pin {name} only in the {'revised' if left is None else 'reference'} model")
+            ledger.miss(group, f"pin {name} only in the {'revised' if left is None else 'reference'} model", name)
             continue
         if left["bus"] != right["bus"]:
-            ledger.miss(group, f"pin {name}: bus {left['bus']} against {right['bus']}")
+            ledger.miss(group, f"pin {name}: bus {left['bus']} against {right['bus']}", name)
         for attribute in sorted(set(left["attributes"]) | set(right["attributes"])):
             before, after = left["attributes"].get(attribute), right["attributes"].get(attribute)
             if before is None or after is None:
                 ledger.miss(group, f"pin {name}: {attribute} only in the "
-                                   f"{'revised' if before is None else 'reference'} model")
+                                   f"{'revised' if before is None else 'reference'} model", name)
             elif before[0] == "text":
                 if before != after:
-                    ledger.miss(group, f"pin {name}: {attribute} '{before[1]}' against '{after[1]}'")
+                    ledger.miss(group, f"pin {name}: {attribute} '{before[1]}' against '{after[1]}'", name)
+            elif before[0] == "ways":
+                if before[1][0] != after[1][0]:
+                    ledger.miss(group, f"pin {name}: {attribute} count {before[1][0]:g} against {after[1][0]:g}", name)
+                ledger.note(group, "time", before[1][1], after[1][1], f"pin {name} {attribute} delay", name)
             elif len(before[1]) != len(after[1]):
-                ledger.miss(group, f"pin {name}: {attribute} {before[1]} against {after[1]}")
+                ledger.miss(group, f"pin {name}: {attribute} {before[1]} against {after[1]}", name)
             else:
                 for number, (value, other) in enumerate(zip(before[1], after[1])):
                     suffix = f"[{number}]" if len(before[1]) > 1 else ""
-                    ledger.note(group, before[0], value, other, f"pin {name} {attribute}{suffix}")
+                    ledger.note(group, before[0], value, other, f"pin {name} {attribute}{suffix}", name)
         for key in sorted(set(left["arcs"]) | set(right["arcs"])):
             arc_left, arc_right = left["arcs"].get(key), right["arcs"].get(key)
             where = f"pin {name} arc {show_key(key)}"
             if arc_left is None or arc_right is None:
-                ledger.miss(group, f"{where} only in the {'revised' if arc_left is None else 'reference'} model")
+                ledger.miss(group, f"{where} only in the {'revised' if arc_left is None else 'reference'} model",
+                            name)
                 continue
             if arc_left["attributes"] != arc_right["attributes"]:
-                ledger.miss(group, f"{where}: {arc_left['attributes']} against {arc_right['attributes']}")
+                ledger.miss(group, f"{where}: {arc_left['attributes']} against {arc_right['attributes']}", name)
             for table in TABLES:
                 table_left, table_right = arc_left["tables"].get(table), arc_right["tables"].get(table)
                 if table_left is None and table_right is None:
                     continue
                 if table_left is None or table_right is None:
                     ledger.miss(group, f"{where} {table} only in the "
-                                       f"{'revised' if table_left is None else 'reference'} model")
+                                       f"{'revised' if table_left is None else 'reference'} model", name)
                     continue
-                compare_table(ledger, group, f"{where} {table}", table_left, table_right)
+                compare_table(ledger, group, f"{where} {table}", table_left, table_right, name)
     return general, ledger
 
 
@@ -454,7 +477,11 @@ def main():
     parser.add_argument("revised", help="folder of the revised views")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--name", default="rbe", help="views are NAME_CORNER.lib")
+    parser.add_argument("--new-pin", action="append", default=[], metavar="PIN",
+                        help="pin whose arcs and attributes may differ or be new in the revised model, "
+                             "such as an input that the reference left unread; a list in one word is split")
     args = parser.parse_args()
+    new_pins = sorted({pin for word in args.new_pin for pin in word.split()})
 
     corners = args.corners.split()
     failed = False
@@ -470,7 +497,7 @@ def main():
                 failed = True
         if len(models) != 2:
             continue
-        general, ledger = compare_models(*models)
+        general, ledger = compare_models(*models, new_pins)
         ledgers[corner] = ledger
         arcs = sum(len(pin["arcs"]) for pin in models[0]["pins"].values())
         bare = sorted(name for name, pin in models[0]["pins"].items() if not pin["arcs"])
@@ -481,6 +508,10 @@ def main():
         print(f"compare-arcs: {corner}: {len(bare)} reference pins have no arc: {' '.join(bare) or 'none'}")
         for line in general:
             print(f"compare-arcs: {corner}: {line}")
+        for pin in new_pins:
+            differences = ledger.new.get(pin, [])
+            print(f"compare-arcs: {corner}: new pin {pin}, {len(differences)} differences"
+                  + (f", such as {differences[0]}" if differences else ""))
         for line in ledger.misses[:SHOWN]:
             print(f"  {corner} {line}")
         if len(ledger.misses) > SHOWN:
@@ -503,6 +534,13 @@ def main():
         print()
     if len(ledgers) != len(corners):
         failed = True
+
+    # A listed pin that differs nowhere is a stale listing.
+    for pin in new_pins:
+        if ledgers and not any(ledger.new.get(pin) for ledger in ledgers.values()):
+            print(f"compare-arcs: new pin {pin} does not differ from the reference at {' '.join(ledgers)}, "
+                  "so its listing is stale")
+            failed = True
     print("compare-arcs: " + ("FAIL" if failed else "PASS") + f" at {' '.join(corners)}")
     return 1 if failed else 0
 
