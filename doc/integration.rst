@@ -21,9 +21,12 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. These notes describe release 1.1, whose layout was built and signed
-off by run 09 from a clean checkout. The views of the hand-off and every
-figure marked run 09 come from run 09. A figure marked with another run was
+record. These notes describe release 1.2, a functional ECO on the layout of
+release 1.1, which run 09 built and signed off from a clean checkout. Run 11
+built release 1.2 and signed it off, and `Release 1.2`_ gives what changed
+for the chip and the figures that moved. The views of the hand-off come from
+run 11, and every figure marked run 09 comes from run 09 and holds for 1.2
+unless that section says otherwise. A figure marked with another run was
 measured on that run, and the Run record gives its layout. Release 1.0 (runs
 07 and 08) had another outline, and its figures are not repeated here. A
 figure marked (est.) rests on the typical-only timing model of the SRAM
@@ -667,10 +670,11 @@ missed setup by 69.7 ps on ``n_tready`` to ``s_tready``.
 Hand-off views
 ==============
 
-The hand-off views are written by ``make views`` into ``views/`` of the
-layout's build folder and are listed below. Every view of the hand-off comes
-from run 09, the ``make signoff`` run from a clean checkout of commit
-860121f that signs off release 1.1.
+The hand-off views of release 1.2 are written by ``make eco-views`` into
+``views/`` of the ECO's layout folder and are listed below. Every view of the
+hand-off comes from run 11, the ``make signoff`` run from a clean checkout of
+commit 2dcc4d1 that signs off release 1.2. The abstract equals 1.1's, which
+run 09 wrote.
 
 .. list-table::
    :header-rows: 1
@@ -719,14 +723,119 @@ from run 09, the ``make signoff`` run from a clean checkout of commit
 
 The views are judged before hand-off by ``make check-views`` (Liberty models
 against full timing within 5 ps or 2%), ``make check-pins`` and the sign-off
-of the same run. In run 09 the models lay within 1.11 ps (SS), 0.87 ps (TT)
-and 0.70 ps (FF) of full timing.
+of the same run. In run 11 the models lay within 1.08 ps (SS), 0.97 ps (TT)
+and 0.80 ps (FF) of full timing (run 09: 1.11, 0.87 and 0.70 ps).
+
+Release 1.2
+===========
+
+Release 1.2 adds the saturation events DW_SATURATED and PW_SATURATED to
+STATUS as a functional ECO on the routed database of release 1.1. The
+outline, pins, pin order, abstract and the place of every 1.1 cell are
+unchanged, so the chip keeps the floorplan, the bump alignment and the power
+connection of 1.1. The figures of this section come from run 11, the ``make
+signoff`` run that signs off release 1.2. The figures of the other sections
+stay those of run 09, except where this section gives a new value.
+
+What changes for the chip
+-------------------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Change in release 1.2
+   * - Registers
+     - VERSION reads 0x5242_0102. STATUS[14] DW_SATURATED and STATUS[15]
+       PW_SATURATED are new W1C events, and IRQ_ENABLE[15:14] their enables,
+       as the Scapolite-RBE Interface Specification gives them under
+       Saturation events. ``irq`` is the OR over bits 15:8.
+   * - Abstract LEF
+     - equal to 1.1's (``make compare-abstract``: 272 pins, 348 pin shapes
+       and 479 obstruction shapes, no difference)
+   * - Liberty models
+     - rebuilt. ``pwdata[15]``, which 1.1 left unread, now has setup and hold
+       arcs to ``pclk`` and a pin capacitance of 1.02 fF at SS (1.1: 0.02
+       fF). The other APB arcs move by up to the figures of the table below.
+   * - Netlist, SPEF, GDS, SDC of each mode, pin order, reference model
+     - rebuilt from the ECO database; the reference model reports both events
+       for each strip
+   * - Clock sinks
+     - 19,504 on ``clk`` and 177 on ``pclk`` (1.1: 19,480 and 173). The
+       latest ``clk`` arrival stays at 245.1 ps and the skew at 31.8 ps (SS).
+   * - Scan chains
+     - the new flops join the chains of their clock and region, so seven
+       chains are longer, as the table below lists
+
+Arcs against release 1.1
+------------------------
+
+Each port arc of the 1.2 models was compared with 1.1's at SS, TT and FF
+(``make compare-arcs``). The target of the ECO is every arc within 5 ps or 2%
+of 1.1's, so that the chip's timing with the 1.1 models stays valid until it
+takes the new ones. The target is met by every port group but the APB inputs
+listed below, whose worst difference of any table value is given. Every
+other port group lies within 1.9 ps at every corner.
+
+=================  ============  ============  ============  ================================
+Port group         SS (ps)       TT (ps)       FF (ps)       Arcs
+=================  ============  ============  ============  ================================
+``pwdata``         +12.7         +13.6         +14.3         setup of ``pwdata[14]``
+``pwrite``         −10.9         −4.7          −1.6          setup and hold
+``paddr``          −6.2          −5.3          +6.4          setup and hold
+``penable``        +5.5          +1.8          +0.4          hold
+``prdata``         +4.8          +3.2          +2.1          table grid of one arc differs
+``pslverr``        +1.4          +0.9          +0.6          table grid of one arc differs
+=================  ============  ============  ============  ================================
+
+These ports are timed against ``pclk`` at 10 ns with the 5 ns APB budgets,
+so the differences are small against the budget. A chip that still times the
+block with the 1.1 models under-estimates the ``pwdata[14]`` setup by up to
+14.3 ps and leaves ``pwdata[15]`` untimed, until it takes the 1.2 models.
+
+Scan chain lengths
+------------------
+
+The chain lengths of release 1.2 are listed below. The shift cycles of a
+chain from ``scan_in`` to ``scan_out`` are L + 1, as `Chains and modes`_
+states, so the longest chain, chain 8, takes 1,304 cycles. The hand-off gives the lengths as
+``rbe_scan_lengths.csv``, which the rule of that name in the views' folder
+writes from the ECO's chain list.
+
+=====  ========  ===========  ===========
+Chain  Clock     L in 1.1     L in 1.2
+=====  ========  ===========  ===========
+0      ``clk``   1,295        1,295
+1      ``clk``   1,295        1,299
+2      ``clk``   1,295        1,295
+3      ``clk``   1,295        1,297
+4      ``clk``   1,295        1,295
+5      ``clk``   1,295        1,295
+6      ``clk``   1,295        1,295
+7      ``clk``   1,295        1,297
+8      ``clk``   1,295        1,303
+9      ``clk``   1,295        1,298
+10     ``clk``   1,295        1,300
+11     ``clk``   1,295        1,295
+12     ``clk``   1,295        1,295
+13     ``clk``   1,295        1,295
+14     ``clk``   1,295        1,295
+15     ``pclk``  161          165
+=====  ========  ===========  ===========
 
 Open items
 ==========
 
 The items below are open or unchecked at hand-off.
 
+- Release 1.2 misses its target on the Liberty port arcs of the APB inputs
+  against 1.1's, as `Arcs against release 1.1`_ lists, and ``pwdata[15]`` is
+  timed only by the 1.2 models.
+- The scan chains of release 1.2 are no longer of equal length, as `Scan
+  chain lengths`_ lists.
 - The IR analysis covers the eight bump offsets of a column of eight at the
   x alignment of `Bump alignment`_, one bump pitch and pad size, and no
   offset between those. A bump on the shared edge of two instances is counted

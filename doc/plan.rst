@@ -907,3 +907,28 @@ placement) and targets set from the change list before the first ECO run.
 Every hand-off view except the abstract is rebuilt. The abstract must equal
 1.1's, and each Liberty arc must be within 5 ps or 2% of 1.1's, so the chip's
 timing with the 1.1 models stays valid until it takes the new ones.
+
+Results
+-------
+
+Run 11 built and signed off release 1.2 from a clean checkout. The figures
+of the ECO are listed below beside its targets.
+
+==============================  ===============  ===================================
+Figure (run 11)                 Target           Value
+==============================  ===============  ===================================
+Cells added                     at most 250      227
+Cells resized                   at most 30       3, threshold swaps of equal width
+Start cells moved or removed    none             none
+Nets rerouted                   at most 1,500    420
+Setup slack at sign-off, SS     at least +15 ps  +18.4 ps
+Hold slack at sign-off, FF      at least +5 ps   +9.6 ps
+Abstract                        equal to 1.1's   equal
+Port arcs against 1.1's         5 ps or 2 %      missed, up to +14.3 ps
+==============================  ===============  ===================================
+
+The select flops cost the existing stage-3 paths 0.0 to 3.9 ps at SS in the
+flow's timing. The arc target is missed on the APB inputs, because the new
+STATUS[14] path from ``pwdata[14]`` is one gate longer than 1.1's worst path
+from that pin, and the address decode carries new loads. The Run record
+gives the figures.
