@@ -121,6 +121,27 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,183 cells, 11,470 macros
+   * - 11
+     - 2dcc4d1
+     - make signoff from a clean checkout: 1.1 rebuilt, the release 1.2 ECO
+       on it, frozen and locked limits compared, SIGNOFF PASS, 13 of 14 own
+       checks (arc comparison with 1.1 missed); signs off release 1.2
+     - +18.4
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 14,207 cells, 11,470 macros
+   * - 12
+     - 9d0fbb0
+     - sign-off alone with ``--release`` on the run 11 layout, record
+       compared, SIGNOFF PASS
+     - +18.4
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 14,207 cells, 11,470 macros
 
 Records:
 
@@ -134,3 +155,5 @@ Records:
 * `Run 08: release sign-off with the locked limits <08_release_bars.rst>`_
 * `Run 09: column-grid outline, sign-off of release 1.1 <09_release_1_1.rst>`_
 * `Run 10: release bars on the release 1.1 layout <10_release_bars_1_1.rst>`_
+* `Run 11: saturation events by functional ECO, sign-off of release 1.2 <11_release_1_2.rst>`_
+* `Run 12: release bars on the release 1.2 layout <12_release_bars_1_2.rst>`_
