@@ -31,11 +31,7 @@ function:
 equiv-route:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-# Release 1.2 adds its bench on the patched RTL, the ECO stage with its
-# routed check, the equivalence proof of the ECO netlist and the scan shift
-# simulation at the new chain lengths.
-CI_STEPS := function route-ci check-floorplan early equiv-route scan-sim xcheck \
-            eco-bench eco-function eco-route-ci eco-equiv eco-scan-sim eco-xcheck
+CI_STEPS := function bench-internal route-ci check-floorplan early equiv-route scan-sim xcheck
 
 .PHONY: ci
 ci:

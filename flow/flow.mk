@@ -164,7 +164,7 @@ $(eval $(call layout_stage,12_eco:eco,$(RBE_DIR)/11_final.odb,flow/reports.tcl $
 # ------------------------------------------------------------------------------
 
 # The ECO stage passes the routed database on unchanged when nothing fails, so
-# its output is always the final one. The release 1.2 ECO names its own stage.
+# its output is always the final one.
 FINAL_STAGE ?= 12_eco
 
 .PHONY: route layout
@@ -283,7 +283,6 @@ $(VIEW_DIR)/rbe_%.sdc: constraints/rbe_%.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/
 # Reference model
 # ------------------------------------------------------------------------------
 
-# The release 1.2 ECO hands over the patched model and vectors
 REFERENCE_SRC ?= .
 
 $(REFERENCE_DIR)/rbe_model.py: $(REFERENCE_SRC)/model/rbe_model.py
@@ -335,8 +334,6 @@ $(RBE_DIR)/9_groute_congestion.png: $(RBE_DIR)/9_groute.odb flow/congestion.tcl
 	    $(PICTURE_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit flow/congestion.tcl \
 	    > $(LOG_DIR)/9_groute_congestion.log 2>&1 || { tail -20 $(LOG_DIR)/9_groute_congestion.log; exit 1; }
 
-# The release 1.2 ECO gives its final DEF and chain list in place of the
-# placement stage's
 FLOORPLAN_DEF ?= $(RBE_DIR)/2_floorplan.def
 PLACED_STAGE  ?= $(RBE_DIR)/7_place
 CHECK_FLOORPLAN_SETTINGS ?=
@@ -423,15 +420,15 @@ early: $(RBE_DIR)/7_place.odb
 # ------------------------------------------------------------------------------
 
 SIGNOFF_STEPS := scan-sim xcheck check-floorplan check-views check-pins check-sdc check-clock check-vt \
-                 scan-window column-timing clock-arrival ir-sweep
+                 scan-window column-timing clock-arrival ir-sweep equiv compare-abstract
 
 SIGNOFF_NAME ?= rbe
 
-# Rebuilds what is stale of release 1.1, from synthesis to the ECO stage, GDS
-# and views, then runs the project's own checks and the sign-off command on
-# this layout. Only the verdict SIGNOFF PASS counts.
-.PHONY: signoff-1.1 signoff-checks
-signoff-1.1:
+# Rebuilds what is stale, from synthesis to the ECO stage, GDS and views, then
+# runs the project's own checks and the sign-off command on this layout. Only
+# the verdict SIGNOFF PASS counts.
+.PHONY: signoff signoff-checks
+signoff:
 	$(MAKE) --no-print-directory layout views
 	$(MAKE) --no-print-directory signoff-checks
 
@@ -463,4 +460,4 @@ signoff-checks:
 # Integration checks
 # ------------------------------------------------------------------------------
 
-include flow/column.mk flow/integration.mk flow/ir.mk flow/views_compare.mk flow/eco.mk flow/release.mk
+include flow/column.mk flow/integration.mk flow/ir.mk flow/views_compare.mk

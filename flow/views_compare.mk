@@ -2,9 +2,10 @@
 # views_compare.mk    Hand-off views against a reference release
 # ------------------------------------------------------------------------------
 
-# VIEWS_REFERENCE and CHAINS_REFERENCE name the reference release's view
-# folder and chain list, and have no default.
-VIEWS_REFERENCE  ?=
+# The chip holds the abstract of release 1.2, which every later release must
+# equal. Arcs and chain lengths against another release are information, and
+# CHAINS_REFERENCE has no default.
+VIEWS_REFERENCE  ?= views/release_1.2
 VIEWS_REVISED    ?= $(VIEW_DIR)
 CHAINS_REFERENCE ?=
 CHAINS_REVISED   ?= $(RBE_DIR)/scan_chains.tsv

@@ -7,6 +7,7 @@ import argparse
 import math
 import random
 import shutil
+from dataclasses import replace
 from pathlib import Path
 
 import rbe_model as m
@@ -129,6 +130,70 @@ def arith_extremes(s1, n1, s2, n2, stage):
 
 
 # ------------------------------------------------------------------------------
+# Saturation cases on one set of weights
+# ------------------------------------------------------------------------------
+
+# Each channel has only its centre tap, S = 1 and N = 0, so every requantized
+# value is a plain sum of inputs. The input ranges keep every value inside
+# -128 to 127 and reach both ends, and a few planted pixels push one value just
+# past them.
+SAT_TAPS = [1, 1, 3, 1, 1, 1, 1, 2]
+SAT_RANGES = [(-128, 127), (-128, 127), (-42, 42), (-64, 63),
+              (-64, 63), (-63, 63), (-64, 64), (-64, 63)]
+
+# Planted inputs, channel to value
+DW_HIGH = {7: 64}             # depthwise 2 * 64 = 128
+DW_LOW = {2: -43}             # depthwise 3 * -43 = -129
+PW_HIGH = {3: 64, 6: 64}      # output 7 = a3 + a6 = 128
+PW_LOW = {4: 64, 5: 65}       # output 5 = -(a4 + a5) = -129
+RESIDUAL = {0: 100}           # output 0 = 100 + 100 with RES_SCALE 1
+
+# Pixels that reach the ends of the range without passing them
+SAT_EDGES = [{0: 127}, {0: -128}, {7: -64}, {3: 63, 6: 64}, {3: -64, 6: -64},
+             {4: -64, 5: -63}]
+
+
+def sat_weights(rng, strip):
+    h = (strip.kernel - 1) // 2
+    kernel = []
+    for c in range(strip.cin):
+        rows = []
+        for r in range(7):
+            if r < strip.kernel:
+                rows.append([SAT_TAPS[c] if (r, j) == (h, 3) else 0 for j in range(7)])
+            else:
+                rows.append([rng.randint(-128, 127) for _ in range(7)])
+        kernel.append(rows)
+    pointwise = [[int(c == o) for c in range(strip.cin)] for o in range(strip.cout)]
+    pointwise[5] = [-int(c in (4, 5)) for c in range(strip.cin)]
+    pointwise[7] = [int(c in (3, 6)) for c in range(strip.cin)]
+    channels = max(strip.cin, strip.cout)
+    return kernel, [1] * channels, [0] * channels, [1] * channels, [0] * channels, pointwise
+
+
+def sat_input(planted, narrow=None):
+    """Input in the safe ranges with the edge pixels, and planted[(y, x)] on top."""
+    def build(rng, strip):
+        ranges = [narrow or SAT_RANGES[c] for c in range(strip.cin)]
+        x = [[[rng.randint(*ranges[c]) for c in range(strip.cin)]
+              for _ in range(m.TILE_WIDTH)] for _ in range(strip.rows)]
+        if narrow is None:
+            for index, values in enumerate(SAT_EDGES):
+                pixel = x[(index * 7) % strip.rows][(5 * index + 2) % m.TILE_WIDTH]
+                for c, value in values.items():
+                    pixel[c] = value
+        for (y, px), values in planted.items():
+            for c, value in values.items():
+                x[y][px][c] = value
+        return x
+    return build
+
+
+def exactly(*saturations):
+    return lambda found: sorted(found) == sorted(saturations)
+
+
+# ------------------------------------------------------------------------------
 # Packets
 # ------------------------------------------------------------------------------
 
@@ -201,15 +266,19 @@ def generate(case, memory, shared, lanes):
     """Return config words and beat lists; memory holds the loaded pairs."""
     rng = random.Random(case.seed)
     strip = case.strip
-    x = random_input(rng, strip, case.options.get("input", "uniform"))
+    style = case.options.get("input", "uniform")
+    x = style(rng, strip) if callable(style) else random_input(rng, strip, style)
 
     weight_beats = []
     weight_events = 0
     reuse = case.options.get("reuse")
     if reuse is None:
-        kernel = random_kernel(rng, strip.cin, strip.kernel,
-                               case.options.get("outer_taps", False))
-        s1, n1, s2, n2, pointwise = make_parameters(rng, case, x, kernel)
+        if "weights" in case.options:
+            kernel, s1, n1, s2, n2, pointwise = case.options["weights"](rng, strip)
+        else:
+            kernel = random_kernel(rng, strip.cin, strip.kernel,
+                                   case.options.get("outer_taps", False))
+            s1, n1, s2, n2, pointwise = make_parameters(rng, case, x, kernel)
         kernel_words, point_words = memory_words(rng, strip, kernel, s1, n1, s2, n2, pointwise)
         shared[case.name] = (kernel_words, point_words)
         malformed = case.options.get("malformed_load", False)
@@ -249,7 +318,15 @@ def generate(case, memory, shared, lanes):
             memory["pww"].apply_load(address, data)
 
     weights = m.read_weights(memory["dwk"], memory["pww"], strip)
-    out = m.compute_strip(x, weights, strip)
+    saturations = []
+    out = m.compute_strip(x, weights, strip, saturations)
+    expect = case.options.get("saturations")
+    assert expect is None or expect(saturations), f"{case.name}: saturations {saturations}"
+    if case.options.get("residual_only"):
+        # The same strip without the residual must stay in range
+        plain = []
+        m.compute_strip(x, weights, replace(strip, res_en=False), plain)
+        assert not plain, f"{case.name}: saturates without the residual"
 
     cut = case.options.get("cut_mid_pixel", False)
     act_beats = m.activation_beats(x, strip, case.instance_id, packet_ends(rng, strip, cut))
@@ -258,7 +335,7 @@ def generate(case, memory, shared, lanes):
 
     config = [m.chain_word(case.instance_id, case.out_dest), strip.shape_word(),
               strip.ctrl_word(), len(weight_beats), len(act_beats), len(out_beats),
-              weight_events, act_events, lanes]
+              weight_events, act_events, lanes, m.strip_events(saturations)]
     stats = statistics(out, strip)
     return config, weight_beats, act_beats, out_beats, stats
 
@@ -321,6 +398,36 @@ CASES = [
 
     # registers
     Case("apb_8x8k3", S(8, 8, 3, 1, res_en=True, res_scale=128), 181, 9, 4),
+
+    # saturation events, all on the weights of sat_edge
+    Case("sat_edge", S(8, 8, 3, 1), 191, 10, 5, weights=sat_weights,
+         input=sat_input({}), saturations=exactly()),
+    Case("sat_dw_high", S(8, 8, 3, 1), 192, 10, 5, reuse="sat_edge",
+         input=sat_input({(0, 13): DW_HIGH}), saturations=exactly(("dw", 0, 13, 7))),
+    Case("sat_dw_low", S(8, 8, 3, 1), 193, 10, 5, reuse="sat_edge",
+         input=sat_input({(0, 20): DW_LOW}), saturations=exactly(("dw", 0, 20, 2))),
+    Case("sat_pw_high", S(8, 8, 3, 1), 194, 10, 5, reuse="sat_edge",
+         input=sat_input({(0, 6): PW_HIGH}), saturations=exactly(("pw", 0, 6, 7))),
+    Case("sat_pw_low", S(8, 8, 3, 1), 195, 10, 5, reuse="sat_edge",
+         input=sat_input({(0, 27): PW_LOW}), saturations=exactly(("pw", 0, 27, 5))),
+    Case("sat_relu_high", S(8, 8, 3, 1, dw_relu=True, pw_relu=True), 196, 10, 5,
+         reuse="sat_edge", input=sat_input({(0, 9): DW_HIGH, (0, 17): PW_HIGH}),
+         saturations=exactly(("dw", 0, 9, 7), ("pw", 0, 17, 7))),
+    Case("sat_relu_low", S(8, 8, 3, 1, dw_relu=True, pw_relu=True), 197, 10, 5,
+         reuse="sat_edge", input=sat_input({(0, 3): DW_LOW, (0, 30): PW_LOW}),
+         saturations=exactly()),
+    Case("sat_residual", S(8, 8, 3, 1, res_en=True, res_scale=1), 198, 10, 5,
+         reuse="sat_edge", input=sat_input({(0, 11): RESIDUAL}, narrow=(-20, 20)),
+         saturations=exactly(("pw", 0, 11, 0)), residual_only=True),
+    Case("sat_last_pw", S(8, 8, 3, 2), 199, 10, 5, reuse="sat_edge",
+         input=sat_input({(1, 31): PW_HIGH}), saturations=exactly(("pw", 1, 31, 7))),
+    Case("sat_last_dw", S(8, 8, 3, 2), 200, 10, 5, reuse="sat_edge",
+         input=sat_input({(1, 31): DW_HIGH}), saturations=exactly(("dw", 1, 31, 7))),
+    Case("sat_none", S(8, 8, 3, 2), 201, 10, 5, reuse="sat_edge",
+         input=sat_input({}), saturations=exactly()),
+    Case("sat_first", S(8, 8, 3, 3), 202, 10, 5, reuse="sat_edge",
+         input=sat_input({(0, 0): DW_HIGH, (0, 1): PW_HIGH}),
+         saturations=exactly(("dw", 0, 0, 7), ("pw", 0, 1, 7))),
 ]
 
 
@@ -357,7 +464,7 @@ def main():
         folder.mkdir(exist_ok=True)
         write_hex(folder / "config.hex", case,
                   "CHAIN, SHAPE, CTRL, weight beats, activation beats, output beats, "
-                  "weight events, activation events, lanes",
+                  "weight events, activation events, lanes, strip events",
                   [f"{word:08x}" for word in config])
         write_hex(folder / "weights.hex", case, "weight-load beats {tlast, tuser, tdata}",
                   [beat.hex() for beat in weights])
@@ -367,7 +474,7 @@ def main():
                   [beat.hex() for beat in out])
         print(f"{case.name:16s} P={case.strip.period():4d} weights={len(weights):5d} "
               f"acts={len(acts):5d} out={len(out):5d} zero={stats['zero']:.2f} "
-              f"saturated={stats['saturated']:.2f}")
+              f"saturated={stats['saturated']:.2f} events={config[9] >> 14:02b}")
 
 
 if __name__ == "__main__":

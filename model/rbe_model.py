@@ -14,7 +14,7 @@ KIND_KERNEL = 1
 KIND_POINT = 2
 KIND_RESERVED = 3
 
-VERSION = 0x5242_0100
+VERSION = 0x5242_0102
 
 # STATUS sticky event bits
 DONE = 1 << 8
@@ -23,6 +23,8 @@ ABORTED = 1 << 10
 LOAD_IN_STRIP = 1 << 11
 RESERVED_KIND = 1 << 12
 MALFORMED = 1 << 13
+DW_SATURATED = 1 << 14
+PW_SATURATED = 1 << 15
 
 
 # ------------------------------------------------------------------------------
@@ -45,17 +47,27 @@ def pack_bytes(values):
     return word
 
 
-def requantize(value, scale, shift, relu):
-    """Scale, round half up, shift right arithmetically, saturate, ReLU."""
+def requantize_flagged(value, scale, shift, relu):
+    """Scale, round half up, shift right arithmetically, saturate, ReLU.
+
+    Returns the result and whether the shifted value saturated. A value below
+    -128 that ReLU turns into 0 is no saturation.
+    """
     assert -(1 << 31) <= value < (1 << 31), "accumulator leaves 32 bits"
     assert 0 <= scale <= 0xFFFF and 0 <= shift <= 31
     product = value * scale
     if shift > 0:
         product += 1 << (shift - 1)
-    result = max(-128, min(127, product >> shift))
+    shifted = product >> shift
+    result = max(-128, min(127, shifted))
+    saturated = shifted > 127 or (shifted < -128 and not relu)
     if relu and result < 0:
         result = 0
-    return result
+    return result, saturated
+
+
+def requantize(value, scale, shift, relu):
+    return requantize_flagged(value, scale, shift, relu)[0]
 
 
 # ------------------------------------------------------------------------------
@@ -186,25 +198,43 @@ def depthwise(x, weights, strip, y, px, c):
     return total
 
 
-def compute_strip(x, weights, strip):
-    """Return out[y][x][o] for the input x[y][x][c] of one strip."""
+def compute_strip(x, weights, strip, saturations=None):
+    """Return out[y][x][o] for the input x[y][x][c] of one strip.
+
+    When saturations is a list, every saturated requantization is appended to
+    it as (stage, y, x, channel), stage "dw" or "pw".
+    """
     assert strip.valid()
     out = []
     for y in range(strip.rows):
         out_row = []
         for px in range(TILE_WIDTH):
-            a = [requantize(depthwise(x, weights, strip, y, px, c),
-                            weights.s1[c], weights.n1[c], strip.dw_relu)
-                 for c in range(strip.cin)]
+            a = []
+            for c in range(strip.cin):
+                value, saturated = requantize_flagged(depthwise(x, weights, strip, y, px, c),
+                                                      weights.s1[c], weights.n1[c], strip.dw_relu)
+                a.append(value)
+                if saturated and saturations is not None:
+                    saturations.append(("dw", y, px, c))
             pixel = []
             for o in range(strip.cout):
                 acc = sum(w * v for w, v in zip(weights.pointwise[o], a))
                 if strip.res_en:
                     acc += x[y][px][o] * strip.res_scale
-                pixel.append(requantize(acc, weights.s2[o], weights.n2[o], strip.pw_relu))
+                value, saturated = requantize_flagged(acc, weights.s2[o], weights.n2[o],
+                                                      strip.pw_relu)
+                pixel.append(value)
+                if saturated and saturations is not None:
+                    saturations.append(("pw", y, px, o))
             out_row.append(pixel)
         out.append(out_row)
     return out
+
+
+def strip_events(saturations):
+    """STATUS event bits that a strip with these saturations sets with its DONE."""
+    stages = {stage for stage, _, _, _ in saturations}
+    return (DW_SATURATED if "dw" in stages else 0) | (PW_SATURATED if "pw" in stages else 0)
 
 
 # ------------------------------------------------------------------------------

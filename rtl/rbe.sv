@@ -100,6 +100,8 @@ module rbe #(
   logic       load_in_strip;
   logic       malformed;
   logic       reserved_kind;
+  logic       dw_saturated;
+  logic       pw_saturated;
 
   rbe_apb u_apb (
     .pclk          (pclk),
@@ -129,7 +131,9 @@ module rbe #(
     .done          (done),
     .load_in_strip (load_in_strip),
     .malformed     (malformed),
-    .reserved_kind (reserved_kind)
+    .reserved_kind (reserved_kind),
+    .dw_saturated  (dw_saturated),
+    .pw_saturated  (pw_saturated)
   );
 
   // ------------------------------------------------------------------------------
@@ -248,6 +252,8 @@ module rbe #(
   logic                 obuf_bank;
   logic                 strip_done;
   logic                 strip_done_bank;
+  logic [1:0]           pp_cfg_bank;
+  logic [1:0]           slot_cfg_bank;
 
   rbe_seq #(
     .LANES (LANES)
@@ -331,7 +337,8 @@ module rbe #(
     .obuf_strip_last    (obuf_strip_last),
     .obuf_bank          (obuf_bank),
     .strip_done         (strip_done),
-    .strip_done_bank    (strip_done_bank)
+    .strip_done_bank    (strip_done_bank),
+    .pp_cfg_bank        (pp_cfg_bank)
   );
 
   // ------------------------------------------------------------------------------
@@ -484,6 +491,7 @@ module rbe #(
   logic [LANES-1:0][2:0] dw_result_channel;
   logic [LANES-1:0][7:0] dw_result;
   logic [LANES-1:0][7:0] dw_result_tag;
+  logic [LANES-1:0]      dw_result_clip;
 
   // Lane i applies the kernel row to pixels x0+i-3 to x0+i+3
   for (genvar i = 0; i < LANES; i++) begin : u_dw
@@ -504,7 +512,8 @@ module rbe #(
       .result_valid   (dw_result_valid[i]),
       .result_channel (dw_result_channel[i]),
       .result         (dw_result[i]),
-      .result_tag     (dw_result_tag[i])
+      .result_tag     (dw_result_tag[i]),
+      .result_clip    (dw_result_clip[i])
     );
   end
 
@@ -611,6 +620,8 @@ module rbe #(
   logic [LANES-1:0]       pw_result_valid;
   logic [LANES-1:0][63:0] pw_result;
   logic [LANES-1:0][7:0]  pw_result_tag;
+  logic [LANES-1:0]       pw_clip_valid;
+  logic [LANES-1:0]       pw_clip;
 
   for (genvar i = 0; i < LANES; i++) begin : u_pw
     rbe_pw_lane u_lane (
@@ -631,7 +642,9 @@ module rbe #(
       .mac_tag      (pw_mac_tag),
       .result_valid (pw_result_valid[i]),
       .result       (pw_result[i]),
-      .result_tag   (pw_result_tag[i])
+      .result_tag   (pw_result_tag[i]),
+      .clip_valid   (pw_clip_valid[i]),
+      .clip         (pw_clip[i])
     );
   end
 
@@ -658,7 +671,49 @@ module rbe #(
     .out_data          (out_data),
     .out_last          (out_last),
     .strip_done        (strip_done),
-    .strip_done_bank   (strip_done_bank)
+    .strip_done_bank   (strip_done_bank),
+    .slot_cfg_bank     (slot_cfg_bank)
   );
+
+  // ------------------------------------------------------------------------------
+  // Saturation events
+  // ------------------------------------------------------------------------------
+
+  // One sticky pair for each configuration bank, set by the requantizations
+  // of that bank's pixel groups and sent with its strip's DONE, then
+  // cleared. The lanes run in lock-step, so lane 0's valid and tag stand for
+  // all four: a depthwise tag names its ping-pong bank, a pointwise tag its
+  // output buffer slot, and each of these holds its group's configuration
+  // bank.
+  logic       dw_clip;
+  logic       dw_clip_bank;
+  logic       pw_clip_any;
+  logic       pw_clip_bank;
+  logic [1:0] dw_saturated_bank;
+  logic [1:0] pw_saturated_bank;
+
+  assign dw_clip = dw_result_valid[0] && (|dw_result_clip);
+  assign dw_clip_bank = pp_cfg_bank[dw_result_tag[0][3]];
+  assign pw_clip_any = pw_clip_valid[0] && (|pw_clip);
+  assign pw_clip_bank = slot_cfg_bank[pw_result_tag[0][4]];
+
+  // A strip's last pointwise output sets its pair several cycles before the
+  // strip's DONE reads and clears it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dw_saturated_bank <= '0;
+      pw_saturated_bank <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        dw_saturated_bank[b] <= (dw_saturated_bank[b] && !(strip_done && strip_done_bank == 1'(b)))
+                                || (dw_clip && dw_clip_bank == 1'(b));
+        pw_saturated_bank[b] <= (pw_saturated_bank[b] && !(strip_done && strip_done_bank == 1'(b)))
+                                || (pw_clip_any && pw_clip_bank == 1'(b));
+      end
+    end
+  end
+
+  assign dw_saturated = strip_done && dw_saturated_bank[strip_done_bank];
+  assign pw_saturated = strip_done && pw_saturated_bank[strip_done_bank];
 
 endmodule

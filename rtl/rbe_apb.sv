@@ -33,12 +33,14 @@ module rbe_apb (
   input  logic          done,
   input  logic          load_in_strip,
   input  logic          malformed,
-  input  logic          reserved_kind
+  input  logic          reserved_kind,
+  input  logic          dw_saturated,
+  input  logic          pw_saturated
 );
 
   import rbe_pkg::*;
 
-  localparam logic [31:0] VERSION = 32'h5242_0100;
+  localparam logic [31:0] VERSION = 32'h5242_0102;
 
   localparam logic [9:0] INDEX_VERSION    = 10'd0;
   localparam logic [9:0] INDEX_CHAIN      = 10'd1;
@@ -48,8 +50,11 @@ module rbe_apb (
   localparam logic [9:0] INDEX_STATUS     = 10'd5;
   localparam logic [9:0] INDEX_IRQ_ENABLE = 10'd6;
 
-  // Snapshot carried from the core to the APB side
+  // Snapshot carried from the core to the APB side. The saturation bits sit
+  // above BUSY, so the earlier fields keep their bit positions.
   typedef struct packed {
+    logic pw_saturated;
+    logic dw_saturated;
     logic busy;
     logic malformed;
     logic reserved_kind;
@@ -176,7 +181,7 @@ module rbe_apb (
   logic        ctrl_pw_relu;
   logic        ctrl_res_en;
   logic [15:0] ctrl_res_scale;
-  logic [5:0]  irq_enable;
+  logic [7:0]  irq_enable;
   events_t     sticky;
   logic        pending;
   logic        busy_seen;
@@ -217,7 +222,7 @@ module rbe_apb (
           ctrl_res_scale <= pwdata[31:16];
         end
         INDEX_IRQ_ENABLE: begin
-          irq_enable <= pwdata[13:8];
+          irq_enable <= pwdata[15:8];
         end
         default: begin
         end
@@ -274,10 +279,10 @@ module rbe_apb (
         read_value[0] = busy_view;
         read_value[1] = pending;
         read_value[2] = core_reset;
-        read_value[13:8] = sticky;
+        read_value[15:8] = sticky;
       end
       INDEX_IRQ_ENABLE: begin
-        read_value[13:8] = irq_enable;
+        read_value[15:8] = irq_enable;
       end
       default: begin
       end
@@ -437,6 +442,8 @@ module rbe_apb (
     sticky_set.load_in_strip = status_capture && status_hold.load_in_strip;
     sticky_set.reserved_kind = status_capture && status_hold.reserved_kind;
     sticky_set.malformed = status_capture && status_hold.malformed;
+    sticky_set.dw_saturated = status_capture && status_hold.dw_saturated;
+    sticky_set.pw_saturated = status_capture && status_hold.pw_saturated;
   end
 
   always_ff @(posedge pclk) begin
@@ -445,7 +452,7 @@ module rbe_apb (
       irq <= 1'b0;
     end else begin
       if (status_write) begin
-        sticky <= (sticky & ~pwdata[13:8]) | sticky_set;
+        sticky <= (sticky & ~pwdata[15:8]) | sticky_set;
       end else begin
         sticky <= sticky | sticky_set;
       end
@@ -611,10 +618,10 @@ module rbe_apb (
   // Core side: status sender
   // ------------------------------------------------------------------------------
 
-  logic [3:0] events;
-  logic [3:0] pulses;
+  logic [5:0] events;
+  logic [5:0] pulses;
 
-  assign pulses = {malformed, reserved_kind, load_in_strip, done};
+  assign pulses = {pw_saturated, dw_saturated, malformed, reserved_kind, load_in_strip, done};
 
   // Snapshots go back to back, so BUSY and the events resynchronize after
   // either reset without a trigger.
@@ -625,7 +632,7 @@ module rbe_apb (
       status_req <= 1'b0;
     end else begin
       if (!status_req && !status_ack_sync && core_settled) begin
-        status_hold <= {busy, events | pulses};
+        status_hold <= {events[5:4] | pulses[5:4], busy, events[3:0] | pulses[3:0]};
         events <= '0;
         status_req <= 1'b1;
       end else begin

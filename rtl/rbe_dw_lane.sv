@@ -19,7 +19,8 @@ module rbe_dw_lane (
   output logic        result_valid,
   output logic [2:0]  result_channel,
   output logic [7:0]  result,
-  output logic [7:0]  result_tag
+  output logic [7:0]  result_tag,
+  output logic        result_clip
 );
 
   localparam int LATENCY = 7;
@@ -272,7 +273,8 @@ module rbe_dw_lane (
     .in_tag    ({sum_channel, sum_tag}),
     .out_valid (requant_valid),
     .out_value (requant_value),
-    .out_tag   (requant_tag)
+    .out_tag   (requant_tag),
+    .out_clip  (result_clip)
   );
 
   assign result_valid = requant_valid;

@@ -29,7 +29,8 @@ module rbe_obuf #(
 
   // Strip completion
   output logic                   strip_done,
-  output logic                   strip_done_bank
+  output logic                   strip_done_bank,
+  output logic [1:0]             slot_cfg_bank
 );
 
   localparam logic [1:0] SLOT_FREE = 2'd0;
@@ -166,5 +167,6 @@ module rbe_obuf #(
   // Done when the last beat of a strip leaves for the chain
   assign strip_done = out_valid && out_ready && out_last && out_strip_last;
   assign strip_done_bank = out_bank;
+  assign slot_cfg_bank = slot_bank;
 
 endmodule

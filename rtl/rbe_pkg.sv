@@ -29,6 +29,8 @@ package rbe_pkg;
 
   // Core events reported to STATUS
   typedef struct packed {
+    logic pw_saturated;
+    logic dw_saturated;
     logic malformed;
     logic reserved_kind;
     logic load_in_strip;

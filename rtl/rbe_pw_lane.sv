@@ -20,7 +20,9 @@ module rbe_pw_lane (
   input  logic [7:0]   mac_tag,
   output logic         result_valid,
   output logic [63:0]  result,
-  output logic [7:0]   result_tag
+  output logic [7:0]   result_tag,
+  output logic         clip_valid,
+  output logic         clip
 );
 
   localparam int LATENCY = 16;
@@ -354,8 +356,12 @@ module rbe_pw_lane (
     .in_tag    ({total_last, total_tag}),
     .out_valid (requant_valid),
     .out_value (requant_value),
-    .out_tag   (requant_tag)
+    .out_tag   (requant_tag),
+    .out_clip  (clip)
   );
+
+  // Every channel output, for the saturation events
+  assign clip_valid = requant_valid;
 
   // ------------------------------------------------------------------------------
   // Result word

@@ -15,7 +15,8 @@ module rbe_requant #(
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic signed [7:0]    out_value,
-  output logic [TAG_WIDTH-1:0] out_tag
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic                 out_clip
 );
 
   localparam int LATENCY = 3;
@@ -138,5 +139,25 @@ module rbe_requant #(
       out_tag <= rounded_tag;
     end
   end
+
+  // ------------------------------------------------------------------------------
+  // Saturation
+  // ------------------------------------------------------------------------------
+
+  // The two constant selects of the output mux are registered beside
+  // out_value with no logic in front, so the stage-3 paths keep their depth.
+  // The -128 select is held low-active, as the range check gives it.
+  logic sat_high;
+  logic sat_low_n;
+
+  always_ff @(posedge clk) begin
+    sat_high <= above_range;
+    sat_low_n <= !below_range;
+  end
+
+  // The output is a constant: 127, or -128 where ReLU kept the negative
+  // value, which out_value[7] shows. A negative value that ReLU set to 0 is
+  // no saturation. Valid qualifies it outside.
+  assign out_clip = sat_high || (!sat_low_n && out_value[7]);
 
 endmodule

@@ -98,7 +98,8 @@ module rbe_seq #(
   output logic                 obuf_strip_last,
   output logic                 obuf_bank,
   input  logic                 strip_done,
-  input  logic                 strip_done_bank
+  input  logic                 strip_done_bank,
+  output logic [1:0]           pp_cfg_bank
 );
 
   import rbe_pkg::*;
@@ -324,6 +325,9 @@ module rbe_seq #(
 
   logic             group_ready;
   logic             group_ready_bank;
+
+  // Configuration bank of the group in each ping-pong bank
+  assign pp_cfg_bank = {pp_group[1].bank, pp_group[0].bank};
 
   // The pointwise stage may enter a bank while the depthwise tail still
   // writes its last channel group. This pulse comes four cycles after the

@@ -44,6 +44,41 @@ bench: $(BENCH_DIR)/obj/rbe_tb
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Internal checks
+# ------------------------------------------------------------------------------
+
+# The sign-off bench with the checks that read inside rbe bound into it. A run
+# passes with BENCH PASS last, no BENCH FAIL and, but for test=scan, a line of
+# the saturation check, which shows that it ran.
+INTERNAL_DIR   := $(BUILD)/tb_internal
+INTERNAL_FILES := $(BENCH_FILES) tb/rbe_sat_check.sv
+
+$(INTERNAL_DIR)/obj/rbe_tb: $(INTERNAL_FILES)
+	mkdir -p $(INTERNAL_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module rbe_tb -Mdir $(INTERNAL_DIR)/obj -o rbe_tb \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(INTERNAL_FILES) > $(INTERNAL_DIR)/build.log 2>&1 || (tail -30 $(INTERNAL_DIR)/build.log; false)
+
+.PHONY: bench-internal
+bench-internal: $(INTERNAL_DIR)/obj/rbe_tb
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(INTERNAL_DIR)/$$run.log; start=$$(date +%s.%N); \
+	  $(INTERNAL_DIR)/obj/rbe_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	     && { [ $$run = test=scan ] || grep -q "^saturation check: DONE" $$log; }; then \
+	    passed=$$((passed + 1)); printf '%-24s pass %6.2f s\n' $$run $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-24s FAIL %6.2f s\n' $$run $$seconds; \
+	    grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Four-state runs
 # ------------------------------------------------------------------------------
 

@@ -21,12 +21,12 @@ module rbe_tb;
   localparam logic [11:0] REG_STATUS     = 12'h014;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h018;
 
-  localparam logic [31:0] VERSION_VALUE  = 32'h5242_0100;
+  localparam logic [31:0] VERSION_VALUE  = 32'h5242_0102;
   localparam logic [31:0] CHAIN_BITS     = 32'h8000_0F0F;
   localparam logic [31:0] SHAPE_BITS     = 32'hFF07_7F7F;
   localparam logic [31:0] CTRL_BITS      = 32'hFFFF_0007;
-  localparam logic [31:0] STATUS_BITS    = 32'h0000_3F07;
-  localparam logic [31:0] ENABLE_BITS    = 32'h0000_3F00;
+  localparam logic [31:0] STATUS_BITS    = 32'h0000_FF07;
+  localparam logic [31:0] ENABLE_BITS    = 32'h0000_FF00;
 
   localparam logic [31:0] BUSY           = 32'h0000_0001;
   localparam logic [31:0] PENDING        = 32'h0000_0002;
@@ -37,7 +37,8 @@ module rbe_tb;
   localparam logic [31:0] LOAD_IN_STRIP  = 32'h0000_0800;
   localparam logic [31:0] RESERVED_KIND  = 32'h0000_1000;
   localparam logic [31:0] MALFORMED      = 32'h0000_2000;
-  localparam logic [31:0] EVENTS         = 32'h0000_3F00;
+  localparam logic [31:0] SATURATED      = 32'h0000_C000;
+  localparam logic [31:0] EVENTS         = 32'h0000_FF00;
 
   // Chain beat as stored in the vectors: {3'b000, tlast, tuser, tdata}
   typedef logic [75:0] beat_t;
@@ -51,6 +52,7 @@ module rbe_tb;
     logic [31:0] outs;
     logic [31:0] weight_events;
     logic [31:0] act_events;
+    logic [31:0] sat;
   } case_t;
 
   // ------------------------------------------------------------------------------
@@ -502,9 +504,25 @@ module rbe_tb;
   bit          apb_keep = 1'b0;
   bit          apb_at_edge = 1'b0;
 
+  // The saturation bits travel with DONE, so while every W1C of DONE also
+  // clears both of them, neither may read 1 without DONE
+  bit          sat_with_done = 1'b1;
+
+  // Setup edges of the last write and of the last W1C of the saturation
+  // bits, and the edge at which irq last rose
+  int          write_edge = 0;
+  int          sat_clear_edge = 0;
+  int          irq_rise_edge = 0;
+  bit          irq_level = 1'b0;
+
   always @(posedge pclk) begin
     pclk_cycle++;
     enable_age++;
+    if (psel && !penable && pwrite) begin
+      write_edge = pclk_cycle;
+      if (paddr[11:2] == REG_STATUS[11:2] && (pwdata & SATURATED) != 0)
+        sat_clear_edge = pclk_cycle;
+    end
     if (apb_reset_seen) begin
       if (!presetn) begin
         // irq is a register, reset from the third edge of the APB reset on
@@ -529,6 +547,12 @@ module rbe_tb;
     end
     if (!scan_mode && scan_out !== 16'h0000 && apb_reset_seen)
       fail($sformatf("scan_out %h in mode func", scan_out));
+  end
+
+  always @(negedge pclk) begin
+    if (irq === 1'b1 && !irq_level)
+      irq_rise_edge = pclk_cycle;
+    irq_level = irq === 1'b1;
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address,
@@ -590,6 +614,12 @@ module rbe_tb;
       enable_shadow = data & ENABLE_BITS;
       enable_age = 0;
     end
+    if (address[11:2] == REG_STATUS[11:2]) begin
+      if ((data & SATURATED) == SATURATED)
+        sat_with_done = 1'b1;
+      else if ((data & DONE) != 0)
+        sat_with_done = 1'b0;
+    end
   endtask
 
   task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
@@ -599,6 +629,9 @@ module rbe_tb;
       fail($sformatf("read of %03h: pslverr", address));
     if (address[11:2] == REG_STATUS[11:2] && (data & ~STATUS_BITS) != 0)
       fail($sformatf("STATUS %h has unused bits set", data));
+    if (address[11:2] == REG_STATUS[11:2] && sat_with_done && (data & SATURATED) != 0
+        && (data & DONE) == 0)
+      fail($sformatf("STATUS %h: saturation event without DONE", data));
   endtask
 
   task automatic check_reg(input logic [11:0] address, input logic [31:0] expected,
@@ -672,6 +705,7 @@ module rbe_tb;
   task automatic apb_reset_assert();
     presetn = 1'b0;
     apb_reset_seen = 1'b1;
+    sat_with_done = 1'b1;
     enable_shadow = '0;
     enable_age = 0;
     #0.05;
@@ -741,6 +775,9 @@ module rbe_tb;
     info.outs = config_words[5];
     info.weight_events = config_words[6];
     info.act_events = config_words[7];
+    info.sat = config_words[9];
+    if ((info.sat & ~SATURATED) != 0)
+      fail($sformatf("case %s: no strip events in config.hex", name));
   endtask
 
   task automatic read_beats(input string name, input string file, input int count);
@@ -921,11 +958,31 @@ module rbe_tb;
     end
   endtask
 
-  // STATUS after the strip's last output: DONE and TAKEN, no core left busy
-  task automatic finish_strip(input logic [31:0] allowed, input bit need_taken = 1'b1);
-    wait_status(DONE, DONE, 40, "DONE after the last output beat");
+  // Poll for DONE; the read that first shows it must show the strip's
+  // saturation events, which come in the same snapshot
+  task automatic wait_done(input logic [31:0] sat, input logic [31:0] allowed, input int budget,
+                           input string what);
+    logic [31:0] data;
+    int start;
+    start = pclk_cycle;
+    forever begin
+      read_reg(REG_STATUS, data);
+      if ((data & DONE) != 0)
+        break;
+      if (pclk_cycle - start > budget)
+        fail($sformatf("%s: STATUS %h after %0d pclk cycles", what, data, budget));
+    end
+    if ((data & SATURATED & ~allowed) != (sat & ~allowed))
+      fail($sformatf("%s: STATUS %h at DONE, saturation events %h expected", what, data, sat));
+  endtask
+
+  // STATUS after the strip's last output: DONE, TAKEN and the strip's
+  // saturation events, no core left busy
+  task automatic finish_strip(input logic [31:0] allowed, input bit need_taken = 1'b1,
+                              input logic [31:0] sat = 32'h0);
+    wait_done(sat, allowed, 40, "DONE after the last output beat");
     wait_status(BUSY | PENDING | CORE_RESET, 0, 40, "BUSY after DONE");
-    check_reg(REG_STATUS, DONE | TAKEN,
+    check_reg(REG_STATUS, DONE | TAKEN | sat,
               DONE | (need_taken ? TAKEN : 32'h0) | (EVENTS & ~allowed & ~TAKEN));
     write_reg(REG_STATUS, EVENTS);
     check_reg(REG_STATUS, 32'h0, EVENTS & ~allowed);
@@ -986,7 +1043,7 @@ module rbe_tb;
         fail($sformatf("%s: pixel groups slower than one every %0.1f cycles", name,
                        period / 2.0));
     end
-    finish_strip(info.act_events | LOAD_IN_STRIP);
+    finish_strip(info.act_events | LOAD_IN_STRIP, 1'b1, info.sat);
   endtask
 
   // ------------------------------------------------------------------------------
@@ -1007,7 +1064,7 @@ module rbe_tb;
     expect_file("workload", info.outs);
     push_file("workload", "acts", info.acts);
     wait_outputs(25000);
-    finish_strip(0);
+    finish_strip(0, 1'b1, info.sat);
 
     // Steady state over the middle row of three
     groups = 32 / lanes;
@@ -1102,7 +1159,7 @@ module rbe_tb;
     ready_mode = 0;
     wait_outputs(20000);
     round_robin_check = 1'b0;
-    finish_strip(0);
+    finish_strip(0, 1'b1, info.sat);
 
     // A new ID and OUT_DEST: the old ID passes, the vectors are readdressed
     set_chain(32'h0000_030A);
@@ -1116,7 +1173,7 @@ module rbe_tb;
         north_queue.push_back({3'b000, j == 2, 2'b00, 2'(i), 4'd5, 64'(main_pick(0, 9999))});
     push_file("pass_8x16k3", "acts", info.acts, 30);
     wait_outputs(20000);
-    finish_strip(0);
+    finish_strip(0, 1'b1, info.sat);
     retarget = 1'b0;
   endtask
 
@@ -1126,6 +1183,8 @@ module rbe_tb;
     case_t second;
     case_t third;
     logic [31:0] status;
+    logic [31:0] sat [0:1];
+    int dones;
     watchdog_cycles = 30000;
     read_case("b2b_a", first);
     read_case("b2b_b", second);
@@ -1153,14 +1212,62 @@ module rbe_tb;
     push_file("b2b_c", "acts", third.acts);
     wait_status(TAKEN | PENDING, TAKEN, 3000, "third strip taken");
 
-    // BUSY holds across the strips until the last output leaves
+    // BUSY holds across the strips until the last output leaves. Each DONE
+    // brings its own strip's saturation events and is cleared with them.
+    sat = '{first.sat, second.sat};
+    dones = 0;
     while (own_expect.size() > 16) begin
       read_reg(REG_STATUS, status);
       if (!status[0])
         fail($sformatf("BUSY low with %0d output beats to come", own_expect.size()));
+      if ((status & DONE) != 0) begin
+        if (dones > 1 || (status & SATURATED) != sat[dones])
+          fail($sformatf("STATUS %h at DONE %0d of three strips", status, dones + 1));
+        write_reg(REG_STATUS, DONE | SATURATED);
+        dones++;
+      end
     end
+    if (dones != 2)
+      fail($sformatf("%0d DONE seen before the third strip's last outputs", dones));
     wait_outputs(20000);
-    finish_strip(0);
+    finish_strip(0, 1'b1, third.sat);
+    run_b2b_saturation();
+  endtask
+
+  // Two strips back to back, where only the second saturates, in its first
+  // pixel group. South stalls once the first strip has a pixel group left,
+  // so its DONE waits while the second strip's first group is computed.
+  task automatic run_b2b_saturation();
+    case_t weights;
+    case_t clean;
+    case_t clipped;
+    int    group_beats;
+    read_case("sat_edge", weights);
+    read_case("sat_none", clean);
+    read_case("sat_first", clipped);
+    set_chain(weights.chain);
+    load_weights("sat_edge", weights);
+    write_reg(REG_STATUS, EVENTS);
+
+    start_strip(clean);
+    wait_status(TAKEN | PENDING, TAKEN, 40, "clean strip taken");
+    write_reg(REG_STATUS, TAKEN);
+    start_strip(clipped);
+    expect_file("sat_none", clean.outs);
+    expect_file("sat_first", clipped.outs);
+    push_file("sat_none", "acts", clean.acts);
+    push_file("sat_first", "acts", clipped.acts);
+
+    group_beats = lanes * clean.shape[14:8] / 8;
+    wait_own_beats(own_beats_seen + clean.outs - group_beats, 6000);
+    ready_mode = 3;
+    repeat (300) @(posedge clk);
+    ready_mode = 0;
+
+    wait_done(clean.sat, 0, 400, "DONE of the strip without saturation");
+    write_reg(REG_STATUS, DONE | SATURATED);
+    wait_outputs(6000);
+    finish_strip(0, 1'b1, clipped.sat);
   endtask
 
   task automatic run_corereset();
@@ -1214,7 +1321,7 @@ module rbe_tb;
     expect_file("reset_b", second.outs);
     push_file("reset_b", "acts", second.acts, 30);
     wait_outputs(8000);
-    finish_strip(0);
+    finish_strip(0, 1'b1, second.sat);
 
     // START around the release of a reset: either outcome, then consistent
     @(posedge pclk);
@@ -1242,7 +1349,7 @@ module rbe_tb;
     expect_file("reset_b", second.outs);
     push_file("reset_b", "acts", second.acts, 30);
     wait_outputs(8000);
-    finish_strip(ABORTED);
+    finish_strip(ABORTED, 1'b1, second.sat);
 
     // CORE_RESET sets at the first pclk edge after rst_n falls and clears at
     // the third after it rises; a read returns it from before its setup edge
@@ -1303,6 +1410,55 @@ module rbe_tb;
     repeat (300) @(posedge clk);
     check_reg(REG_STATUS, ABORTED, STATUS_BITS);
     write_reg(REG_STATUS, EVENTS);
+    run_reset_saturation();
+  endtask
+
+  // A core reset in mid-strip discards the saturation flags of the strip,
+  // while bits already in STATUS stay set. Two strips without saturation
+  // after it, one on each configuration bank, must finish without events.
+  task automatic run_reset_saturation();
+    case_t weights;
+    case_t earlier;
+    case_t clipped;
+    case_t clean;
+    logic [31:0] status;
+    read_case("sat_edge", weights);
+    read_case("sat_pw_high", earlier);
+    read_case("sat_first", clipped);
+    read_case("sat_none", clean);
+    set_chain(weights.chain);
+    load_weights("sat_edge", weights);
+    write_reg(REG_STATUS, EVENTS);
+
+    start_strip(earlier);
+    expect_file("sat_pw_high", earlier.outs);
+    push_file("sat_pw_high", "acts", earlier.acts);
+    wait_outputs(4000);
+    wait_done(earlier.sat, 0, 40, "DONE before the core reset");
+
+    // Reset once the saturating first pixel group has left
+    start_strip(clipped);
+    expect_file("sat_first", clipped.outs);
+    push_file("sat_first", "acts", clipped.acts);
+    wait_own_beats(own_beats_seen + 2 * lanes, 4000);
+    core_reset(6);
+    read_reg(REG_STATUS, status);
+    if ((status & (DONE | SATURATED | CORE_RESET)) != (DONE | earlier.sat | CORE_RESET))
+      fail($sformatf("STATUS %h in the first cycle after the core reset", status));
+    wait_north_ready(82);
+    wait_status(CORE_RESET, 0, 10, "CORE_RESET after the release");
+    write_reg(REG_STATUS, EVENTS);
+
+    start_strip(clean);
+    wait_status(TAKEN | PENDING, TAKEN, 40, "first strip after the reset taken");
+    write_reg(REG_STATUS, TAKEN);
+    start_strip(clean);
+    expect_file("sat_none", clean.outs);
+    expect_file("sat_none", clean.outs);
+    push_file("sat_none", "acts", clean.acts);
+    push_file("sat_none", "acts", clean.acts);
+    wait_outputs(8000);
+    finish_strip(0, 1'b1, clean.sat);
   endtask
 
   task automatic run_apbreset();
@@ -1314,7 +1470,14 @@ module rbe_tb;
     read_case("apbreset_b", second);
     set_chain(first.chain);
     load_weights("apbreset_a", first);
-    write_reg(REG_IRQ_ENABLE, 32'h0000_3F00);
+    write_reg(REG_IRQ_ENABLE, EVENTS);
+
+    // A finished strip leaves DONE and its saturation event for the APB reset
+    start_strip(second);
+    expect_file("apbreset_b", second.outs);
+    push_file("apbreset_b", "acts", second.acts);
+    wait_outputs(10000);
+    wait_done(second.sat, 0, 40, "DONE before the APB reset");
 
     // Paced input keeps the first strip's ingress open, so that the second
     // START still waits in the core when the APB reset withdraws it
@@ -1346,13 +1509,13 @@ module rbe_tb;
     check_reg(REG_CHAIN, 32'h0);
     check_reg(REG_SHAPE, 32'h0);
     check_reg(REG_CTRL, 32'h0);
-    check_reg(REG_STATUS, 32'h0, STATUS_BITS & ~(BUSY | DONE | TAKEN));
+    check_reg(REG_STATUS, 32'h0, STATUS_BITS & ~(BUSY | DONE | TAKEN | SATURATED));
     check_irq();
 
-    // The strip finishes on its copy, and its DONE is seen again
+    // The strip finishes on its copy, and its saturation events come with its DONE
     wait_outputs(20000);
     north_pace_max = 0;
-    wait_status(DONE, DONE, 40, "DONE after the APB reset");
+    wait_done(first.sat, 0, 40, "DONE after the APB reset");
     wait_pclk(20);
     read_reg(REG_STATUS, status);
     if (status[0] && (status & TAKEN) != 0)
@@ -1368,7 +1531,7 @@ module rbe_tb;
     expect_file("apbreset_b", second.outs);
     push_file("apbreset_b", "acts", second.acts, 40);
     wait_outputs(10000);
-    finish_strip(0, !status[0]);
+    finish_strip(0, !status[0], second.sat);
     check_irq();
 
     // A core reset now fetches an ID that was not written since the APB
@@ -1429,7 +1592,7 @@ module rbe_tb;
     wait_outputs(20000);
     wait_status(MALFORMED | RESERVED_KIND, MALFORMED | RESERVED_KIND, 40,
                 "MALFORMED and RESERVED_KIND in the strip");
-    finish_strip(MALFORMED | RESERVED_KIND);
+    finish_strip(MALFORMED | RESERVED_KIND, 1'b1, bad.sat);
     check_reg(REG_STATUS, 32'h0, EVENTS);
 
     // Weight load during a strip: packets keep their number and format. The
@@ -1457,7 +1620,7 @@ module rbe_tb;
     wait_outputs(10000);
     wait_status(LOAD_IN_STRIP, LOAD_IN_STRIP, 40, "LOAD_IN_STRIP");
     check_irq();
-    finish_strip(LOAD_IN_STRIP);
+    finish_strip(LOAD_IN_STRIP | SATURATED);
 
     // The weights loaded during the strip serve the next one exactly
     run_case("load_16x16k3");
@@ -1508,13 +1671,26 @@ module rbe_tb;
                      words, span));
     wait_outputs(20000);
     wait_status(LOAD_IN_STRIP, LOAD_IN_STRIP, 40, "LOAD_IN_STRIP");
-    finish_strip(LOAD_IN_STRIP);
+    finish_strip(LOAD_IN_STRIP | SATURATED);
   endtask
 
   task automatic run_arith();
     watchdog_cycles = 20000;
     run_case("arith_16x16k3");
     run_case("arith_8x16k5");
+
+    // Saturation events: each end of the range in each stage, ReLU, the
+    // residual add and the last pixel of a strip
+    run_case("sat_edge");
+    run_case("sat_dw_high");
+    run_case("sat_dw_low");
+    run_case("sat_pw_high");
+    run_case("sat_pw_low");
+    run_case("sat_relu_high");
+    run_case("sat_relu_low");
+    run_case("sat_residual");
+    run_case("sat_last_pw");
+    run_case("sat_last_dw");
   endtask
 
   // Register reset values, access types, errors, W1C and the interrupt
@@ -1614,6 +1790,8 @@ module rbe_tb;
     write_reg(REG_START, 32'h0);
     check_reg(REG_STATUS, 32'h0);
 
+    run_clear_on_arrival();
+
     // Two strips: one running, one pending, a third START refused
     read_case("apb_8x8k3", info);
     set_chain(info.chain);
@@ -1656,10 +1834,10 @@ module rbe_tb;
     start_strip(info);
     core_reset(10);
     wait_north_ready(82);
-    wait_status(EVENTS | PENDING | BUSY | CORE_RESET, EVENTS, 40, "all six events");
+    wait_status(EVENTS | PENDING | BUSY | CORE_RESET, EVENTS, 40, "all eight events");
 
     // Each enable alone, then W1C of its bit alone
-    for (int i = 8; i < 14; i++) begin
+    for (int i = 8; i < 16; i++) begin
       write_reg(REG_IRQ_ENABLE, 32'h1 << i);
       check_irq();
       if (irq !== 1'b1)
@@ -1683,6 +1861,7 @@ module rbe_tb;
     check_reg(REG_STATUS, CORE_RESET, CORE_RESET);
     core_reset_release();
     check_reg(REG_STATUS, 32'h0, CORE_RESET);
+    write_reg(REG_IRQ_ENABLE, ENABLE_BITS);
     @(posedge pclk);
     #1.0;
     apb_reset_assert();
@@ -1695,10 +1874,78 @@ module rbe_tb;
     if (pready !== 1'b1)
       fail("pready low two edges after presetn rises in scan mode");
     check_reg(REG_CHAIN, 32'h0);
+    check_reg(REG_IRQ_ENABLE, 32'h0);
     @(negedge clk);
     scan_mode = 1'b0;
     wait_north_ready(150);
     check_reg(REG_STATUS, 32'h0);
+  endtask
+
+  // W1C of both saturation bits at the pclk edge at which they arrive must
+  // leave them set. irq, enabled for DONE alone, tells that edge. A write
+  // raises irq a fixed number of edges after its setup edge, measured here
+  // with IRQ_ENABLE, so a W1C lands on the arrival exactly when irq rises
+  // that many edges after its setup edge. Writes alternate with reads of
+  // STATUS, so the train stops before the next W1C once irq has risen, and
+  // the strip is repeated with the train shifted until one W1C lands.
+  task automatic run_clear_on_arrival();
+    case_t weights;
+    case_t both;
+    logic [31:0] status;
+    int latency;
+    int start;
+    bit hit;
+    read_case("sat_edge", weights);
+    read_case("sat_relu_high", both);
+    set_chain(weights.chain);
+    load_weights("sat_edge", weights);
+    write_reg(REG_STATUS, EVENTS);
+    start_strip(both);
+    expect_file("sat_relu_high", both.outs);
+    push_file("sat_relu_high", "acts", both.acts);
+    wait_outputs(4000);
+    wait_done(both.sat, 0, 40, "DONE before the enable");
+    irq_rise_edge = 0;
+    write_reg(REG_IRQ_ENABLE, DONE);
+    wait_pclk(4);
+    latency = irq_rise_edge - write_edge;
+    if (latency < 1 || latency > 2)
+      fail($sformatf("irq rose %0d edges after the setup edge of its enable", latency));
+
+    hit = 1'b0;
+    for (int attempt = 0; attempt < 12 && !hit; attempt++) begin
+      write_reg(REG_STATUS, EVENTS);
+      check_irq();
+      start_strip(both);
+      expect_file("sat_relu_high", both.outs);
+      push_file("sat_relu_high", "acts", both.acts);
+      wait_outputs(4000);
+      wait_pclk(attempt % 4);
+      irq_rise_edge = 0;
+      start = pclk_cycle;
+      apb_keep = 1'b1;
+      while (irq !== 1'b1) begin
+        write_reg(REG_STATUS, SATURATED);
+        read_reg(REG_STATUS, status);
+        if (pclk_cycle - start > 40)
+          fail("no DONE within 40 pclk cycles of the last output");
+      end
+      apb_keep = 1'b0;
+      read_reg(REG_STATUS, status);
+      if ((status & DONE) == 0)
+        fail($sformatf("irq high with STATUS %h", status));
+      hit = irq_rise_edge == sat_clear_edge + latency;
+      if (hit)
+        $display("W1C at the arrival edge of the saturation events in attempt %0d", attempt);
+      if (irq_rise_edge >= sat_clear_edge + latency ? (status & SATURATED) != both.sat
+                                                    : (status & SATURATED) != 0)
+        fail($sformatf("STATUS %h, irq rose %0d edges after the setup edge of the last W1C",
+                       status, irq_rise_edge - sat_clear_edge));
+    end
+    if (!hit)
+      fail("no W1C landed on the edge at which the saturation events arrived");
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    write_reg(REG_STATUS, EVENTS);
   endtask
 
   // Shift through every chain with both resets held. Stitched chains are
