@@ -7,7 +7,7 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk  -period 714   [get_ports clk]
+create_clock -name clk  -period 666   [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -99,7 +99,7 @@ set_output_delay {*}$apb  -min 0    [get_ports {scan_out[15]}]
 # rst_n and presetn are asynchronous. They reach the clear and set pins of the
 # reset synchronizers and the gates that drop n_tready, s_tvalid and pready at
 # once, so they get a bound of one core period and no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 666 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # pready falls with presetn through the synchronizer's clear. The APB bridge is
@@ -113,7 +113,7 @@ set_false_path -from [get_ports presetn] -to [get_ports pready]
 # clk and pclk are asynchronous. Each crossing is a two-flop synchronizer or
 # data held under a request and acknowledge handshake, so its paths are bounded
 # to one core period and take no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -12,7 +12,7 @@ source constraints/rbe_func.sdc
 # A chain crossing runs from a register in one instance to a register in the
 # instance abutted below or above it, within one period. With 20 ps of
 # uncertainty and 60 ps of clock skew between instances, the two insides may
-# take 634 ps together. The layout holds each inside to the period less an
+# take 586 ps together. The layout holds each inside to the period less an
 # outside of 380 ps, so that any two instances meet at the boundary. The
 # block budget of 250 ps each side stays the sign-off constraint.
 set column [at_mean_arrival clk]

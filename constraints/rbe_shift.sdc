@@ -121,7 +121,7 @@ set_output_delay {*}$apb  -min 0    $apb_outputs
 # clk and pclk stay asynchronous in shift, since no chain holds both. Each
 # crossing is a two-flop synchronizer or held data, so its paths are bounded to
 # one core period of mode func and take no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

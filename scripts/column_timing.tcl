@@ -165,7 +165,7 @@ link_design column_top
 
 set_cmd_units -time ps -capacitance fF
 
-set period 714
+set period 666
 create_clock -name clk  -period $period [get_ports clk]
 create_clock -name pclk -period 10000   [get_ports pclk]
 set_propagated_clock [all_clocks]

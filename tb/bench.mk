@@ -6,7 +6,7 @@ BENCH_DIR    := $(BUILD)/tb
 BENCH_RTL    := rtl/rbe_pkg.sv $(filter-out rtl/rbe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := sim/fakeram_256x64.v sim/fakeregfile_64x64.v sim/asap7_cells.v
 BENCH_FILES  := $(BENCH_RTL) $(BENCH_MODELS) tb/rbe_tb.sv
-BENCH_PERIOD ?= 0.714
+BENCH_PERIOD ?= 0.666
 
 # One word per run, plusargs joined by commas
 BENCH_RUNS := test=workload test=shapes test=paced,seed=3 test=stall,seed=5 \

@@ -6,7 +6,7 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD  = 0.714;
+  localparam real CLK_PERIOD  = 0.666;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_LAG    = 3.1;     // ns, keeps the two clocks apart
   localparam int  RUN_CYCLES  = 300;     // clk cycles after the release, past the ID fetch (80 at most)
