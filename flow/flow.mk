@@ -461,3 +461,36 @@ signoff-checks:
 # ------------------------------------------------------------------------------
 
 include flow/column.mk flow/integration.mk flow/ir.mk flow/views_compare.mk
+
+# ------------------------------------------------------------------------------
+# Setup endpoints by unit and stage
+# ------------------------------------------------------------------------------
+
+# make slack-groups GROUP_STAGE=7_place GROUP_SLACK_PS=50
+GROUP_STAGE    ?= 7_place
+GROUP_SLACK_PS ?= 0
+
+.PHONY: slack-groups
+slack-groups: $(RBE_DIR)/$(GROUP_STAGE).odb flow/slack_groups.tcl scripts/slack_groups.py
+	@mkdir -p $(RBE_DIR)/reports
+	env $(COMMON_SETTINGS) GROUP_STAGE=$(GROUP_STAGE) GROUP_SLACK_PS=$(GROUP_SLACK_PS) \
+	    GROUP_OUT=$(RBE_DIR)/reports/$(GROUP_STAGE)_endpoints.txt \
+	    $(LAYOUT_RUN) flow/slack_groups.tcl > $(LOG_DIR)/$(GROUP_STAGE)_groups.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(GROUP_STAGE)_groups.log; exit 1; }
+	python3 scripts/slack_groups.py $(RBE_DIR)/reports/$(GROUP_STAGE)_endpoints.txt > $(RBE_DIR)/reports/$(GROUP_STAGE)_groups.txt
+	@cat $(RBE_DIR)/reports/$(GROUP_STAGE)_groups.txt
+
+# ------------------------------------------------------------------------------
+# Synchronizer resolution time
+# ------------------------------------------------------------------------------
+
+SYNC_STAGE ?= $(FINAL_STAGE)
+
+.PHONY: sync-resolution
+sync-resolution: $(RBE_DIR)/$(SYNC_STAGE).odb flow/sync_resolution.tcl
+	@mkdir -p $(RBE_DIR)/reports
+	env $(COMMON_SETTINGS) SYNC_STAGE=$(SYNC_STAGE) SYNC_OUT=$(RBE_DIR)/reports/sync_resolution.txt \
+	    $(LAYOUT_RUN) flow/sync_resolution.tcl > $(LOG_DIR)/sync_resolution.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/sync_resolution.log; exit 1; }
+	@grep -h "^sync_resolution:" $(LOG_DIR)/sync_resolution.log
+	@cat $(RBE_DIR)/reports/sync_resolution.txt
