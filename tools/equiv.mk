@@ -31,10 +31,9 @@ space := $(empty) $(empty)
 # cannot judge several clocks. No reset is named, so every power-up state of
 # the layout has to act as one of the RTL.
 #
-# The release 1.2 ECO runs this rule with its own layout folder, synthesis
-# folder and patched RTL (EQUIV_LAYOUT, SYNTH_DIR and RTL_FILES). Its netlist
-# keeps 1.1's gates, so 1.1's synthesis stages join the hints
-# (EQUIV_EXTRA_HINTS).
+# Another layout folder, synthesis folder and RTL can be named
+# (EQUIV_LAYOUT, SYNTH_DIR and RTL_FILES), and another synthesis's stages can
+# join the hints (EQUIV_EXTRA_HINTS), as the release 1.2 ECO did.
 #
 # The stage's database (or the synthesized netlist) is a prerequisite, so
 # that its stamps rebuild a layout older than the RTL, whose netlist would
