@@ -1,16 +1,16 @@
 name,figure,value
 rbe,bench_lane_cycles_per_pixel,512
-rbe,cell_area_um2,14182.6
+rbe,cell_area_um2,14270.6
 rbe,core_area_um2,36279.7
 rbe,die_area_um2,38323.2
-rbe,excepted_endpoints,287
+rbe,excepted_endpoints,297
 rbe,exceptions,19
-rbe,hold_slack_ns,0.009597
-rbe,max_delays_ns,0.714
+rbe,hold_slack_ns,0.009675
+rbe,max_delays_ns,0.666
 rbe,multicycles,2
-rbe,period_ns,0.714
-rbe,power_mw,124.325
-rbe,setup_slack_ns,0.018432
-rbe,synth_cells,74920
-rbe,timed_endpoints,81602
-rbe,wire_length_um,545689
+rbe,period_ns,0.666
+rbe,power_mw,133.539
+rbe,setup_slack_ns,0.016879
+rbe,synth_cells,75593
+rbe,timed_endpoints,81715
+rbe,wire_length_um,561324
