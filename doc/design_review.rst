@@ -441,9 +441,9 @@ the ECO, and release 1.2 carries the fixes. The findings are listed below.
        output of a strip must reach its bank's flags before DONE reads
        them, and the bench asserts it on every strip. The ECO stage reports
        the slack of the select paths before and after the edit.
-     - the saturation check of ``make eco-bench`` on every strip (seen to
-       fail with the flag delayed by five cycles); select path slacks in
-       run 11
+     - the saturation check on every strip, ``make eco-bench`` in 1.2 and
+       ``make bench-internal`` from 1.3 on (seen to fail with the flag
+       delayed by five cycles); select path slacks in run 11
    * - E3
      - The ECO adds clock sinks, ``prdata`` and ``irq`` terms and a
        ``pwdata`` endpoint, so the 1.1 models that the chip holds no longer
@@ -465,3 +465,72 @@ the ECO, and release 1.2 carries the fixes. The findings are listed below.
        legalized, and a start cell may only change its threshold at the
        same width.
      - the sign-off's frozen check (placement, 0 changes), run 11
+
+Findings on release 1.3
+=======================
+
+The plan of the 1.5 GHz grade was read for faults before the timing work.
+The findings are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (run, passed)
+   * - S1
+     - Shape 8-in, 24-out, 3×3 (P = 24): an output buffer slot is freed and
+       asked for again in the same cycle. A pointwise path one cycle longer
+       makes the slot late by one cycle every second group, about 196
+       cycles against 192 on the shape run.
+     - high
+     - No cycle is added between the pointwise step and the last beat of a
+       slot, or it is won back on the same path. P for every shape stays a
+       kept target.
+     - the locked bench, ``test=shapes`` (P on every shape) on the RTL and
+       the netlists, in the sign-off of run 14; no stage was added
+       (run 13)
+   * - S2
+     - Shape 8-in, 40-out, 5×5 (P = 40): the ping-pong swap needs 2P ≥ 78 +
+       d. Row-sum, round and range stages on the depthwise path (d = 3) give
+       40.5 cycles per group, about 648 cycles against 640. The 64-channel
+       7×7 workload has 58 cycles of slack and hides it.
+     - high
+     - d ≤ 2 on the depthwise path, or the bank is handed to the depthwise
+       stage d cycles earlier.
+     - the locked bench, ``test=shapes``, in the sign-off of run 14;
+       d = 0, since no stage was added (run 13)
+   * - S3
+     - The locked 1.2 bench checks VERSION = 0x5242_0102 in the apb,
+       apbreset and scan runs, so a new VERSION fails three runs and every
+       sign-off check that repeats them.
+     - high
+     - VERSION stays 0x5242_0102, because the register map and function are
+       1.2's. The grade is named by the views and the integration notes.
+     - the locked bench, ``test=apb``, ``test=apbreset``, ``test=scan``, in
+       the sign-off's bench, gates and mutant checks (run 14)
+   * - S4
+     - 1.2 starts at 64.1% of the fixed core against 63 ± 1.5%, which leaves
+       about 145 µm². One added stage in each of the eight requantizers is
+       about 520 flip-flops (64.6%), and round, range and row-sum stages
+       together 1,300 to 1,700 (65.2% to 65.5%).
+     - medium
+     - An area budget of about 145 µm² for RTL and synthesis growth, stage
+       boundaries moved inside existing registers first, threshold swaps
+       before upsizing, and the start utilization reported from the first
+       synthesis at 666 ps.
+     - ``make check-floorplan`` (start utilization 64.2%, 31 µm² over 1.2),
+       runs 13 and 14
+   * - S5
+     - The plan's IR fallback was a stronger M8 mesh, but the M8 straps are
+       at the kit's maximum width and minimum wide-metal spacing, and M9 is
+       fixed by the abstract, so 0.2% of margin at an estimated 135 mW has
+       no lever behind it.
+     - medium
+     - ``pp_ram`` and the densest cells move toward the VDD feed columns, and
+       the IR sweep runs on the first 1.3 layout.
+     - ``make ir-sweep`` on the first 1.3 layout (run 13) and at the release
+       (run 14): VDD 1.7489 %, VSS 1.3406 % at the worst offsets

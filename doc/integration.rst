@@ -8,7 +8,8 @@ Design
 ======
 
 The rbe macro is one instance of the fused reparameterized block engine of
-the vision NPU, hardened in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C). Eight
+the vision NPU, hardened in ASAP7. Release 1.3 runs at 1.5 GHz at SS (0.63 V,
+100 C), where release 1.2 ran at 1.4 GHz. Eight
 instances abut north to south in one column. The south chain port of each
 instance meets the north chain port of the instance below it at the shared
 edge, so the chain needs no wire of the chip. The clock, reset, APB, interrupt
@@ -21,15 +22,16 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. These notes describe release 1.2, a functional ECO on the layout of
-release 1.1, which run 09 built and signed off from a clean checkout. Run 11
-built release 1.2 and signed it off, and `Release 1.2`_ gives what changed
-for the chip and the figures that moved. The views of the hand-off come from
-run 11, and every figure marked run 09 comes from run 09 and holds for 1.2
-unless that section says otherwise. A figure marked with another run was
-measured on that run, and the Run record gives its layout. Release 1.0 (runs
-07 and 08) had another outline, and its figures are not repeated here. A
-figure marked (est.) rests on the typical-only timing model of the SRAM
+record. These notes describe release 1.3, the 1.5 GHz grade, which run
+14 built from a clean checkout and signed off. Its ``clk`` period is
+666 ps, and `Release 1.3`_ gives what changed for the chip against release
+1.2. The outline, pins, pin order view and abstract are those that run 09
+built for release 1.1 and that releases 1.2 and 1.3 keep unchanged, so the
+figures of `Outline and pins`_ and `Abutment`_ marked run 09 hold for 1.3.
+Every other figure of these notes comes from run 14 unless it names
+another run, and the views of the hand-off come from run 14. Release 1.0
+(runs 07 and 08) had another outline, and its figures are not repeated here.
+A figure marked (est.) rests on the typical-only timing model of the SRAM
 macros or on the stated macro power of 1.5 mW and 1.0 mW, and is an
 estimate.
 
@@ -204,7 +206,7 @@ Clock pins
 ----------
 
 The macro has two clock pins on the west edge, both on M4. ``clk`` is at y =
-79.932 µm and runs at 714 ps in mode func and 5 ns in mode shift. ``pclk`` is
+79.932 µm and runs at 666 ps in mode func (1.2: 714 ps) and 5 ns in mode shift. ``pclk`` is
 at y = 80.316 µm and runs at 10 ns in mode func and 5 ns in mode shift,
 asynchronous to ``clk``. Each pin drives one clock input buffer, from which
 the block's own tree reaches every register. The 18 macro clock pins
@@ -215,7 +217,7 @@ Insertion delay and skew
 ------------------------
 
 The arrival of the rising clock edge at every register clock pin and macro
-clock pin was measured on run 09 with ``make clock-arrival``. It times the
+clock pin was measured on run 14 with ``make clock-arrival``. It times the
 routed netlist with the parasitics of each corner, one corner per session,
 under the clocks and case analysis of mode func, with propagated clocks, the
 driving cell of the constraints at each port and no derate. The minimum, mean
@@ -239,80 +241,81 @@ listed below.
      - Earliest, early analysis (ps)
    * - SS
      - ``clk``
-     - 19,480
-     - 201.6
-     - 217.4
-     - 233.5
-     - 31.8
-     - 191.7
+     - 19,504
+     - 215.7
+     - 228.3
+     - 240.8
+     - 25.1
+     - 205.9
    * - SS
      - ``pclk``
-     - 173
-     - 56.0
-     - 59.6
-     - 60.6
-     - 4.7
-     - 51.9
-   * - TT
-     - ``clk``
-     - 19,480
-     - 156.4
-     - 167.8
-     - 177.7
-     - 21.3
-     - 149.4
-   * - TT
-     - ``pclk``
-     - 173
-     - 42.3
-     - 44.9
-     - 45.7
-     - 3.4
-     - 39.6
-   * - FF
-     - ``clk``
-     - 19,480
-     - 133.4
-     - 142.2
-     - 149.6
-     - 16.3
-     - 127.8
-   * - FF
-     - ``pclk``
-     - 173
-     - 35.5
-     - 37.4
-     - 38.1
+     - 177
+     - 55.7
+     - 57.8
+     - 58.3
      - 2.6
-     - 33.4
+     - 51.7
+   * - TT
+     - ``clk``
+     - 19,504
+     - 165.6
+     - 175.2
+     - 184.4
+     - 18.8
+     - 158.8
+   * - TT
+     - ``pclk``
+     - 177
+     - 42.0
+     - 43.6
+     - 44.1
+     - 2.1
+     - 39.3
+   * - FF
+     - ``clk``
+     - 19,504
+     - 138.0
+     - 147.2
+     - 155.1
+     - 17.1
+     - 132.8
+   * - FF
+     - ``pclk``
+     - 177
+     - 34.9
+     - 36.4
+     - 37.0
+     - 2.1
+     - 32.8
 
-The earliest sink at every corner is a register. The latest sink at SS and
-TT is the clock pin of ``res_bank[0]`` (233.5 ps at SS, the latest register
-at 230.4 ps), and at FF a register. Without the macro clock pins every mean
-stays the same to 0.1 ps. The 18 macro clock pins alone arrive as listed
-below in the late analysis (run 09). Their load is that of the typical-only
-SRAM model at every corner, so the SS and FF figures are estimates.
+The earliest and the latest sink at every corner are registers. Without the
+macro clock pins every mean stays the same to 0.1 ps. The 18 macro clock
+pins alone arrive as listed below in the late analysis (run 14). Their load
+is that of the typical-only SRAM model at every corner, so the SS and FF
+figures are estimates.
 
 ======  ============  =============  ============
 Corner  Min (ps)      Mean (ps)      Max (ps)
 ======  ============  =============  ============
-SS      214.8 (est.)  222.5 (est.)   233.5 (est.)
-TT      165.9         171.2          177.7
-FF      140.6 (est.)  144.6 (est.)   148.5 (est.)
+SS      230.4 (est.)  233.9 (est.)   235.4 (est.)
+TT      177.4         179.2          180.7
+FF      148.9 (est.)  150.4 (est.)   152.6 (est.)
 ======  ============  =============  ============
 
 The chain budgets count from the mean register clock arrival of each
 instance. The cluster tree of the chip therefore takes each ``clk`` pin as a
-sink whose insertion delay is the mean above (217.4 ps at SS, 167.8 ps at TT
-and 142.2 ps at FF, run 09), and balances the eight instances on it. The
-timing of the column in `Column timing`_ assumes at most 60 ps of skew
-between the ``clk`` pins of neighbouring instances. The ``pclk`` ports carry
-the 5 ns APB budgets, against which the ``pclk`` arrivals are small.
+sink whose insertion delay is the mean above (228.3 ps at SS, 175.2 ps at TT
+and 147.2 ps at FF, run 14; 1.2, on the layout of run 09: 217.4 ps,
+167.8 ps and 142.2 ps), and
+balances the eight instances on it. The timing of the column in `Column
+timing`_ assumes at most 60 ps of skew between the ``clk`` pins of
+neighbouring instances. The ``pclk`` ports carry the 5 ns APB budgets,
+against which the ``pclk`` arrivals are small.
 
 The project's clock check (``make check-clock``), which applies the 5%
-derates of the constraints, gave on run 09 a latest late arrival of 245.1 ps
-and a skew of 31.8 ps over the 19,480 ``clk`` sinks at SS, against limits of
-380 ps and 60 ps. Release 1.0 (run 07) gave 241.7 ps and 28.6 ps.
+derates of the constraints, gave on run 14 a latest late arrival of 252.8 ps
+and a skew of 24.7 ps over the 19,504 ``clk`` sinks at SS, against limits of
+380 ps and 60 ps. Release 1.2 (run 11) gave 245.1 ps and 31.8 ps.
 
 Insertion delay in the Liberty models
 -------------------------------------
@@ -320,27 +323,27 @@ Insertion delay in the Liberty models
 The Liberty models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``pclk``, tabulated against the
 input transition at the pin. The transition that the driving cell of the
-constraints gives at the ports is 22.0 ps at SS, 14.9 ps at TT and 11.3 ps at
-FF on ``clk``, and 24.6 ps, 16.5 ps and 12.6 ps on ``pclk`` (run 09, from
-``make clock-arrival``). At these transitions the rising arcs of the run 09
-models read as listed below, taken linearly between the table points.
+constraints gives at the ports is 25.1 ps at SS, 16.8 ps at TT and 12.8 ps at
+FF on ``clk``, and 23.4 ps, 15.7 ps and 11.9 ps on ``pclk`` (run 14, from
+``make clock-arrival``). At these transitions the rising arcs of the run
+14 models read as listed below, taken linearly between the table points.
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` min     ``clk`` max     ``pclk`` min    ``pclk`` max
 ======  ==============  ==============  ==============  ==============
-SS      186.8 ps        227.1 ps        46.0 ps         53.1 ps
-TT      146.3 ps        173.7 ps        35.8 ps         40.9 ps
-FF      125.4 ps        146.6 ps        30.5 ps         34.5 ps
+SS      199.7 ps        233.0 ps        46.4 ps         51.4 ps
+TT      154.9 ps        179.5 ps        35.8 ps         39.6 ps
+FF      129.8 ps        151.5 ps        30.1 ps         33.6 ps
 ======  ==============  ==============  ==============  ==============
 
 A tree builder that reads only the models takes its insertion delay from
 these arcs, and they do not match the measured arrivals. At SS the ``clk``
-maximum lies 9.7 ps above the measured mean, and the ``pclk`` maximum 6.5 ps
-below it. The
-model check (``make check-views``) compares the port arcs only, so these arcs
-are not checked against the layout, and the measured table governs where they
-differ. The models were written with the typical view of the SRAM macros at
-every corner, so every SS and FF arc that passes a macro is an estimate.
+maximum lies 4.7 ps above the measured mean, and the ``pclk`` maximum 6.4 ps
+below it. The model check (``make check-views``) compares the port arcs
+only, so these arcs are not checked against the layout, and the measured
+table governs where they differ. The models were written with the typical
+view of the SRAM macros at every corner, so every SS and FF arc that passes
+a macro is an estimate.
 
 Power
 =====
@@ -410,27 +413,28 @@ IR drop at each offset
 
 The static drop of each rail was analysed at each of the eight offsets by
 ``make ir-sweep``, which runs the sign-off's own power and IR checks once for
-each offset with the feed points of that offset, on the layout of run 09.
-The figures below are estimates, because they rest on the stated macro power
-and the typical-only SRAM model.
+each offset with the feed points of that offset, on the layout of run
+14. The figures below are estimates, because they rest on the stated
+macro power and the typical-only SRAM model.
 
 ======  ========  ============  ===========================  ============  ===============================
 Inst.   d (µm)    ``VDD`` (%)   ``VDD`` worst point          ``VSS`` (%)   ``VSS`` worst point
 ======  ========  ============  ===========================  ============  ===============================
-0       0.00      1.5414        ``pp_ram`` (103.65, 78.72)   1.2457        ``pp_ram`` (103.65, 78.72)
-1       9.84      1.5335        ``pp_ram`` (103.65, 78.72)   1.1419        ``pp_ram`` (103.65, 78.72)
-2       19.68     1.6049        ``pp_ram`` (103.65, 78.72)   1.1514        ``lb_bank[7]`` (228.03, 136.78)
-3       29.52     1.5527        ``pp_ram`` (103.65, 78.72)   1.0746        ``res_bank[3]`` (228.03, 22.94)
-4       39.36     1.5883        ``pp_ram`` (103.65, 78.72)   1.1975        ``res_bank[3]`` (228.03, 22.94)
-5       49.20     1.5508        ``pp_ram`` (103.65, 78.72)   1.2495        ``pp_ram`` (103.65, 78.72)
-6       9.04      1.5216        ``pp_ram`` (103.65, 78.72)   1.2067        ``pp_ram`` (103.65, 78.72)
-7       18.88     1.6263        ``pp_ram`` (103.65, 78.72)   1.1503        ``lb_bank[7]`` (228.03, 136.78)
+0       0.00      1.6563        ``pp_ram`` (103.65, 78.72)   1.3362        ``pp_ram`` (103.65, 78.72)
+1       9.84      1.6454        ``pp_ram`` (103.65, 78.72)   1.2243        ``pp_ram`` (103.65, 78.72)
+2       19.68     1.7249        ``pp_ram`` (103.65, 78.72)   1.2329        ``lb_bank[7]`` (228.03, 136.78)
+3       29.52     1.6665        ``pp_ram`` (103.65, 78.72)   1.1402        ``res_bank[3]`` (228.03, 22.94)
+4       39.36     1.7078        ``pp_ram`` (103.65, 78.72)   1.2678        ``res_bank[3]`` (228.03, 22.94)
+5       49.20     1.6665        ``pp_ram`` (103.65, 78.72)   1.3406        ``pp_ram`` (103.65, 78.72)
+6       9.04      1.6333        ``pp_ram`` (103.65, 78.72)   1.2951        ``pp_ram`` (103.65, 78.72)
+7       18.88     1.7489        ``pp_ram`` (103.65, 78.72)   1.2311        ``lb_bank[7]`` (228.03, 136.78)
 ======  ========  ============  ===========================  ============  ===============================
 
-``VDD`` is worst at d = 18.88 µm (1.6263 %, 10.2 mV) and ``VSS`` at d = 49.20
-µm (1.2495 %, 7.9 mV). The sign-off configuration feeds ``VDD`` from the
-points of the first offset and ``VSS`` from those of the second, so the
-signed-off figure of each rail is the worst of the column, and ``make
+``VDD`` is worst at d = 18.88 µm (1.7489 %, 11.0 mV) and ``VSS`` at d =
+49.20 µm (1.3406 %, 8.4 mV), at the same offsets as in 1.2 (1.6268 % and
+1.2498 % in run 11). The sign-off configuration feeds ``VDD``
+from the points of the first offset and ``VSS`` from those of the second, so
+the signed-off figure of each rail is the worst of the column, and ``make
 ir-sweep`` fails when the configuration holds other points. Both rails stay
 within the limit of 2 % at every offset analysed. The sweep does not cover
 offsets between those analysed, another bump pitch or pad size, another x
@@ -439,9 +443,10 @@ alignment, or a chip with more than eight instances in the column.
 Bumps and current
 -----------------
 
-One instance draws 197 mA (est.) from each rail, 124.3 mW at 0.63 V in run
-09. Depending on the offset, 15 or 20 bumps of each rail land on its straps,
-so each bump carries 9.9 to 13.2 mA (est.) of that instance's current. A
+One instance draws 212 mA (est.) from each rail, 133.5 mW at 0.63 V in run
+14 (1.2: 197 mA, 124.4 mW in run 11). Depending on the offset, 15 or 20 bumps of
+each rail land on its straps, so each bump carries 10.6 to 14.1 mA (est.)
+of that instance's current (1.2: 9.9 to 13.2 mA). A
 bump whose pad straddles the shared edge of two instances lands on the straps
 of both and feeds both, so it carries the share of each. The block's analysis
 holds every feed point at the nominal supply and counts such a bump in full
@@ -458,26 +463,27 @@ every cell, so the whole 2% is the block's own budget and the chip grid, the
 bumps and the package take no share of it. The chip holds the feed points at
 the nominal supply within a budget of its own, on top of the block's 2%. If
 the chip were held to a single 2% from the bumps to the cells, its grid would
-be left with what the block does not use at its worst offset, 0.37% on
-``VDD`` and 0.75% on ``VSS`` in run 09 (est.), which is no workable share.
+be left with what the block does not use at its worst offset, 0.25% on
+``VDD`` and 0.66% on ``VSS`` in run 14 (est.), which is no workable
+share.
 
 Power figures
 -------------
 
 The power and IR figures are listed below. They were measured by the
-sign-off in run 09. All of them rest on the stated macro power and the
-typical-only SRAM model.
+sign-off in run 14, and those of 1.2 by run 11. All of them rest on the
+stated macro power and the typical-only SRAM model.
 
-==========================================  ========================  =====
-Figure                                      Value                     Run
-==========================================  ========================  =====
-Power at SS, workload activity              124.3 mW (est.)           09
-Macro power within it                       95.2 mW (est.)            09
-Supply current at 0.63 V                    197 mA (est.)             09
-Column of eight instances                   995 mW, 1.58 A (est.)     09
-Static IR drop, ``VDD``, worst offset       1.63 %, 10.2 mV (est.)    09
-Static IR drop, ``VSS``, worst offset       1.25 %, 7.9 mV (est.)     09
-==========================================  ========================  =====
+==========================================  ========================  ========================
+Figure                                      Release 1.3 (run 14)     Release 1.2 (run 11)
+==========================================  ========================  ========================
+Power at SS, workload activity              133.5 mW (est.)           124.4 mW (est.)
+Macro power within it                       100.1 mW (est.)            --
+Supply current at 0.63 V                    212 mA (est.)             197 mA (est.)
+Column of eight instances                   1.07 W, 1.70 A (est.)     995 mW, 1.58 A (est.)
+Static IR drop, ``VDD``, worst offset       1.75 %, 11.0 mV (est.)    1.63 %, 10.2 mV (est.)
+Static IR drop, ``VSS``, worst offset       1.34 %, 8.4 mV (est.)     1.25 %, 7.9 mV (est.)
+==========================================  ========================  ========================
 
 The current is the power divided by 0.63 V, and the column figures are eight
 times those of one instance.
@@ -523,8 +529,8 @@ below.
      - none
    * - 4
      - Release ``rst_n`` to every instance and both ends of the column.
-     - ``n_tready`` high, about 60 and never more than 80 ``clk`` cycles
-       with ``pclk`` at 10 ns
+     - ``n_tready`` high, about 64 and never more than 86 ``clk`` cycles
+       with ``clk`` at 666 ps and ``pclk`` at 10 ns
    * - 5
      - Load weights and write SHAPE, CTRL and START, as the Scapolite-RBE
        Interface Specification gives.
@@ -545,15 +551,16 @@ Chains and modes
 The macro has full scan with 16 chains. Each chain starts at a falling-edge
 input retiming flop and ends at a falling-edge output retiming flop, with L
 scan flops between them. A bit driven after rising edge e is delivered after
-edge e + L + 1. The chains of run 09 are listed below, as the flow recorded
-them when it stitched them.
+edge e + L + 1. The chains of run 14 are listed below, as the flow
+recorded them when it stitched them, and `Scan chain lengths of release
+1.3`_ gives each chain.
 
 =========  ========  ==================  ==================  ====================
 Chains     Clock     Scan flops L        Flops in all        Shift cycles, in to
                                                              out (L + 1)
 =========  ========  ==================  ==================  ====================
-0 to 14    ``clk``   1,295 each          1,297 each          1,296
-15         ``pclk``  161                 163                 162
+0 to 14    ``clk``   1,296 or 1,297      1,298 or 1,299      1,297 or 1,298
+15         ``pclk``  165                 167                 166
 =========  ========  ==================  ==================  ====================
 
 The settings of mode shift are listed below. In mode func the chip holds
@@ -592,25 +599,25 @@ check, in ps.
      - ``scan_out`` hold
      - Window held, 3.5 to 5.0 ns
    * - SS
-     - 2,300.3
-     - 1,000.1
-     - 705.1
-     - 1,118.7
+     - 2,282.6
+     - 994.0
+     - 571.1
+     - 1,135.6
      - yes
    * - TT
-     - 2,356.2
-     - 992.2
-     - 796.7
-     - 1,080.3
+     - 2,343.5
+     - 991.3
+     - 706.6
+     - 1,087.8
      - yes
    * - FF
-     - 2,384.4
-     - 988.8
-     - 842.9
-     - 1,056.8
+     - 2,376.6
+     - 989.3
+     - 784.7
+     - 1,061.0
      - yes
 
-The figures are those of run 09 from ``make scan-window``, which also gives
+The figures are those of run 14 from ``make scan-window``, which also gives
 the window at the pins per corner in ``reports/scan_window.txt`` of the
 layout's build folder.
 
@@ -641,20 +648,21 @@ Column timing
 
 The chain crossings between two abutted instances are timed on the Liberty
 models by ``make column-timing``, setup at SS and hold at FF, with a clock
-skew of 60 ps between the two instances. Its report of run 09
-(``reports/column_timing.txt`` in the layout's build folder) gives the figures
-below.
+skew of 60 ps between the two instances. Its report of run 14
+(``reports/column_timing.txt`` in the layout's build folder) gives the
+figures below, for two 1.3 instances at a ``clk`` period of 666 ps.
 
 =====================  ===========  ===========================================  =======
 Check                  Worst slack  Crossing                                     Result
 =====================  ===========  ===========================================  =======
-Setup at SS, 60 ps     +113.2 ps    ``s_tvalid`` of the upper instance to        pass
+Setup at SS, 60 ps     +128.9 ps    ``s_tvalid`` of the upper instance to        pass
                                     ``n_tvalid`` of the lower one
-Hold at FF, 60 ps      +25.4 ps     ``s_tdata[4]`` to ``n_tdata[4]``             pass
+Hold at FF, 60 ps      +19.9 ps     ``s_tdata[35]`` to ``n_tdata[35]``           pass
 =====================  ===========  ===========================================  =======
 
-These are the figures of run 09, on its models. Release 1.0 gave +151.7 ps
-and +14.9 ps on the models of run 07. The layout
+These are the figures of run 14, on its models. Release 1.2 gave
++113.2 ps and +25.4 ps at 714 ps on the models of run 09, and release 1.0
++151.7 ps and +14.9 ps on those of run 07. The layout
 holds each chain port to an outside of 380 ps, which the Scapolite-RBE Design
 Specification derives, so that two instances meet at the boundary.
 
@@ -670,11 +678,11 @@ missed setup by 69.7 ps on ``n_tready`` to ``s_tready``.
 Hand-off views
 ==============
 
-The hand-off views of release 1.2 are written by ``make eco-views`` into
-``views/`` of the ECO's layout folder and are listed below. Every view of the
-hand-off comes from run 11, the ``make signoff`` run from a clean checkout of
-commit 2dcc4d1 that signs off release 1.2. The abstract equals 1.1's, which
-run 09 wrote.
+The hand-off views of release 1.3 are written by ``make views`` into
+``views/`` of the layout's build folder and are listed below. Every view of
+the hand-off comes from run 14, the ``make signoff`` run from a clean
+checkout that signs off release 1.3. The abstract and the pin order view
+equal those of releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -723,8 +731,149 @@ run 09 wrote.
 
 The views are judged before hand-off by ``make check-views`` (Liberty models
 against full timing within 5 ps or 2%), ``make check-pins`` and the sign-off
-of the same run. In run 11 the models lay within 1.08 ps (SS), 0.97 ps (TT)
-and 0.80 ps (FF) of full timing (run 09: 1.11, 0.87 and 0.70 ps).
+of the same run. In run 14 the models lay within 1.07 ps (SS), 0.91 ps
+(TT) and 0.89 ps (FF) of full timing, with the drivers of the constraints
+(run 11: 1.08, 0.97 and 0.80 ps).
+
+Release 1.3
+===========
+
+Release 1.3 is the 1.5 GHz grade of the macro: the function and register map
+of release 1.2, laid out anew from the same RTL and closed at a ``clk``
+period of 666 ps at SS, with every other target unchanged. The outline,
+pins, pin order view, M9 straps and abstract LEF are those of 1.2, so the
+chip takes 1.3 in place of 1.2 without a floorplan change, and a column
+closed for 1.3 also runs at 714 ps. The figures of this section come from
+run 14, the ``make signoff`` run that signs off release 1.3.
+
+What changes for the chip
+-------------------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Change in release 1.3
+   * - Clock
+     - ``clk`` runs at 666 ps in mode func (1.2: 714 ps). ``pclk`` at 10 ns
+       and both clocks at 5 ns in mode shift are unchanged.
+   * - Registers
+     - none. VERSION still reads 0x5242_0102, because it names the register
+       map and function, which are 1.2's. Software tells the grade from the
+       part, not from the register.
+   * - Abstract LEF, pin order view
+     - equal to 1.2's (``make compare-abstract`` against the committed 1.2
+       abstract: 272 pins, 348 pin shapes and 479 obstruction shapes, no
+       difference; the pin order view is equal byte for byte)
+   * - Liberty models, netlist, SPEF, GDS, SDC of each mode
+     - rebuilt from the new layout. Every port arc moves, as `Arcs against
+       release 1.2`_ lists, because the cells and wires behind each port are
+       new.
+   * - Clock arrivals
+     - the ``clk`` sinks arrive later and closer together, as `Insertion
+       delay and skew`_ gives: mean 228.3 ps at SS (1.2: 217.4 ps), skew
+       25.1 ps without derates (1.2: 31.8 ps). The chip balances its tree
+       on the new means.
+   * - Power and current
+     - 133.5 mW and 212 mA per rail at the workload (est.), against
+       124.3 mW and 197 mA in 1.2, in proportion to the clock. `Power`_ gives
+       the drop at each bump offset and the current per bump.
+   * - Scan chains
+     - 1,296 or 1,297 scan flops in each ``clk`` chain and 165 in the
+       ``pclk`` chain, as `Scan chain lengths of release 1.3`_ lists; the
+       longest chain takes 1,298 shift cycles (1.2: 1,304).
+   * - Reset sequence
+     - the core's fetch of CHAIN after the release of ``rst_n`` takes about
+       64 and never more than 86 ``clk`` cycles at 666 ps, the same time as
+       in 1.2
+
+Arcs against release 1.2
+------------------------
+
+Each port arc of the 1.3 models was compared with the 1.2 models of its
+release commit, rebuilt from a clean clone of aa2f214 (``make compare-arcs``
+with ``VIEWS_REFERENCE`` set to those views). Release 1.3 has no target on
+these differences, which are given as information for the chip's first
+timing run with the new models. The worst difference of any table value of
+each port group is listed below, in ps, new minus old.
+
+==============  ===========  ===========  ===========
+Port group      SS           TT           FF
+==============  ===========  ===========  ===========
+``n_tready``    −152.0       −98.7        −69.6
+``s_tvalid``    −147.3       −93.5        −63.9
+``pwdata``      +105.3       +66.5        +39.6
+``n_tdata``     −94.6        −69.3        −46.7
+``s_tready``    −92.5        −65.5        −45.3
+``pwrite``      +79.5        +48.0        +35.0
+``pclk``        +77.7        +48.1        +36.1
+``paddr``       +71.8        +48.0        +34.6
+``s_tdata``     +60.5        +31.0        −21.9
+``s_tuser``     +59.7        +30.4        −20.3
+``n_tvalid``    −47.9        −31.7        −22.8
+``n_tuser``     +47.9        +27.6        −15.6
+``clk``         −47.3        −20.0        −11.6
+``prdata``      −37.0        −23.4        −15.9
+``psel``        −30.3        −18.7        −16.8
+``rst_n``       −27.1        −18.9        −15.1
+``penable``     −25.9        −22.5        −19.9
+``s_tlast``     −16.3        −10.5        −8.3
+``n_tlast``     +15.1        +8.1         −6.7
+``irq``         −13.5        −8.5         −5.9
+``pready``      −7.3         −4.5         −3.1
+``pslverr``     −2.8         −1.9         −2.1
+``presetn``     +1.8         +1.6         +1.3
+==============  ===========  ===========  ===========
+
+The chain ports move most, because the cells and wires behind them are
+new. Every chain port still meets the 250 ps budget of the
+constraints, and two abutted 1.3 instances meet setup and hold as `Column
+timing`_ gives. The APB ports are timed against ``pclk`` at 10 ns with 5 ns
+budgets, so their differences are small against the budget. The ``clk`` and
+``pclk`` figures are those of the minimum period arcs, the shortest period
+of each domain's internal paths: 699.7 ps to 652.4 ps for ``clk`` and
+710.2 ps to 787.9 ps for ``pclk`` at SS, against periods of 666 ps and
+10 ns. The insertion delay arcs of ``clk`` move by +5.4 ps (latest) and
++12.3 ps (earliest) at SS at the first table point of the input transition.
+The capacitance figures (pin capacitances and load indices) change by at
+most 3.5 fF (``s_tdata``). The full listing is in the Run record's entry of run
+14.
+
+A column must not mix 1.2 and 1.3 instances: a 1.2 instance does not meet
+666 ps, and the chain crossings were timed between two 1.3 instances only.
+
+Scan chain lengths of release 1.3
+---------------------------------
+
+The chain lengths of release 1.3 are listed below beside 1.2's. The flow
+stitched the new scan flops by location, so the chains are balanced again
+to one flop. The shift cycles of a chain from ``scan_in`` to ``scan_out``
+are L + 1, so the longest chains take 1,298 cycles. ``make
+build/rbe/views/rbe_scan_lengths.csv`` writes the lengths for the tester.
+
+=====  ========  ===========  ===========
+Chain  Clock     L in 1.2     L in 1.3
+=====  ========  ===========  ===========
+0      ``clk``   1,295        1,296
+1      ``clk``   1,299        1,297
+2      ``clk``   1,295        1,296
+3      ``clk``   1,297        1,297
+4      ``clk``   1,295        1,297
+5      ``clk``   1,295        1,296
+6      ``clk``   1,295        1,297
+7      ``clk``   1,297        1,296
+8      ``clk``   1,303        1,297
+9      ``clk``   1,298        1,297
+10     ``clk``   1,300        1,296
+11     ``clk``   1,295        1,297
+12     ``clk``   1,295        1,296
+13     ``clk``   1,295        1,297
+14     ``clk``   1,295        1,297
+15     ``pclk``  165          165
+=====  ========  ===========  ===========
 
 Release 1.2
 ===========

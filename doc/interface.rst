@@ -17,7 +17,8 @@ requantization, a 1×1 pointwise convolution, and a final requantization that
 adds a scaled residual.
 
 The macro has two clock domains. The chain ports and the compute pipeline run
-on ``clk`` (714 ps, 1.4 GHz). The APB registers and the interrupt run on
+on ``clk`` (666 ps, 1.5 GHz, in release 1.3; 714 ps, 1.4 GHz, in releases
+1.0 to 1.2). The APB registers and the interrupt run on
 ``pclk`` (10 ns), which is asynchronous to ``clk``. This document gives
 everything that is seen at the ports and registers. The number of pixel lanes
 is the top-level parameter ``LANES`` (4, with 2 supported), and it appears in
@@ -33,7 +34,7 @@ which the pin is placed.
 ================  ===  ========  ========  =========================  ===================================================
 Name              Dir  Width     Clock     Edge                       Description
 ================  ===  ========  ========  =========================  ===================================================
-``clk``           in   1         (clock)   west                       Core clock, 714 ps in mode func, 5 ns in mode shift
+``clk``           in   1         (clock)   west                       Core clock, 666 ps in mode func, 5 ns in mode shift
 ``rst_n``         in   1         async     west                       Core reset, active low, a column reset
 ``n_tdata``       in   64        clk       north                      Chain in, data
 ``n_tuser``       in   8         clk       north                      Chain in, routing and kind
@@ -349,7 +350,9 @@ STATUS      [15]       PW_SATURATED     W1C     A final requantization of a fini
 IRQ_ENABLE  [15:8]     ENABLE           RW      Enable of the event bit in STATUS at the same position
 ==========  =========  ===============  ======  ========================================================
 
-VERSION reads 0x5242_0102 in release 1.2. Release 1.1 reads 0x5242_0100 and
+VERSION reads 0x5242_0102 in releases 1.2 and 1.3, which have the same
+register map and function. Release 1.3 is a faster grade of 1.2 and is told
+apart by its hand-off views, not by a register. Release 1.1 reads 0x5242_0100 and
 has neither saturation event, so its STATUS[15:14] and IRQ_ENABLE[15:14] read
 0 and ignore writes.
 
@@ -564,8 +567,9 @@ of CHAIN from the APB side, or has learned that CHAIN was never written since
 the APB reset, in which case every packet passes. The core fetches its copy
 after every core reset, once CORE_RESET has cleared and the APB logic is out
 of reset, in whichever order the two resets are released. With ``pclk`` at
-10 ns and the APB logic out of reset, the fetch ends about 60 ``clk`` cycles
-after the release of ``rst_n``, and never more than 80. A beat offered in the
+10 ns and the APB logic out of reset, the fetch ends about 43 ns after the
+release of ``rst_n`` and never more than 57 ns, that is about 64 and at most 86
+``clk`` cycles at 666 ps (60 and 80 at 714 ps). A beat offered in the
 first cycle after the release therefore waits and is then routed by the
 fetched ID. The core takes no configuration until the fetch has completed,
 and a START request raised before the reset is never acted on after it.
@@ -612,7 +616,7 @@ domain and chain 15 holds the ``pclk`` domain. The modes are listed below.
 =======  ===========  =============  ==============================================
 Mode     ``scan_en``  ``scan_mode``  Clocks
 =======  ===========  =============  ==============================================
-func     0            0              ``clk`` 714 ps, ``pclk`` 10 ns
+func     0            0              ``clk`` 666 ps, ``pclk`` 10 ns
 shift    1            1              ``clk`` and ``pclk`` 5 ns
 =======  ===========  =============  ==============================================
 

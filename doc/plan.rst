@@ -16,6 +16,8 @@ convolution, and a final requantization with a scaled residual. The compiler
 has already folded the k×k, 1×1 and identity branches into one kernel.
 
 The macro is hardened in ASAP7 at 1.4 GHz at the SS corner (0.63 V, 100 C).
+Release 1.3 is a 1.5 GHz grade of the same function, as `Release 1.3: 1.5 GHz
+grade`_ gives it.
 It is implemented as one flat level named ``rbe``, whose top module is also
 ``rbe``, so flat timing across a hierarchy does not apply. The planned size is about 80,000
 standard cells and 17 SRAM macros with four pixel lanes. What is seen at the
@@ -275,7 +277,9 @@ sign-off limits use these names.
 ===========  ======================  ==============================================
 Name         Kind                    Value
 ===========  ======================  ==============================================
-``clk``      core clock              714 ps (1.4 GHz) in func, 5 ns in shift
+``clk``      core clock              666 ps (1.5 GHz, release 1.3) or 714 ps
+                                     (1.4 GHz, releases 1.0 to 1.2) in func,
+                                     5 ns in shift
 ``pclk``     APB clock               10 ns in func, 5 ns in shift, asynchronous
                                      to ``clk``
 ``rst_n``    core reset, active low  asynchronous, released on ``clk``
@@ -387,7 +391,8 @@ and capture clock paths, of about 340 ps each, takes 34 ps. That leaves::
     714 - 240 - 20 - 34 = 420 ps
 
 for the wire to the capture register and its setup, or about 405 ps for the
-wire alone. The capture register stands in the pin channel a few micrometres
+wire alone. At the 666 ps of release 1.3 the same sum leaves 372 ps, and
+357 ps for the wire. The capture register stands in the pin channel a few micrometres
 from the read data pins, so the path uses a small part of it, and the window
 register is a full cycle further on.
 
@@ -830,9 +835,10 @@ only the lane count, the floorplan as built and the figures above.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8463d3a, the last change to ``rtl/``. A later
-RTL change needs a reason from a report, a review or a failing test, and is
-recorded with that reason.
+The RTL was frozen at commit 8463d3a for releases 1.0 and 1.1. Release 1.2
+changed it by a patch, which release 1.3 folds into ``rtl/`` (commit 8a6e39e),
+so the tree again holds one design. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with that reason.
 
 
 Release 1.2: saturation events
@@ -847,10 +853,11 @@ placement of every 1.1 cell stay as they are.
 Logic
 -----
 
-The RTL change is a patch against the frozen RTL, kept with the bench and
-model changes in ``eco/``. The frozen RTL, the scripts and the 1.1 database
-stay buildable unchanged, and make applies the patches to a copy in the build
-folder. The registers that the change adds are listed below.
+The RTL change was a patch against the frozen RTL, kept with the bench and
+model changes beside it, which make applied to a copy in the build folder, so
+that the 1.1 database stayed buildable unchanged. Release 1.3 folds it into the
+tree, and release 1.2 is built from its release commit. The registers that the
+change adds are listed below.
 
 ==========================================  =====  ======  ===============================================
 Register                                    Bits   Clock   Function
@@ -932,3 +939,106 @@ flow's timing. The arc target is missed on the APB inputs, because the new
 STATUS[14] path from ``pwdata[14]`` is one gate longer than 1.1's worst path
 from that pin, and the address decode carries new loads. The Run record
 gives the figures.
+
+
+Release 1.3: 1.5 GHz grade
+==========================
+
+Release 1.3 closes the design of release 1.2 at a ``clk`` period of 666 ps
+(1.5 GHz) at SS, with hold at FF and every other target unchanged. The
+function, the register map and VERSION (0x5242_0102) are those of 1.2,
+because VERSION names the register map and function, and the grade is named
+by the hand-off views and the integration notes. The outline, pins, pin order
+and M9 straps are 1.2's and the abstract must equal 1.2's, so the chip takes
+the grade without a floorplan change. A design closed at 666 ps also meets
+714 ps, so 1.3 replaces 1.2 in the column.
+
+1.3 is a new implementation from the folded RTL, not an ECO. Macros and cells
+may move inside the outline, because the abstract covers M1 to M8 whole.
+
+Cycle budgets
+-------------
+
+Small shapes leave the schedule almost no slack, so a register stage cannot
+be added freely. An output buffer slot is held
+(Cout/8) × Cin − Cin + 20 + 4 × Cout/8 cycles, which must be at most 2P, and
+the 8-in, 24-out 3×3 shape has no cycle to spare. No cycle may therefore be
+added between the pointwise step and the last beat of a slot, unless it is
+won back on the same path. The ping-pong swap needs
+2P ≥ Cin × k + Cin × Cout/8 − Cin + 6 + d, where d is the number of cycles
+added between the depthwise step and the ping-pong write, so the 8-in shapes
+with k = Cout/8 allow d ≤ 2 (design review findings S1 and S2).
+
+Area
+----
+
+1.2 starts at 64.1% of the fixed core against 63 ± 1.5%, which leaves about
+145 µm² of synthesized cell area (about 500 flip-flops) for the RTL and the
+growth of synthesis at the tighter clock (finding S4). Stage boundaries move
+inside the existing registers first, threshold swaps come before upsizing,
+and a new register stage is added only where no boundary can move.
+
+Timing
+------
+
+At 714 ps the worst setup slack of 1.2 was +18.4 ps with a wall of paths
+behind it, so the plan expected about 48 ps to find at 666 ps, first in the
+RTL and then in the flow. The first layout at the new period (run 13) found
+none of it missing. Synthesis at 666 ps and the flow's own repair, which
+raised the SLVT share from 10.8% to 16.1%, closed the period with the RTL
+as folded. No timing report gave a reason for an RTL change, so none was
+made. The pipeline, the latencies of the Pipeline and schedule section and
+the requantizer's fixed latency of 3 cycles in both lanes are those of 1.2,
+and no cycle budget above is touched.
+
+The line-buffer capture register stays directly after the macro. Clock-gate
+enables are timed against the clock at the gate, which arrives before the
+leaves, and the worst of them keeps +88.4 ps (run 13). The synchronizers keep
+two flops. The time left for resolution at SS, the slack of each path from
+the first flop to the second, is at least 470.4 ps in ``clk`` and 9,784.1 ps
+in ``pclk`` (run 13).
+
+Power and IR
+------------
+
+The M8 straps are 1.96 µm wide against the kit's maximum of 2.0 µm, at the
+minimum wide-metal spacing, and M9 is fixed by the abstract, so the grid
+cannot be strengthened (finding S5). The lever is placement: ``pp_ram``, the
+worst point of VDD in 1.2, and the densest cells can move toward the VDD feed
+columns, whose M9 straps lie at x = 79.74 µm and 121.74 µm. The IR sweep at
+the eight bump offsets runs on the first 1.3 layout and at the release.
+
+The sweep of the first 1.3 layout (run 13) ran on its routed database,
+because the sign-off's IR check needs routed nets and refuses a placed one.
+Power at the workload rose from 124.4 mW (1.2, run 11) to 133.5 mW (est.),
+in proportion to the clock (124.4 mW × 714/666 is 133.4 mW). The worst drop of each rail
+stayed at ``pp_ram`` and at the offsets of 1.2: VDD 1.7489% (11.0 mV) at
+18.88 µm and VSS 1.3406% (8.4 mV) at 49.20 µm (est.), both within 2%. With
+0.25 points left on VDD, ``pp_ram`` was not moved, and the sign-off's feed
+points, taken from the worst offset of each rail, stayed those of 1.2.
+
+Results
+-------
+
+Run 14 built release 1.3 from a clean checkout and signed it off. Its
+figures are listed below beside the targets of the grade.
+
+=====================================  ========================  =====================
+Figure (run 14)                       Target                    Value
+=====================================  ========================  =====================
+``clk`` period at SS, setup slack      666 ps, at least 0 ps     +16.9 ps
+Hold slack at FF                       at least +5 ps            +9.7 ps
+Start utilization                      63 % ± 1.5 %              64.2 %
+Synthesized area over 1.2              about 145 µm²             +31 µm²
+SLVT share                             at most 32 %              16.1 %
+Clock insertion, skew at SS            380 ps, 60 ps             252.8 ps, 24.7 ps
+Column timing at 60 ps skew            setup and hold met        +128.9 ps, +19.9 ps
+IR drop, worst offset (est.)           2 % per rail              1.7489 %, 1.3406 %
+Abstract                               equal to 1.2's            equal
+Cycles per pixel, 64/64 7×7            at most 512               512
+Pass-through latency                   at most 3 cycles          3
+=====================================  ========================  =====================
+
+No RTL change was made, so the cycle budgets of findings S1 and S2 are
+untouched (no cycle added on either path), and the pipeline and latency
+tables of the Pipeline and schedule section hold for 1.3 as written.

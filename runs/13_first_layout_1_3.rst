@@ -89,8 +89,8 @@ Hold slack after the ECO stage (FF)     +9.6 ps       +10.0 ps
 Router DRC markers                      0             0
 Placed cells                            86,319        86,947
 SLVT share                              10.8 %        16.1 %
-clk insertion, mean at SS               245.1 ps      222.4 ps
-clk skew at SS                          31.8 ps       24.7 ps
+clk latest arrival at SS (check-clock)  245.1 ps      252.8 ps
+clk skew at SS (check-clock)            31.8 ps       24.7 ps
 ======================================  ============  ============
 
 Run 11's figures are those of its sign-off and own checks. The routed

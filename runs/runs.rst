@@ -142,6 +142,36 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,207 cells, 11,470 macros
+   * - 13
+     - d2fde2c
+     - first layout of release 1.3 at 0.666 ns, GDS; sign-off slack,
+       electrical and clocks only, IR sweep
+     - +16.9
+     - 0
+     - +9.7
+     - 0
+     - 0 router
+     - 23,071 synthesized
+   * - 14
+     - dcc44b9
+     - make signoff from a clean checkout at 0.666 ns, 15 of 15 (14 own
+       checks, SIGNOFF PASS); signs off release 1.3
+     - +16.9
+     - 0
+     - +9.7
+     - 0
+     - 0 router, 0 deck
+     - 14,271 cells, 11,470 macros
+   * - 15
+     - 36237f9
+     - sign-off alone with ``--release`` on the run 14 layout, record
+       compared, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +9.7
+     - 0
+     - 0 router, 0 deck
+     - 14,271 cells, 11,470 macros
 
 Records:
 
@@ -157,3 +187,6 @@ Records:
 * `Run 10: release bars on the release 1.1 layout <10_release_bars_1_1.rst>`_
 * `Run 11: saturation events by functional ECO, sign-off of release 1.2 <11_release_1_2.rst>`_
 * `Run 12: release bars on the release 1.2 layout <12_release_bars_1_2.rst>`_
+* `Run 13: first layout of release 1.3 at 0.666 ns <13_first_layout_1_3.rst>`_
+* `Run 14: sign-off of release 1.3, the 1.5 GHz grade <14_release_1_3.rst>`_
+* `Run 15: release bars on the release 1.3 layout <15_release_bars_1_3.rst>`_
