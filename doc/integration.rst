@@ -475,10 +475,10 @@ sign-off in run 14, and those of 1.2 by run 11. All of them rest on the
 stated macro power and the typical-only SRAM model.
 
 ==========================================  ========================  ========================
-Figure                                      Release 1.3 (run 14)     Release 1.2 (run 11)
+Figure                                      Release 1.3 (run 14)      Release 1.2 (run 11)
 ==========================================  ========================  ========================
 Power at SS, workload activity              133.5 mW (est.)           124.4 mW (est.)
-Macro power within it                       100.1 mW (est.)            --
+Macro power within it                       100.1 mW (est.)           --
 Supply current at 0.63 V                    212 mA (est.)             197 mA (est.)
 Column of eight instances                   1.07 W, 1.70 A (est.)     995 mW, 1.58 A (est.)
 Static IR drop, ``VDD``, worst offset       1.75 %, 11.0 mV (est.)    1.63 %, 10.2 mV (est.)

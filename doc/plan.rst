@@ -1024,7 +1024,7 @@ Run 14 built release 1.3 from a clean checkout and signed it off. Its
 figures are listed below beside the targets of the grade.
 
 =====================================  ========================  =====================
-Figure (run 14)                       Target                    Value
+Figure (run 14)                        Target                    Value
 =====================================  ========================  =====================
 ``clk`` period at SS, setup slack      666 ps, at least 0 ps     +16.9 ps
 Hold slack at FF                       at least +5 ps            +9.7 ps
