@@ -48,14 +48,20 @@ bench: $(BENCH_DIR)/obj/rbe_tb
 # ------------------------------------------------------------------------------
 
 # The sign-off bench with the checks that read inside rbe bound into it. A run
-# passes with BENCH PASS last, no BENCH FAIL and, but for test=scan, a line of
-# the saturation check, which shows that it ran.
+# passes with BENCH PASS last, no BENCH FAIL, a line of the saturation check
+# but for test=scan, and the summary of the bank check. That summary comes
+# after BENCH PASS, so it is left out of the tail.
 INTERNAL_DIR   := $(BUILD)/tb_internal
-INTERNAL_FILES := $(BENCH_FILES) tb/rbe_sat_check.sv
+INTERNAL_FILES := $(BENCH_FILES) tb/rbe_sat_check.sv tb/rbe_bank_check.sv
+INTERNAL_JOBS  ?= 4
+
+# Runs that must meet at least one conflict of each kind
+FETCH_CONFLICT_RUNS    := test=workload test=shapes test=paced,seed=3
+RESIDUAL_CONFLICT_RUNS := test=b2b
 
 $(INTERNAL_DIR)/obj/rbe_tb: $(INTERNAL_FILES)
 	mkdir -p $(INTERNAL_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(INTERNAL_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module rbe_tb -Mdir $(INTERNAL_DIR)/obj -o rbe_tb \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(INTERNAL_FILES) > $(INTERNAL_DIR)/build.log 2>&1 || (tail -30 $(INTERNAL_DIR)/build.log; false)
@@ -67,13 +73,21 @@ bench-internal: $(INTERNAL_DIR)/obj/rbe_tb
 	  log=$(INTERNAL_DIR)/$$run.log; start=$$(date +%s.%N); \
 	  $(INTERNAL_DIR)/obj/rbe_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
-	     && { [ $$run = test=scan ] || grep -q "^saturation check: DONE" $$log; }; then \
+	  summary=$$(grep "^bank check: [0-9]* conflict cycles (line buffer [0-9]*, residual [0-9]*)" $$log); \
+	  fetch=$$(echo "$$summary" | sed -n 's/.*line buffer \([0-9]*\),.*/\1/p'); \
+	  residual=$$(echo "$$summary" | sed -n 's/.*residual \([0-9]*\)).*/\1/p'); \
+	  case " $(FETCH_CONFLICT_RUNS) " in *" $$run "*) fetch_least=1 ;; *) fetch_least=0 ;; esac; \
+	  case " $(RESIDUAL_CONFLICT_RUNS) " in *" $$run "*) residual_least=1 ;; *) residual_least=0 ;; esac; \
+	  if [ "$$(grep -v '^- \|^bank check: ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	     && { [ $$run = test=scan ] || grep -q "^saturation check: DONE" $$log; } \
+	     && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && [ -n "$$fetch" ] && [ -n "$$residual" ] \
+	     && [ $$fetch -ge $$fetch_least ] && [ $$residual -ge $$residual_least ]; then \
 	    passed=$$((passed + 1)); printf '%-24s pass %6.2f s\n' $$run $$seconds; \
 	  else \
 	    failed=$$((failed + 1)); printf '%-24s FAIL %6.2f s\n' $$run $$seconds; \
 	    grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
 	  fi; \
+	  echo "$${summary:-no bank check summary}"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
