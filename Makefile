@@ -11,6 +11,7 @@ all: place
 
 include $(sort $(wildcard tools/*.mk))
 -include tb/bench.mk
+-include tb/proof/proof.mk
 -include flow/flow.mk
 
 # ------------------------------------------------------------------------------
@@ -31,7 +32,7 @@ function:
 equiv-route:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-CI_STEPS := function bench-internal route-ci check-floorplan early equiv-route scan-sim xcheck
+CI_STEPS := function bench-internal mutant-proofs route-ci check-floorplan early equiv-route scan-sim xcheck
 
 .PHONY: ci
 ci:
