@@ -25,3 +25,35 @@ clock-arrival:
 	    || { grep -v "^Warning" $(ARRIVAL_DIR)/clock_arrival_$$corner.log | tail -20; exit 1; }; \
 	  grep "^clock_arrival: $$corner [a-z]* *all " $(ARRIVAL_DIR)/clock_arrival_$$corner.log; \
 	done
+
+# ------------------------------------------------------------------------------
+# Same layout as release 1.3
+# ------------------------------------------------------------------------------
+
+SAME_LAYOUT_REFERENCE ?= flow/release_1_3.sha256
+
+# The final DEF, the GDS without its dates, the func models, abstract,
+# parasitics and netlist against the hashes of the release 1.3 rebuild.
+.PHONY: same-layout
+same-layout: $(SAME_LAYOUT_REFERENCE) scripts/gds_digest.py
+	@status=0; checked=0; \
+	while read -r hash name; do \
+	  case "$$hash" in '#'*|'') continue ;; esac; \
+	  case $$name in \
+	    final.def) file=$(RBE_DIR)/final.def ;; \
+	    final.gds) file=$(RBE_DIR)/final.gds ;; \
+	    *)         file=$(VIEW_DIR)/$$name ;; \
+	  esac; \
+	  if [ ! -f $$file ]; then echo "same-layout: $$file missing"; status=1; continue; fi; \
+	  if [ $$name = final.gds ]; then \
+	    ours=$$(python3 scripts/gds_digest.py $$file | cut -d' ' -f1); \
+	  else \
+	    ours=$$(sha256sum $$file | cut -d' ' -f1); \
+	  fi; \
+	  checked=$$((checked + 1)); \
+	  if [ "$$ours" = "$$hash" ]; then echo "same-layout: $$name equal, $$ours"; \
+	  else echo "same-layout: $$name DIFFERS, $${ours:-unreadable} against $$hash"; status=1; fi; \
+	done < $(SAME_LAYOUT_REFERENCE); \
+	[ $$checked -gt 0 ] || { echo "same-layout: no hash in $(SAME_LAYOUT_REFERENCE)"; status=1; }; \
+	echo "same-layout: $$checked files, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
