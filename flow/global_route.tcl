@@ -25,6 +25,53 @@ set report_dir $::result_dir/reports
 file mkdir $report_dir
 
 # ------------------------------------------------------------------------------
+# Seam keep-out
+# ------------------------------------------------------------------------------
+
+# Abutted instances face each other across the north and south die edges, and
+# the strip between core and die edge is otherwise free for the router. Only
+# the chain pins and the M9 straps may come near the seam, so each routing
+# layer is blocked along both edges. The span of the chain pins stays open on
+# their own layer, because the router reaches a pin in a slot of its own only
+# through the blocked layer above it. With the layers on either side blocked,
+# nothing but a pin's own wire can enter that span.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set reach [ord::microns_to_dbu $::env(SEAM_KEEPOUT)]
+set margin [ord::microns_to_dbu $::env(SEAM_PIN_MARGIN)]
+set blocked 0
+foreach {edge bottom top} [list south [$die yMin] [expr {[$die yMin] + $reach}] \
+                                north [expr {[$die yMax] - $reach}] [$die yMax]] {
+    foreach name $::env(SEAM_KEEPOUT_LAYERS) {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set left  [$die xMax]
+        set right [$die xMin]
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne $name} continue
+                    if {[$box yMax] < $bottom || [$box yMin] > $top} continue
+                    set left  [expr {min($left, [$box xMin] - $margin)}]
+                    set right [expr {max($right, [$box xMax] + $margin)}]
+                }
+            }
+        }
+        if {$left >= $right} {
+            odb::dbObstruction_create $block $layer [$die xMin] $bottom [$die xMax] $top
+            incr blocked
+            continue
+        }
+        foreach {from to} [list [$die xMin] $left $right [$die xMax]] {
+            if {$to > $from} {
+                odb::dbObstruction_create $block $layer $from $bottom $to $top
+                incr blocked
+            }
+        }
+    }
+}
+puts "global_route: seam keep-out of $::env(SEAM_KEEPOUT) um on $::env(SEAM_KEEPOUT_LAYERS), $blocked blockages"
+
+# ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
