@@ -208,8 +208,11 @@ REFERENCE_CASE := arith_16x16k3
 REFERENCE_FILES = $(addprefix $(REFERENCE_DIR)/,rbe_model.py run_case.py README.rst) \
                   $(addprefix $(REFERENCE_DIR)/cases/$(REFERENCE_CASE)/,config.hex weights.hex acts.hex out.hex)
 
+SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rbe_shift_$(corner).lib)
+
 VIEW_FILES = $(VIEW_DIR)/rbe.gds $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe.v $(VIEW_DIR)/rbe_pins.csv \
              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rbe_$(corner).lib $(VIEW_DIR)/rbe_$(corner).spef) \
+             $(SHIFT_MODELS) \
              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rbe_$(mode).sdc) \
              $(REFERENCE_FILES)
 
@@ -226,7 +229,7 @@ $(VIEW_DIR)/rbe.v: $(RBE_DIR)/final.def
 
 # The timing models are written without the outside drivers, which the model
 # writer would count into every arc.
-$(VIEW_DIR)/model/rbe_func.sdc: constraints/rbe_func.sdc
+$(VIEW_DIR)/model/rbe_%.sdc: constraints/rbe_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -247,10 +250,34 @@ $(VIEW_DIR)/rbe_pins.csv: $(RBE_DIR)/final.def flow/pin_order.tcl
 $(VIEW_DIR)/rbe_%.lib $(VIEW_DIR)/rbe_%.spef: $(RBE_DIR)/final.def $(VIEW_DIR)/model/rbe_func.sdc flow/views.tcl \
                                               $(LAYOUT_VIEW_SETTINGS)
 	@mkdir -p $(@D) $(LOG_DIR)
-	env $(views_SETTINGS) VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model/rbe_func.sdc \
+	env $(views_SETTINGS) VIEW_CORNER=$* VIEW_MODE=func VIEW_SPEF_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/model/rbe_func.sdc \
 	    VIEW_TOOL_SETTINGS='$(LAYOUT_VIEW_SETTINGS)' \
 	    $(LAYOUT_RUN) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 	@grep -h "^views:" $(LOG_DIR)/views_$*.log
+
+# The shift models read the SPEF of the func session of their corner. Their
+# rules are static, since the func rule above matches their names as well.
+define shift_model
+$(foreach corner,$(VIEW_CORNERS),$(1)/rbe_shift_$(corner).lib): $(1)/rbe_shift_%.lib: $(VIEW_DIR)/rbe_%.spef $(2) flow/views.tcl $$(LAYOUT_VIEW_SETTINGS)
+	@mkdir -p $$(@D) $(LOG_DIR)
+	env $$(views_SETTINGS) VIEW_DIR=$(1) VIEW_CORNER=$$* VIEW_MODE=shift VIEW_SPEF_DIR=$(VIEW_DIR) VIEW_SDC=$(2) \
+	    VIEW_TOOL_SETTINGS='$$(LAYOUT_VIEW_SETTINGS)' \
+	    $$(LAYOUT_RUN) flow/views.tcl > $(LOG_DIR)/$(3)_$$*.log 2>&1 || { tail -20 $(LOG_DIR)/$(3)_$$*.log; exit 1; }
+	@grep -h "^views:" $(LOG_DIR)/$(3)_$$*.log
+endef
+
+$(eval $(call shift_model,$(VIEW_DIR),$(VIEW_DIR)/model/rbe_shift.sdc,views_shift))
+
+# Shift models written with the input drivers of the constraints, in a folder
+# of their own, to hold against check-views. The model writer of the layout
+# tool's current release leaves the drivers out, and these models came out
+# equal to those of views byte for byte.
+DRIVEN_MODEL_DIR := $(RBE_DIR)/views_with_drivers
+
+.PHONY: views-with-drivers
+views-with-drivers: $(foreach corner,$(VIEW_CORNERS),$(DRIVEN_MODEL_DIR)/rbe_shift_$(corner).lib)
+
+$(eval $(call shift_model,$(DRIVEN_MODEL_DIR),constraints/rbe_shift.sdc,views_with_drivers))
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints
@@ -377,12 +404,29 @@ CLOCK_LATENCY_LIMIT_PS = 380
 CLOCK_SKEW_LIMIT_PS    = 60
 SLVT_LIMIT_PCT         = 32
 
-.PHONY: check-views check-pins check-clock check-vt
-check-views: $(VIEW_FILES)
-	python3 scripts/check_views.py --views $(VIEW_DIR) --netlist $(VIEW_DIR)/rbe.v \
-	    --sdc $(VIEW_DIR)/model/rbe_func.sdc --driven-sdc $(VIEW_DIR)/rbe_func.sdc \
-	    --platform $(PLATFORM_DIR) --corners '$(VIEW_CORNERS)' \
-	    --sta $(STA_TOOL) --work $(RBE_DIR)/check_views
+# The models of each mode against full timing of the layout under the
+# committed constraints, and their insertion arcs against the clock arrivals
+# at the port registers. The sessions run on one thread each, STA_THREADS at
+# a time. CHECK_MODEL_DIR names other models, such as those of
+# views-with-drivers.
+CHECK_MODEL_DIR ?= $(VIEW_DIR)
+CHECK_MODES     ?= $(VIEW_MODES)
+CHECK_CORNERS   ?= $(VIEW_CORNERS)
+CHECK_VIEWS_DIR ?= $(RBE_DIR)/check_views
+
+CHECK_VIEWS_ARGS = --views $(VIEW_DIR) --models $(CHECK_MODEL_DIR) --netlist $(VIEW_DIR)/rbe.v \
+                   --constraints constraints --platform $(PLATFORM_DIR) --modes '$(CHECK_MODES)' \
+                   --corners '$(CHECK_CORNERS)' --sta $(STA_TOOL) --jobs $(STA_THREADS)
+
+.PHONY: check-views check-insertion check-pins check-clock check-vt
+CHECK_VIEWS_INPUTS = $(VIEW_DIR)/rbe.v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rbe_$(corner).lib $(VIEW_DIR)/rbe_$(corner).spef) \
+                     $(SHIFT_MODELS) $(foreach mode,$(VIEW_MODES),constraints/rbe_$(mode).sdc)
+
+check-views: $(CHECK_VIEWS_INPUTS) scripts/check_views.py scripts/check_views.tcl
+	python3 scripts/check_views.py $(CHECK_VIEWS_ARGS) --work $(CHECK_VIEWS_DIR)
+
+check-insertion: $(CHECK_VIEWS_INPUTS) scripts/check_insertion.py scripts/check_insertion.tcl scripts/check_views.py
+	python3 scripts/check_insertion.py $(CHECK_VIEWS_ARGS) --work $(CHECK_VIEWS_DIR)/insertion
 
 check-pins: $(VIEW_DIR)/rbe.lef $(VIEW_DIR)/rbe_pins.csv
 	python3 scripts/check_pins.py $< --pins $(VIEW_DIR)/rbe_pins.csv --platform $(PLATFORM_DIR)

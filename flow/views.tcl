@@ -1,10 +1,12 @@
 # ------------------------------------------------------------------------------
-# views.tcl    Liberty model and parasitics of one corner
+# views.tcl    Liberty model of one mode and corner, and parasitics
 # ------------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
+set mode     $::env(VIEW_MODE)
+set spef_dir $::env(VIEW_SPEF_DIR)
 
 # ------------------------------------------------------------------------------
 # Technology, cells and one corner
@@ -42,9 +44,13 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $view_dir/rbe_$corner.spef
-read_spef  $view_dir/rbe_$corner.spef
+# The func session extracts and writes the SPEF, and the shift session reads
+# that file back, so that both models and the hand-off see one extraction.
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef_dir/rbe_$corner.spef
+}
+read_spef $spef_dir/rbe_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Timing model
@@ -56,5 +62,10 @@ foreach file $::env(VIEW_TOOL_SETTINGS) {
     source $file
 }
 
-write_timing_model -library_name rbe_$corner -cell_name rbe $view_dir/rbe_$corner.lib
-puts "views: $corner model and parasitics written"
+if {$mode eq "func"} {
+    set library rbe_$corner
+} else {
+    set library rbe_${mode}_$corner
+}
+write_timing_model -library_name $library -cell_name rbe $view_dir/$library.lib
+puts "views: $corner model of mode $mode written as $library.lib"

@@ -6,6 +6,7 @@ set platform $::env(PLATFORM_DIR)
 set corner   $::env(CHECK_CORNER)
 set side     $::env(CHECK_SIDE)
 set work_dir $::env(CHECK_DIR)
+set tag      $::env(CHECK_TAG)
 
 # ------------------------------------------------------------------------------
 # Design
@@ -55,13 +56,13 @@ if {$side eq "layout"} {
         lappend connections ".$name\($name\)"
     }
     set ports [concat [dict keys $buses] [lmap entry $scalars { lindex $entry 0 }]]
-    set channel [open $work_dir/model_top.v w]
+    set channel [open $work_dir/${tag}_top.v w]
     puts $channel "module model_top ([join [lsort -unique $ports] {, }]);"
     puts $channel [join $declarations "\n"]
     puts $channel "  rbe u_rbe ([join $connections {, }]);"
     puts $channel "endmodule"
     close $channel
-    read_verilog $work_dir/model_top.v
+    read_verilog $work_dir/${tag}_top.v
     link_design model_top
 }
 
@@ -78,46 +79,62 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Port paths
+# Port times
 # ------------------------------------------------------------------------------
-
-proc record {channel label arguments} {
-    with_output_to_variable text [list report_checks {*}$arguments -format json]
-    puts $channel "## $label"
-    puts $channel $text
-}
 
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 
+set channel [open $::env(CHECK_PORTS)]
+set port_names [split [string trim [read $channel]] "\n"]
+close $channel
+
+set channel [open $work_dir/${tag}_ports.txt w]
+foreach port [get_ports *] { puts $channel [get_full_name $port] }
+close $channel
+
+# Required times at the inputs and arrivals at the outputs, early and late, for
+# each launching clock edge. One search of the whole design gives all of them.
 proc record_ports {file} {
     set channel [open $file w]
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
+    foreach clock [all_clocks] {
+        puts $channel "clock [get_name $clock] [lmap edge [$clock waveform] { sta::time_sta_ui $edge }]"
+    }
+    foreach name $::port_names {
         if {$name in $::clock_ports} continue
-        if {[get_property $port direction] eq "input"} {
-            foreach edge {rise fall} {
-                record $channel "$name setup $edge" [list -${edge}_from $port -path_delay max -group_path_count 20]
-                record $channel "$name hold $edge"  [list -${edge}_from $port -path_delay min -group_path_count 20]
-            }
+        set port [get_ports $name]
+        set direction [get_property $port direction]
+        if {$direction eq "input"} {
+            with_output_to_variable text [list report_required -digits 3 $port]
         } else {
-            foreach edge {rise fall} {
-                foreach {kind delay} {clock_to_output_max max clock_to_output_min min} {
-                    record $channel "$name $kind $edge" [list -from [all_clocks] -${edge}_to $port \
-                        -path_delay $delay -group_path_count 20 -endpoint_path_count 20]
-                }
-            }
+            with_output_to_variable text [list report_arrival -digits 3 $port]
         }
+        puts $channel "port $name $direction"
+        puts $channel [string trim $text]
     }
     close $channel
 }
 
-# Ideal inputs first, as the model was written, then the drivers that the
-# constraints give, so that the model's tables are read beyond their first
-# slew as they are at the top.
-record_ports $work_dir/${side}_paths.txt
-read_sdc $::env(CHECK_DRIVERS)
-record_ports $work_dir/${side}_driven_paths.txt
-puts "check_views: $side paths at $corner written"
+# Transition at each input pin of the model, which the check holds to the
+# index range of the model's tables
+proc record_slews {file} {
+    set channel [open $file w]
+    foreach port [all_inputs] {
+        set pin [get_pins u_rbe/[get_full_name $port]]
+        puts $channel "[get_full_name $port] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]"
+    }
+    close $channel
+}
+
+# The conditions in the order given. A driving cell takes precedence over an
+# input transition and can't be taken back, so the driven condition comes last.
+foreach {condition file} $::env(CHECK_CONDITIONS) {
+    source $file
+    record_ports $work_dir/${side}_${condition}_$::env(CHECK_PART).txt
+    if {$side eq "model"} {
+        record_slews $work_dir/${side}_${condition}_slews.txt
+    }
+}
+puts "check_views: $side times of $tag at $corner written"
