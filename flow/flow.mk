@@ -291,13 +291,14 @@ timing_SETTINGS = \
     PLATFORM_DIR=$(PLATFORM_DIR) \
     TIMING_NETLIST=$(VIEW_DIR)/rbe.v
 
-# Mean register clock arrivals under the committed constraints of one mode, at
-# SS for the -max delays and at FF for the -min delays
+# Clock arrivals at the reference pins of the committed constraints of one
+# mode, late at SS for the -max delays and early at FF for the -min delays
 define handoff_arrivals
 $(HANDOFF_DIR)/rbe_$(1)_$(2).txt: constraints/rbe_$(1).sdc $(VIEW_DIR)/rbe.v $(VIEW_DIR)/rbe_$(2).spef \
                                   flow/handoff_sdc.tcl flow/timing_load.tcl
 	@mkdir -p $$(@D) $(LOG_DIR)
 	env $(timing_SETTINGS) TIMING_CORNER=$(2) TIMING_SPEF=$(VIEW_DIR)/rbe_$(2).spef HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	    HANDOFF_DELAY=$(if $(filter SS,$(2)),max,min) \
 	    $$(STA_RUN) -no_splash -exit flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_$(1)_$(2).log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/handoff_$(1)_$(2).log; exit 1; }
 	@grep -h "^handoff_sdc:" $(LOG_DIR)/handoff_$(1)_$(2).log

@@ -51,9 +51,11 @@ def run_session(args, mode, side, sdc, corner, delay):
 # Each port's slack difference against the common one of the ports that
 # share its direction and clock. A wrong number on any delay line stands out
 # from that offset, or moves the inputs and outputs of its clock by other than
-# opposite amounts, which one arrival of the clock must give. A port under a
-# bound without a clock, whose lines are copied as they are, must not move.
-def compare(handoff, committed, tolerance, accepted):
+# opposite amounts, which one arrival of the clock must give. The common
+# difference itself must stay under a limit, since the hand-off numbers are
+# the arrivals that the committed reference pins give. A port under a bound
+# without a clock, whose lines are copied as they are, must not move.
+def compare(handoff, committed, tolerance, accepted, offset_limit):
     faults = []
     waived = []
     rows = []
@@ -83,6 +85,10 @@ def compare(handoff, committed, tolerance, accepted):
             if abs(difference - offset) > tolerance:
                 fault = f"{port} moves by {difference:+.2f} ps, the {direction}s of {clock} by {offset:+.2f} ps"
                 (waived if port in accepted else faults).append(fault)
+    for (direction, clock), (offset, count) in sorted(offsets.items()):
+        if abs(offset) > offset_limit:
+            faults.append(f"the {count} {direction}s of {clock} move by {offset:+.2f} ps, "
+                          f"more than {offset_limit:.2f} ps")
     for clock in sorted({clock for _, clock in offsets if clock != "none"}):
         if ("input", clock) in offsets and ("output", clock) in offsets:
             moved_in, moved_out = offsets[("input", clock)][0], offsets[("output", clock)][0]
@@ -104,6 +110,8 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--tolerance", type=float, default=0.5,
                         help="largest departure in ps of a port's slack difference from its clock's")
+    parser.add_argument("--offset-limit", type=float, default=0.5,
+                        help="largest common slack difference in ps of the ports of one direction and clock")
     parser.add_argument("--accept", default="", help="ports whose departure is known, with the reason in the caller")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--script", default=str(pathlib.Path(__file__).with_suffix(".tcl")))
@@ -133,7 +141,8 @@ def main():
                 print(f"check-sdc: {mode} {corner}: {len(committed_warnings)} warnings in the session of "
                       f"{committed_sdc}, {len(kinds)} distinct, first: {kinds[0]}")
 
-            rows, offsets, faults, waived = compare(handoff, committed, args.tolerance, args.accept.split())
+            rows, offsets, faults, waived = compare(handoff, committed, args.tolerance, args.accept.split(),
+                                                    args.offset_limit)
             timed = [row for row in rows if row[1] is not None]
             if not timed:
                 faults.append("no timed port")
