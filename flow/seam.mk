@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------------------
+# seam.mk    Abutment seam and full-die checks of the kit's deck
+# ------------------------------------------------------------------------------
+
+DRC_TOOL    ?= klayout
+DRC_DECK    ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_THREADS ?= 4
+
+# The deck asks for eight threads and deep mode itself. The start-up script
+# caps its threads at DRC_THREADS and, with a tile size given, keeps it in tiled
+# mode. The deck's text is run as the kit has it.
+DRC_RUN = $(DRC_TOOL) -b -rd max_threads=$(DRC_THREADS) -rm scripts/drc_setup.rb $(DRC_TILING) -r $(DRC_DECK)
+DRC_TILING =
+
+# ------------------------------------------------------------------------------
+# Seam of two abutted instances
+# ------------------------------------------------------------------------------
+
+SEAM_GDS    ?= $(RBE_DIR)/final.gds
+SEAM_DEF    ?= $(RBE_DIR)/final.def
+SEAM_LEF    ?= $(VIEW_DIR)/rbe.lef
+SEAM_PITCH  := 159.84
+SEAM_WINDOW ?= 1.0
+
+# Half height of the band across the seam. It reaches past the core edge
+# (2.16 um inside the die) into the first cell rows, which covers the deck's
+# widest spacing rule (1.0 um) from every shape of either instance. The 30 um
+# reach of ACTIVE.LUP.1 looks for taps, and an abutting instance can only add
+# taps, so that rule gives no marker that the pair has and an instance lacks.
+SEAM_BAND ?= 5.0
+
+# Bad inputs, each built in a folder of its own:
+#   SEAM_BAD=overlap  upper instance 0.1 um low
+#   SEAM_BAD=shift    upper instance one M5 pitch (0.048 um) east
+#   SEAM_BAD=plant    M5 stub of a block net 0.05 um inside the lower north edge
+#   SEAM_BAD=jog      upper instance half an M5 wire width (0.012 um) east
+SEAM_BAD    ?=
+
+# Every shape within the window of the seam must be a chain pin or a strap;
+# 0 only lists the others, for a look at a layout without the keep-out
+SEAM_STRICT ?= 1
+
+SEAM_BAD_overlap = --overlap 0.1
+SEAM_BAD_shift   = --shift 0.048
+SEAM_BAD_plant   = --plant-gap 0.05
+SEAM_BAD_jog     = --shift 0.012
+
+SEAM_DIR := $(RBE_DIR)/seam$(if $(SEAM_BAD),_$(SEAM_BAD))
+
+.PHONY: check-seam
+check-seam:
+	@test -z "$(SEAM_BAD)" -o -n "$(SEAM_BAD_$(SEAM_BAD))" || { echo "check-seam: unknown SEAM_BAD=$(SEAM_BAD)"; exit 1; }
+	@for file in $(SEAM_GDS) $(SEAM_DEF) $(SEAM_LEF); do \
+	  test -f $$file || { echo "check-seam: $$file missing"; echo "check-seam: FAIL"; exit 1; }; \
+	done
+	@mkdir -p $(SEAM_DIR)
+	$(PYTHON_EXE) scripts/check_seam.py pair $(SEAM_GDS) --out $(SEAM_DIR) --pitch $(SEAM_PITCH) --band $(SEAM_BAND) \
+	    $(SEAM_BAD_$(SEAM_BAD))
+	@for band in pair lower upper; do \
+	  rm -f $(SEAM_DIR)/band_$$band.lyrdb; \
+	  start=$$(date +%s); \
+	  $(DRC_RUN) -rd in_gds=$(SEAM_DIR)/band_$$band.gds -rd report_file=$(SEAM_DIR)/band_$$band.lyrdb \
+	      > $(SEAM_DIR)/band_$$band.log 2>&1 \
+	    || { tail -20 $(SEAM_DIR)/band_$$band.log; echo "check-seam: deck failed on band_$$band"; echo "check-seam: FAIL"; exit 1; }; \
+	  echo "check-seam: deck on band_$$band in $$(( $$(date +%s) - start )) s"; \
+	done
+	$(PYTHON_EXE) scripts/check_seam.py judge $(SEAM_DIR)/pair.gds --def $(SEAM_DEF) --lef $(SEAM_LEF) \
+	    --platform $(PLATFORM_DIR) --pitch $(SEAM_PITCH) --window $(SEAM_WINDOW) $(if $(filter 1,$(SEAM_STRICT)),--strict) \
+	    --markers $(addprefix $(SEAM_DIR)/band_,pair.lyrdb lower.lyrdb upper.lyrdb) --out $(SEAM_DIR)/seam_report.txt
+
+# ------------------------------------------------------------------------------
+# Kit's deck over the whole die
+# ------------------------------------------------------------------------------
+
+DRC_GDS ?= $(RBE_DIR)/final.gds
+DRC_DIR ?= $(RBE_DIR)/drc_full
+
+# Tiles in um for the whole die, empty for the deck's deep mode. The border
+# covers the 30 um reach of ACTIVE.LUP.1.
+DRC_TILE        ?=
+DRC_TILE_BORDER ?= 31
+
+drc-full: DRC_TILING = $(if $(DRC_TILE),-rd tile_size=$(DRC_TILE) -rd tile_border=$(DRC_TILE_BORDER))
+
+# Rules that stock blocks break too: the sign-off's DRC check lists only
+# their markers, rule by rule
+DRC_STOCK_LIST ?= $(BUILD)/signoff/rbe/drc/violations.txt
+
+.PHONY: drc-full
+drc-full:
+	@for file in $(DRC_GDS) $(DRC_STOCK_LIST); do \
+	  test -f $$file || { echo "drc-full: $$file missing"; echo "drc-full: FAIL"; exit 1; }; \
+	done
+	@mkdir -p $(DRC_DIR)
+	@rm -f $(DRC_DIR)/full.lyrdb $(DRC_DIR)/time.txt
+	@echo "drc-full: deck on $(DRC_GDS) with $(DRC_THREADS) threads, $(if $(DRC_TILE),tiles of $(DRC_TILE) um,deep mode)"
+	@/usr/bin/time -f "%e %M" -o $(DRC_DIR)/time.txt \
+	    $(DRC_RUN) -rd in_gds=$(DRC_GDS) -rd report_file=$(DRC_DIR)/full.lyrdb > $(DRC_DIR)/full.log 2>&1 \
+	  || { tail -20 $(DRC_DIR)/full.log; echo "drc-full: FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory drc-full-judge
+
+# Markers of a finished deck run by rule, against the stock rules
+.PHONY: drc-full-judge
+drc-full-judge:
+	$(PYTHON_EXE) scripts/drc_full.py $(DRC_DIR)/full.lyrdb --stock $(DRC_STOCK_LIST) --time $(DRC_DIR)/time.txt \
+	    --out $(DRC_DIR)/drc_full.txt

@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# drc_setup.rb    Thread cap and tiling for the kit's DRC deck
+# ------------------------------------------------------------------------------
+
+# Loaded ahead of the deck, whose own text is left as the kit has it. The deck
+# asks for eight threads and for deep mode after a 1 mm tile.
+
+module DRC
+  class DRCEngine
+    alias_method :threads_as_set, :threads
+    alias_method :deep_as_set, :deep
+    alias_method :tiles_as_set, :tiles
+    alias_method :tile_borders_as_set, :tile_borders
+
+    def threads(count = nil)
+      limit = ($max_threads || 4).to_i
+      count ? threads_as_set([count, limit].min) : threads_as_set
+    end
+
+    # Tiled flat mode when a tile size is given. The border must cover the
+    # widest reach of the deck, 30 um in ACTIVE.LUP.1, or that rule marks
+    # devices whose tap lies in the next tile.
+    def deep
+      $tile_size ? nil : deep_as_set
+    end
+
+    def tiles(*size)
+      $tile_size ? tiles_as_set($tile_size.to_f) : tiles_as_set(*size)
+    end
+
+    def tile_borders(*border)
+      $tile_size ? tile_borders_as_set(($tile_border || 31).to_f) : tile_borders_as_set(*border)
+    end
+  end
+end
