@@ -467,48 +467,77 @@ early: $(RBE_DIR)/7_place.odb
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_STEPS := scan-sim xcheck check-floorplan check-views check-pins check-sdc check-clock check-vt \
-                 scan-window column-timing clock-arrival ir-sweep equiv compare-abstract
+# Own checks in lanes that run side by side, each lane one step at a time.
+# The IR sweep takes most of the time, so it has a lane of its own.
+SIGNOFF_LANE_1 := ir-sweep
+SIGNOFF_LANE_2 := check-seam mutant-proofs
+SIGNOFF_LANE_3 := scan-sim xcheck check-floorplan check-views check-insertion check-pins check-sdc check-clock check-vt \
+                  scan-window column-timing clock-arrival equiv compare-abstract
+SIGNOFF_LANES  := 1 2 3
+SIGNOFF_STEPS   = $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
+CHECK_DIR      := $(BUILD)/signoff/checks
 
 SIGNOFF_NAME ?= rbe
 
 # Rebuilds what is stale, from synthesis to the ECO stage, GDS and views, then
 # runs the project's own checks and the sign-off command on this layout. Only
 # the verdict SIGNOFF PASS counts.
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks own-checks
 signoff:
 	$(MAKE) --no-print-directory layout views
 	$(MAKE) --no-print-directory signoff-checks
 
-signoff-checks:
+define signoff_lane
+.PHONY: own-lane-$(1)
+own-lane-$(1):
+	@mkdir -p $(CHECK_DIR)
+	@for step in $$(SIGNOFF_LANE_$(1)); do \
+	  start=$$$$(date +%s); \
+	  if $$(MAKE) --no-print-directory $$$$step > $(CHECK_DIR)/$$$$step.log 2>&1; then \
+	    verdict=pass; else verdict=FAIL; fi; \
+	  echo "$$$$verdict $$$$(($$$$(date +%s) - start))" > $(CHECK_DIR)/$$$$step.status; \
+	done
+endef
+
+$(foreach lane,$(SIGNOFF_LANES),$(eval $(call signoff_lane,$(lane))))
+
+# Prints each step's log in the order of the steps, and fails on a step
+# without a verdict as on a failed one.
+own-checks:
+	@rm -rf $(CHECK_DIR)
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) $(addprefix own-lane-,$(SIGNOFF_LANES))
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  cat $(CHECK_DIR)/$$step.log 2>/dev/null; \
+	  if [ "$$(cut -d' ' -f1 $(CHECK_DIR)/$$step.status 2>/dev/null)" = pass ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
 	    echo "=== $$step failed"; \
 	  fi; \
+	  echo "=== $$step took $$(cut -d' ' -f2 $(CHECK_DIR)/$$step.status 2>/dev/null) s"; \
 	done; \
-	echo "=== sign-off"; \
-	mkdir -p $(BUILD)/signoff; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
-	    2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log; \
-	if tail -1 $(BUILD)/signoff/$(SIGNOFF_NAME).log | grep -q "^SIGNOFF PASS"; then \
-	  passed=$$((passed + 1)); \
-	else \
-	  failed=$$((failed + 1)); \
-	  echo "=== sign-off failed"; \
-	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+signoff-checks:
+	@mkdir -p $(BUILD)/signoff
+	@{ $(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/signoff/own_checks.status; } 2>&1 \
+	    | tee $(BUILD)/signoff/own_checks.log; \
+	own=$$(cat $(BUILD)/signoff/own_checks.status); \
+	echo "=== sign-off"; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
+	    2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log; \
+	if tail -1 $(BUILD)/signoff/$(SIGNOFF_NAME).log | grep -q "^SIGNOFF PASS"; then verdict=pass; else verdict=FAIL; fi; \
+	echo "own checks: $$(tail -1 $(BUILD)/signoff/own_checks.log); sign-off: $$verdict"; \
+	test $$own -eq 0 -a $$verdict = pass
 
 # ------------------------------------------------------------------------------
 # Integration checks
 # ------------------------------------------------------------------------------
 
-include flow/column.mk flow/integration.mk flow/ir.mk flow/views_compare.mk
+include flow/column.mk flow/integration.mk flow/ir.mk flow/views_compare.mk flow/power.mk flow/seam.mk
 
 # ------------------------------------------------------------------------------
 # Setup endpoints by unit and stage
