@@ -59,9 +59,12 @@ check-seam:
 	@for band in pair lower upper; do \
 	  rm -f $(SEAM_DIR)/band_$$band.lyrdb; \
 	  start=$$(date +%s); \
-	  $(DRC_RUN) -rd in_gds=$(SEAM_DIR)/band_$$band.gds -rd report_file=$(SEAM_DIR)/band_$$band.lyrdb \
+	  $(DRC_RUN) -rd in_gds=$(abspath $(SEAM_DIR))/band_$$band.gds -rd report_file=$(abspath $(SEAM_DIR))/band_$$band.lyrdb \
 	      > $(SEAM_DIR)/band_$$band.log 2>&1 \
 	    || { tail -20 $(SEAM_DIR)/band_$$band.log; echo "check-seam: deck failed on band_$$band"; echo "check-seam: FAIL"; exit 1; }; \
+	  if grep -q "^ERROR" $(SEAM_DIR)/band_$$band.log; then \
+	    grep -m 3 "^ERROR" $(SEAM_DIR)/band_$$band.log; echo "check-seam: deck failed on band_$$band"; echo "check-seam: FAIL"; exit 1; \
+	  fi; \
 	  echo "check-seam: deck on band_$$band in $$(( $$(date +%s) - start )) s"; \
 	done
 	$(PYTHON_EXE) scripts/check_seam.py judge $(SEAM_DIR)/pair.gds --def $(SEAM_DEF) --lef $(SEAM_LEF) \
@@ -95,8 +98,9 @@ drc-full:
 	@rm -f $(DRC_DIR)/full.lyrdb $(DRC_DIR)/time.txt
 	@echo "drc-full: deck on $(DRC_GDS) with $(DRC_THREADS) threads, $(if $(DRC_TILE),tiles of $(DRC_TILE) um,deep mode)"
 	@/usr/bin/time -f "%e %M" -o $(DRC_DIR)/time.txt \
-	    $(DRC_RUN) -rd in_gds=$(DRC_GDS) -rd report_file=$(DRC_DIR)/full.lyrdb > $(DRC_DIR)/full.log 2>&1 \
+	    $(DRC_RUN) -rd in_gds=$(abspath $(DRC_GDS)) -rd report_file=$(abspath $(DRC_DIR))/full.lyrdb > $(DRC_DIR)/full.log 2>&1 \
 	  || { tail -20 $(DRC_DIR)/full.log; echo "drc-full: FAIL"; exit 1; }
+	@if grep -q "^ERROR" $(DRC_DIR)/full.log; then grep -m 3 "^ERROR" $(DRC_DIR)/full.log; echo "drc-full: FAIL"; exit 1; fi
 	@$(MAKE) --no-print-directory drc-full-judge
 
 # Markers of a finished deck run by rule, against the stock rules
