@@ -73,8 +73,10 @@ The findings on ordinary operation are listed below.
      - medium
      - The fetch engines and the residual reader have priority, and a
        conflicting ingress beat waits with ``n_tready`` low.
-     - ``test=paced`` with the scoreboard. The bench sees only the ports, so
-       it has no assertion on the conflict itself.
+     - ``test=paced`` with the scoreboard, and the bank check bound into the
+       design in ``make bench-internal``, which counts the conflicts of
+       every run and failed 11 of 12 runs with the priority inverted in a
+       scratch copy (run 19)
    * - O4
      - With the residual off (Cout ≠ Cin) no residual slot was ever read, so
        row 4 was never admitted and the strip stopped after output row 0.
@@ -534,3 +536,70 @@ The findings are listed below with the test or run that covers each.
        the IR sweep runs on the first 1.3 layout.
      - ``make ir-sweep`` on the first 1.3 layout (run 13) and at the release
        (run 14): VDD 1.7489 %, VSS 1.3406 % at the worst offsets
+
+Findings on release 1.3.1
+=========================
+
+The plan of the integration views and checks was read for faults before the
+checks were written. The findings are listed below with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (run, passed)
+   * - H1
+     - The core stands 2.16 µm inside the die on the north and south edges,
+       so rails, wells, implants and M8 straps of two abutted instances are
+       at least 4.32 µm apart, beyond the deck's widest spacing rule. A DRC
+       band across the seam finds nothing whatever the seam holds, and a
+       pair merged with 0.1 µm of overlap only shortens the overlap of
+       same-net pins and straps.
+     - high
+     - The merged pair is checked geometrically (origins 159.84 µm apart,
+       outlines touching, every shape within 1 µm of the seam a chain pin or
+       M9 strap meeting a same-net partner), and by the deck on a band of the
+       pair and of each instance alone.
+     - ``make check-seam`` (run 17). It found 2,639 routed wires and vias
+       within 1 µm of the seam on the 1.3 layout, which the router now keeps
+       clear. The overlapping, shifted, jogged and planted pairs each fail.
+   * - H2
+     - A routing trial of eight abstracts passes by construction, because
+       each west pin is one straight M4 wire with seven free tracks to
+       either side.
+     - medium
+     - No trial. check-pins holds the column's west pins to one M4 track
+       grid, and the chip's west routing stays listed as not tried.
+     - ``make check-pins`` (run 20)
+   * - H3
+     - The sign-off's DRC deck sees 77 of the die's 384 windows, weighted
+       toward dense wiring, so the macro rows at the seam are the least
+       likely to be drawn.
+     - high
+     - The kit's deck runs once over the whole release GDS, its markers
+       counted by rule and set beside the sign-off's stock rules.
+     - ``make drc-full`` (run 21)
+   * - H4
+     - Shift models written from constraints with input drivers would carry
+       the driver delay in their arcs, and a comparison that adds the
+       drivers on the model side would see it twice.
+     - medium
+     - Shift models are written from the shift constraints without drivers,
+       one corner per session, as the func models are.
+     - ``make check-views`` in modes func and shift at two conditions
+       (run 18). The model writer left the drivers out on its own, so a
+       model written with them was equal byte for byte and did not fail.
+   * - H5
+     - No hash of run 14's final DEF was recorded, so a 1.3.1 rebuild that
+       differed would go unseen.
+     - medium
+     - 1.3 is rebuilt from dcc44b9 at run 14's thread count, and the SHA-256
+       of its DEF, GDS content and models is recorded.
+     - ``make same-layout`` and run 16, equal to run 14's own files. The
+       1.3.1 layout differs by the seam keep-out of H1, as run 17 records.
+
