@@ -2,9 +2,9 @@
 .. 16_rebuild_1_3.rst    Rebuild of release 1.3 with recorded hashes
 .. ------------------------------------------------------------------------------
 
-=============================================
+==============================================
 Run 16: rebuild of release 1.3 with its hashes
-=============================================
+==============================================
 
 Run 16 rebuilt release 1.3 from a clean clone of its design commit dcc44b9,
 with an empty build folder and an empty HOME, by ``make layout views`` at

@@ -2,9 +2,9 @@
 .. 17_seam_keepout.rst    Seam check and the router keep-out at the seam
 .. ------------------------------------------------------------------------------
 
-=================================================
+====================================================
 Run 17: seam check and a router keep-out at the seam
-=================================================
+====================================================
 
 Run 17 merged two instances of the release GDS, one directly north of the
 other, and checked the seam. On the layout of release 1.3 (run 16) the check

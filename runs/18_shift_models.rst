@@ -2,9 +2,9 @@
 .. 18_shift_models.rst    First shift models and the model checks
 .. ------------------------------------------------------------------------------
 
-==================================================
+===============================================
 Run 18: first shift models and the model checks
-==================================================
+===============================================
 
 Run 18 wrote the first Liberty models of mode shift and held the models of
 both modes to full timing. It ran on a rebuild of the 1.3 layout (the final

@@ -172,6 +172,45 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,271 cells, 11,470 macros
+   * - 16
+     - dcc44b9
+     - rebuild of release 1.3 to GDS and views, hashes recorded, equal to
+       run 14's files
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - 14,271 cells, 11,470 macros
+   * - 17
+     - 2f64e2a
+     - seam check of two merged instances, failed on 1.3; router keep-out
+       of 1 µm at the north and south edges, layout to GDS
+     - +8.9 flow
+     - 0
+     - +9.6 flow
+     - 0
+     - 0 router, 0 only in the seam band
+     - --
+   * - 18
+     - 5a1ec47
+     - first shift models on the 1.3 layout, check-views in both modes,
+       check-insertion (failed), hand-off constraints at 0.00 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 19
+     - b6a81e2
+     - mutant proofs (5 passed) and the bank check (12 runs) on the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records:
 
@@ -190,3 +229,7 @@ Records:
 * `Run 13: first layout of release 1.3 at 0.666 ns <13_first_layout_1_3.rst>`_
 * `Run 14: sign-off of release 1.3, the 1.5 GHz grade <14_release_1_3.rst>`_
 * `Run 15: release bars on the release 1.3 layout <15_release_bars_1_3.rst>`_
+* `Run 16: rebuild of release 1.3 with its hashes <16_rebuild_1_3.rst>`_
+* `Run 17: seam check and a router keep-out at the seam <17_seam_keepout.rst>`_
+* `Run 18: first shift models and the model checks <18_shift_models.rst>`_
+* `Run 19: mutant proofs and the bank priority check <19_function_checks.rst>`_
