@@ -530,7 +530,7 @@ signoff-checks:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) -D layout=$(RBE_DIR) --out $(BUILD)/signoff/$(SIGNOFF_NAME) \
 	    2>&1 | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log; \
 	if tail -1 $(BUILD)/signoff/$(SIGNOFF_NAME).log | grep -q "^SIGNOFF PASS"; then verdict=pass; else verdict=FAIL; fi; \
-	echo "own checks: $$(tail -1 $(BUILD)/signoff/own_checks.log); sign-off: $$verdict"; \
+	echo "own checks: $$(grep '^[0-9]* passed, [0-9]* failed' $(BUILD)/signoff/own_checks.log | tail -1); sign-off: $$verdict"; \
 	test $$own -eq 0 -a $$verdict = pass
 
 # ------------------------------------------------------------------------------
