@@ -8,8 +8,8 @@ Design
 ======
 
 The rbe macro is one instance of the fused reparameterized block engine of
-the vision NPU, hardened in ASAP7. Release 1.3 runs at 1.5 GHz at SS (0.63 V,
-100 C), where release 1.2 ran at 1.4 GHz. Eight
+the vision NPU, hardened in ASAP7. Release 1.3.1 runs at 1.5 GHz at SS
+(0.63 V, 100 C), as release 1.3 does, where release 1.2 ran at 1.4 GHz. Eight
 instances abut north to south in one column. The south chain port of each
 instance meets the north chain port of the instance below it at the shared
 edge, so the chain needs no wire of the chip. The clock, reset, APB, interrupt
@@ -22,18 +22,20 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. These notes describe release 1.3, the 1.5 GHz grade, which run
-14 built from a clean checkout and signed off. Its ``clk`` period is
-666 ps, and `Release 1.3`_ gives what changed for the chip against release
-1.2. The outline, pins, pin order view and abstract are those that run 09
-built for release 1.1 and that releases 1.2 and 1.3 keep unchanged, so the
-figures of `Outline and pins`_ and `Abutment`_ marked run 09 hold for 1.3.
-Every other figure of these notes comes from run 14 unless it names
-another run, and the views of the hand-off come from run 14. Release 1.0
-(runs 07 and 08) had another outline, and its figures are not repeated here.
-A figure marked (est.) rests on the typical-only timing model of the SRAM
-macros or on the stated macro power of 1.5 mW and 1.0 mW, and is an
-estimate.
+record. These notes describe release 1.3.1 of the 1.5 GHz grade. Run 20
+built it from a clean checkout and signed it off, and run 22 repeated the
+sign-off for the release. Its ``clk`` period is 666 ps. `Release 1.3.1`_
+gives what changes for the chip against release 1.3, and `Release 1.3`_
+what changed against release 1.2. The outline, pins, pin order view and
+abstract are those that run 09 built for release 1.1 and that releases 1.2,
+1.3 and 1.3.1 keep unchanged, so the figures of `Outline and pins`_ and
+`Abutment`_ marked run 09 hold for 1.3.1. The clock, IR, power, scan
+window and column timing figures come from run 20 on the 1.3.1 layout, and
+a figure that names run 14 was measured on the 1.3 layout and not taken
+again. The views of the hand-off come from run 20. Release 1.0 (runs 07 and 08) had
+another outline, and its figures are not repeated here. A figure marked
+(est.) rests on the typical-only timing model of the SRAM macros or on the
+stated macro power of 1.5 mW and 1.0 mW, and is an estimate.
 
 Outline and pins
 ================
@@ -196,8 +198,38 @@ eight instances on the grid, 78 straps that reach both edges and no open M9
 area. On the abstract of release 1.0 it failed on 720 west pin positions off
 the grid in six of the eight instances, 79 straps short of the edges and
 14,723.7 µm² of open M9, as the Run record shows for run 09. The check does
-not cover the orientation of the instances or routing of the chip to the
-pins, which has not been tried.
+not cover the orientation of the instances. Routing of the chip to the west
+pins of a stacked column has not been tried, and the check holds those pins
+to one M4 track grid.
+
+Within 1 µm of its north and south die edges each instance holds only its
+75 chain pins with their M5 wires and the 78 M9 straps (39 per net). The router of the
+block keeps M2 to M7 out of a strip of 1 µm along the north and south die
+edges. The span of the chain pins stays open on M5 up to 0.5 µm beyond the
+outer pins, so that each pin is reached along M5 from the core. Release 1.3
+had no such keep-out, and two merged 1.3 instances showed 2,639 routed wires
+and vias within 1 µm of the seam (run 17).
+
+The seam check (``make check-seam``) merges two instances of the release GDS
+159.84 µm apart, one directly north of the other, and passes only when all
+of the following hold:
+
+- the two outlines touch without overlap,
+- every shape within 1 µm of the seam is listed with its net, and each
+  belongs to a chain pin or an M9 strap,
+- every such shape that reaches the seam meets a partner of the same net
+  at the same x and width,
+- the kit's DRC deck, run on a band of 5 µm either side of the seam on the
+  pair and on each instance alone, gives no marker that appears only in the
+  pair.
+
+It failed on a pair with 0.1 µm of overlap, on one shifted by 0.048 µm and
+on one shifted by 0.012 µm (a jog), and on an M5 stub of another net placed
+0.05 µm inside the edge (run 17). On the 1.3.1 layout it lists 920 shapes
+within 1 µm of the seam and passes (run 20). The check cannot see the metal
+of the SRAM macros, which are black boxes in the GDS. The GDS carries no
+nets, so the nets are taken from the DEF. Columns of more than two instances
+and the chip's own routing and fill over the column are not covered.
 
 Clocks
 ======
@@ -217,7 +249,7 @@ Insertion delay and skew
 ------------------------
 
 The arrival of the rising clock edge at every register clock pin and macro
-clock pin was measured on run 14 with ``make clock-arrival``. It times the
+clock pin was measured on run 20 with ``make clock-arrival``. It times the
 routed netlist with the parasitics of each corner, one corner per session,
 under the clocks and case analysis of mode func, with propagated clocks, the
 driving cell of the constraints at each port and no derate. The minimum, mean
@@ -242,80 +274,81 @@ listed below.
    * - SS
      - ``clk``
      - 19,504
-     - 215.7
-     - 228.3
-     - 240.8
-     - 25.1
+     - 215.8
+     - 228.2
+     - 240.4
+     - 24.6
      - 205.9
    * - SS
      - ``pclk``
      - 177
-     - 55.7
-     - 57.8
-     - 58.3
+     - 55.9
+     - 58.0
+     - 58.5
      - 2.6
-     - 51.7
+     - 51.9
    * - TT
      - ``clk``
      - 19,504
      - 165.6
-     - 175.2
-     - 184.4
-     - 18.8
-     - 158.8
+     - 175.1
+     - 184.3
+     - 18.7
+     - 158.6
    * - TT
      - ``pclk``
      - 177
-     - 42.0
-     - 43.6
-     - 44.1
-     - 2.1
-     - 39.3
+     - 42.1
+     - 43.7
+     - 44.2
+     - 2.0
+     - 39.4
    * - FF
      - ``clk``
      - 19,504
-     - 138.0
+     - 138.1
      - 147.2
-     - 155.1
-     - 17.1
-     - 132.8
+     - 155.4
+     - 17.3
+     - 132.9
    * - FF
      - ``pclk``
      - 177
-     - 34.9
-     - 36.4
-     - 37.0
+     - 35.0
+     - 36.5
+     - 37.1
      - 2.1
-     - 32.8
+     - 32.9
 
 The earliest and the latest sink at every corner are registers. Without the
 macro clock pins every mean stays the same to 0.1 ps. The 18 macro clock
-pins alone arrive as listed below in the late analysis (run 14). Their load
+pins alone arrive as listed below in the late analysis (run 20). Their load
 is that of the typical-only SRAM model at every corner, so the SS and FF
 figures are estimates.
 
 ======  ============  =============  ============
 Corner  Min (ps)      Mean (ps)      Max (ps)
 ======  ============  =============  ============
-SS      230.4 (est.)  233.9 (est.)   235.4 (est.)
-TT      177.4         179.2          180.7
-FF      148.9 (est.)  150.4 (est.)   152.6 (est.)
+SS      230.3 (est.)  233.9 (est.)   235.7 (est.)
+TT      177.2         179.1          180.9
+FF      148.7 (est.)  150.3 (est.)   152.4 (est.)
 ======  ============  =============  ============
 
 The chain budgets count from the mean register clock arrival of each
 instance. The cluster tree of the chip therefore takes each ``clk`` pin as a
-sink whose insertion delay is the mean above (228.3 ps at SS, 175.2 ps at TT
-and 147.2 ps at FF, run 14; 1.2, on the layout of run 09: 217.4 ps,
-167.8 ps and 142.2 ps), and
+sink whose insertion delay is the mean above (228.2 ps at SS, 175.1 ps at TT
+and 147.2 ps at FF, run 20; 1.3, run 14: 228.3 ps, 175.2 ps and 147.2 ps;
+1.2, on the layout of run 09: 217.4 ps, 167.8 ps and 142.2 ps), and
 balances the eight instances on it. The timing of the column in `Column
 timing`_ assumes at most 60 ps of skew between the ``clk`` pins of
 neighbouring instances. The ``pclk`` ports carry the 5 ns APB budgets,
 against which the ``pclk`` arrivals are small.
 
 The project's clock check (``make check-clock``), which applies the 5%
-derates of the constraints, gave on run 14 a latest late arrival of 252.8 ps
-and a skew of 24.7 ps over the 19,504 ``clk`` sinks at SS, against limits of
-380 ps and 60 ps. Release 1.2 (run 11) gave 245.1 ps and 31.8 ps.
+derates of the constraints, gave on run 20 a latest late arrival of 252.5 ps
+and a skew of 24.3 ps over the 19,504 ``clk`` sinks at SS, against limits of
+380 ps and 60 ps. Release 1.3 (run 14) gave 252.8 ps and 24.7 ps, and
+release 1.2 (run 11) 245.1 ps and 31.8 ps.
 
 Insertion delay in the Liberty models
 -------------------------------------
@@ -339,11 +372,21 @@ FF      129.8 ps        151.5 ps        30.1 ps         33.6 ps
 A tree builder that reads only the models takes its insertion delay from
 these arcs, and they do not match the measured arrivals. At SS the ``clk``
 maximum lies 4.7 ps above the measured mean, and the ``pclk`` maximum 6.4 ps
-below it. The model check (``make check-views``) compares the port arcs
-only, so these arcs are not checked against the layout, and the measured
-table governs where they differ. The models were written with the typical
-view of the SRAM macros at every corner, so every SS and FF arc that passes
-a macro is an estimate.
+below it. The insertion check (``make check-insertion``) compares the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the func and
+shift models with the earliest early and the latest late clock arrival at
+the port registers (302 ``clk`` and 149 ``pclk`` registers in mode func).
+The arrivals come from full timing with the drivers of the constraints and
+no derate, and the limit is 5 ps or 2 %. The ``clk`` maximum arcs match
+within 3.5 ps. The ``clk`` minimum arcs are 7 to 14 ps early (at SS the
+model gives 199.4 ps against 212.8 ps, −13.4 ps), and the ``pclk`` arcs 5 to
+7 ps early at SS, in both modes. The minimum arc even lies 6.6 ps under the
+earliest register of the whole block (205.9 ps at SS), so the arcs are not
+the arrivals at the port registers. This is an open miss of the release. The
+chip must take the insertion delay from the measured arrivals of `Insertion
+delay and skew`_, not from the model arcs. The models were written with the
+typical view of the SRAM macros at every corner, so every SS and FF arc that
+passes a macro is an estimate.
 
 Power
 =====
@@ -414,25 +457,25 @@ IR drop at each offset
 The static drop of each rail was analysed at each of the eight offsets by
 ``make ir-sweep``, which runs the sign-off's own power and IR checks once for
 each offset with the feed points of that offset, on the layout of run
-14. The figures below are estimates, because they rest on the stated
+20. The figures below are estimates, because they rest on the stated
 macro power and the typical-only SRAM model.
 
 ======  ========  ============  ===========================  ============  ===============================
 Inst.   d (µm)    ``VDD`` (%)   ``VDD`` worst point          ``VSS`` (%)   ``VSS`` worst point
 ======  ========  ============  ===========================  ============  ===============================
-0       0.00      1.6563        ``pp_ram`` (103.65, 78.72)   1.3362        ``pp_ram`` (103.65, 78.72)
-1       9.84      1.6454        ``pp_ram`` (103.65, 78.72)   1.2243        ``pp_ram`` (103.65, 78.72)
-2       19.68     1.7249        ``pp_ram`` (103.65, 78.72)   1.2329        ``lb_bank[7]`` (228.03, 136.78)
-3       29.52     1.6665        ``pp_ram`` (103.65, 78.72)   1.1402        ``res_bank[3]`` (228.03, 22.94)
-4       39.36     1.7078        ``pp_ram`` (103.65, 78.72)   1.2678        ``res_bank[3]`` (228.03, 22.94)
-5       49.20     1.6665        ``pp_ram`` (103.65, 78.72)   1.3406        ``pp_ram`` (103.65, 78.72)
-6       9.04      1.6333        ``pp_ram`` (103.65, 78.72)   1.2951        ``pp_ram`` (103.65, 78.72)
-7       18.88     1.7489        ``pp_ram`` (103.65, 78.72)   1.2311        ``lb_bank[7]`` (228.03, 136.78)
+0       0.00      1.6568        ``pp_ram`` (103.65, 78.72)   1.3363        ``pp_ram`` (103.65, 78.72)
+1       9.84      1.6459        ``pp_ram`` (103.65, 78.72)   1.2246        ``pp_ram`` (103.65, 78.72)
+2       19.68     1.7256        ``pp_ram`` (103.65, 78.72)   1.2338        ``lb_bank[7]`` (228.03, 136.78)
+3       29.52     1.6670        ``pp_ram`` (103.65, 78.72)   1.1408        ``res_bank[3]`` (228.03, 22.94)
+4       39.36     1.7084        ``pp_ram`` (103.65, 78.72)   1.2684        ``res_bank[3]`` (228.03, 22.94)
+5       49.20     1.6670        ``pp_ram`` (103.65, 78.72)   1.3410        ``pp_ram`` (103.65, 78.72)
+6       9.04      1.6338        ``pp_ram`` (103.65, 78.72)   1.2954        ``pp_ram`` (103.65, 78.72)
+7       18.88     1.7495        ``pp_ram`` (103.65, 78.72)   1.2321        ``lb_bank[7]`` (228.03, 136.78)
 ======  ========  ============  ===========================  ============  ===============================
 
-``VDD`` is worst at d = 18.88 µm (1.7489 %, 11.0 mV) and ``VSS`` at d =
-49.20 µm (1.3406 %, 8.4 mV), at the same offsets as in 1.2 (1.6268 % and
-1.2498 % in run 11). The sign-off configuration feeds ``VDD``
+``VDD`` is worst at d = 18.88 µm (1.7495 %, 11.0 mV) and ``VSS`` at d =
+49.20 µm (1.3410 %, 8.4 mV), at the same offsets as in 1.3 (1.7489 % and
+1.3406 % in run 14) and 1.2 (1.6268 % and 1.2498 % in run 11). The sign-off configuration feeds ``VDD``
 from the points of the first offset and ``VSS`` from those of the second, so
 the signed-off figure of each rail is the worst of the column, and ``make
 ir-sweep`` fails when the configuration holds other points. Both rails stay
@@ -464,29 +507,70 @@ bumps and the package take no share of it. The chip holds the feed points at
 the nominal supply within a budget of its own, on top of the block's 2%. If
 the chip were held to a single 2% from the bumps to the cells, its grid would
 be left with what the block does not use at its worst offset, 0.25% on
-``VDD`` and 0.66% on ``VSS`` in run 14 (est.), which is no workable
+``VDD`` and 0.66% on ``VSS`` in run 20 (est.), which is no workable
 share.
 
 Power figures
 -------------
 
 The power and IR figures are listed below. They were measured by the
-sign-off in run 14, and those of 1.2 by run 11. All of them rest on the
-stated macro power and the typical-only SRAM model.
+sign-off in run 20, those of 1.3 by run 14 and those of 1.2 by run 11. All
+of them rest on the stated macro power and the typical-only SRAM model.
 
-==========================================  ========================  ========================
-Figure                                      Release 1.3 (run 14)      Release 1.2 (run 11)
-==========================================  ========================  ========================
-Power at SS, workload activity              133.5 mW (est.)           124.4 mW (est.)
-Macro power within it                       100.1 mW (est.)           --
-Supply current at 0.63 V                    212 mA (est.)             197 mA (est.)
-Column of eight instances                   1.07 W, 1.70 A (est.)     995 mW, 1.58 A (est.)
-Static IR drop, ``VDD``, worst offset       1.75 %, 11.0 mV (est.)    1.63 %, 10.2 mV (est.)
-Static IR drop, ``VSS``, worst offset       1.34 %, 8.4 mV (est.)     1.25 %, 7.9 mV (est.)
-==========================================  ========================  ========================
+==========================================  =======================  =======================  =======================
+Figure                                      Release 1.3.1 (run 20)   Release 1.3 (run 14)     Release 1.2 (run 11)
+==========================================  =======================  =======================  =======================
+Power at SS, workload activity              133.7 mW (est.)          133.5 mW (est.)          124.4 mW (est.)
+Macro power within it                       100.1 mW (est.)          100.1 mW (est.)          --
+Supply current at 0.63 V                    212 mA (est.)            212 mA (est.)            197 mA (est.)
+Column of eight instances                   1.07 W, 1.70 A (est.)    1.07 W, 1.70 A (est.)    995 mW, 1.58 A (est.)
+Static IR drop, ``VDD``, worst offset       1.75 %, 11.0 mV (est.)   1.75 %, 11.0 mV (est.)   1.63 %, 10.2 mV (est.)
+Static IR drop, ``VSS``, worst offset       1.34 %, 8.5 mV (est.)    1.34 %, 8.4 mV (est.)    1.25 %, 7.9 mV (est.)
+==========================================  =======================  =======================  =======================
 
 The current is the power divided by 0.63 V, and the column figures are eight
 times those of one instance.
+
+Power by group
+--------------
+
+The sign-off's power of the release run is split by group in the table
+below, beside the power of an idle block. All figures are at SS in mW.
+
+=================================  ==================  ==================
+Group                              Workload (run 20)   Idle (est.)
+=================================  ==================  ==================
+Clock network                      8.18                7.27
+Sequential                         15.15               10.41
+Combinational                      10.25               1.41
+Macro                              100.11              99.98 (74.98
+                                                       Liberty, 25.00
+                                                       stated)
+Total                              133.7 (212 mA)      119.1 (189.0 mA)
+Leakage (part of the above)        3.78                4.13
+=================================  ==================  ==================
+
+The idle figure comes from ``make power-idle`` on the layout of run 20
+(the same final DEF), run at commit 68caf46. It simulates the routed
+netlist at gate level with the unchanged testbench, run ``test=workload``,
+and takes the window from 250 to 400 ns. The window holds 225 ``clk`` and
+15 ``pclk`` cycles after the CHAIN write and before the first north beat,
+and no valid, select, enable, reset or scan control toggles in it. The
+activity is the difference of the SAIF files of two runs, and the power is
+computed at the same SS corner and with the same parasitics as the workload
+figure. The same method applied to the whole workload (``make
+power-workload``) repeats the sign-off total within 1 % (+0.06 % on the 1.3
+layout, run 18).
+
+The idle block draws 89 % of the workload figure, almost all of it in the
+macros. The SRAM Liberty charges 1.345 pJ on every clock edge, whatever the
+enables. The 18 macro clock pins therefore draw 18 × 2 edges × 1.345 pJ ×
+1.5015 GHz = 72.7 mW, which is 72.6 % of the 100.1 mW of macro power and
+54 % of the total. A compiled SRAM would gate most of this energy inside the
+macro. The stated 25 mW (1.5 mW per fakeram, 1.0 mW per fakeregfile) and
+2.2 mW of leakage make up the rest. Both figures are estimates, because the
+SRAM model is typical-only, the macro power is stated and the activity is
+taken without delays, so it holds no glitch power.
 
 Resets
 ======
@@ -581,12 +665,12 @@ Signal                        Mode shift
 Scan port timing
 ----------------
 
-The Liberty models were written under the constraints of mode func, in which
-``scan_in`` and ``scan_out`` are gated off, so they carry no timing of the
-scan ports in mode shift. The chip times the scan ports with the hand-off
-constraints of mode shift on the netlist and parasitics, and the figures of
-the macro alone are listed below as worst slack over the 16 ports at each
-check, in ps.
+The Liberty models of mode func carry no timing of the scan ports, which
+are gated off in that mode. The models of mode shift carry it, and the chip
+times scan shift on them, as `Hand-off views`_ gives. The figures of the
+macro alone, timed on the netlist and parasitics under the hand-off
+constraints of mode shift, are listed below as worst slack over the 16
+ports at each check, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -599,25 +683,25 @@ check, in ps.
      - ``scan_out`` hold
      - Window held, 3.5 to 5.0 ns
    * - SS
-     - 2,282.6
-     - 994.0
-     - 571.1
-     - 1,135.6
+     - 2,286.5
+     - 994.1
+     - 572.9
+     - 1,134.2
      - yes
    * - TT
-     - 2,343.5
-     - 991.3
-     - 706.6
-     - 1,087.8
+     - 2,343.7
+     - 991.1
+     - 708.3
+     - 1,087.2
      - yes
    * - FF
-     - 2,376.6
-     - 989.3
-     - 784.7
-     - 1,061.0
+     - 2,376.7
+     - 989.1
+     - 786.6
+     - 1,060.7
      - yes
 
-The figures are those of run 14 from ``make scan-window``, which also gives
+The figures are those of run 20 from ``make scan-window``, which also gives
 the window at the pins per corner in ``reports/scan_window.txt`` of the
 layout's build folder.
 
@@ -640,27 +724,38 @@ abutment, as `Supply pins`_ states, and the chip lands its bumps on the
 straps through V9.
 
 The core lies 3.24 µm inside the die east and west and 2.16 µm north and
-south. The block holds no cells in that margin. Chip-level DRC with the macro
-placed has not been run.
+south. The block holds no cells in that margin. In release 1.3.1 its router
+also keeps M2 to M7 out of the outer 1 µm of the north and south margins,
+except for the chain pins and their M5 wires, as `Abutment`_ gives.
+
+The kit's DRC deck is run once over the whole release GDS by ``make
+drc-full`` (run 21). Its markers are counted by rule and set against the
+rules that the sign-off's DRC report lists as broken by the stock blocks
+too. In run 21 it did not finish: it stayed in its 28th rule (ACTIVE.W.2)
+for over 100 minutes on one thread and was killed for memory at 24.8 GB, so
+no rule was counted. The die is covered by the sign-off's deck on 77 of its
+384 windows and by the seam check's band only. Chip-level DRC with the
+macro placed has not been run.
 
 Column timing
 =============
 
 The chain crossings between two abutted instances are timed on the Liberty
 models by ``make column-timing``, setup at SS and hold at FF, with a clock
-skew of 60 ps between the two instances. Its report of run 14
+skew of 60 ps between the two instances. Its report of run 20
 (``reports/column_timing.txt`` in the layout's build folder) gives the
-figures below, for two 1.3 instances at a ``clk`` period of 666 ps.
+figures below, for two 1.3.1 instances at a ``clk`` period of 666 ps.
 
 =====================  ===========  ===========================================  =======
 Check                  Worst slack  Crossing                                     Result
 =====================  ===========  ===========================================  =======
-Setup at SS, 60 ps     +128.9 ps    ``s_tvalid`` of the upper instance to        pass
+Setup at SS, 60 ps     +136.5 ps    ``s_tvalid`` of the upper instance to        pass
                                     ``n_tvalid`` of the lower one
-Hold at FF, 60 ps      +19.9 ps     ``s_tdata[35]`` to ``n_tdata[35]``           pass
+Hold at FF, 60 ps      +18.5 ps     ``s_tdata[40]`` to ``n_tdata[40]``           pass
 =====================  ===========  ===========================================  =======
 
-These are the figures of run 14, on its models. Release 1.2 gave
+These are the figures of run 20, on its models. Release 1.3 gave +128.9 ps
+and +19.9 ps on the models of run 14, release 1.2
 +113.2 ps and +25.4 ps at 714 ps on the models of run 09, and release 1.0
 +151.7 ps and +14.9 ps on those of run 07. The layout
 holds each chain port to an outside of 380 ps, which the Scapolite-RBE Design
@@ -678,11 +773,11 @@ missed setup by 69.7 ps on ``n_tready`` to ``s_tready``.
 Hand-off views
 ==============
 
-The hand-off views of release 1.3 are written by ``make views`` into
+The hand-off views of release 1.3.1 are written by ``make views`` into
 ``views/`` of the layout's build folder and are listed below. Every view of
-the hand-off comes from run 14, the ``make signoff`` run from a clean
-checkout that signs off release 1.3. The abstract and the pin order view
-equal those of releases 1.1 and 1.2.
+the hand-off comes from run 20, the ``make signoff`` run from a clean
+checkout that signs off release 1.3.1. The abstract and the pin order view
+equal those of releases 1.1, 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -703,11 +798,19 @@ equal those of releases 1.1 and 1.2.
      - ``make views``
      - the routed database, pins as placed, M9 supply straps from edge to
        edge, obstructions on M1 to M8 and on M9 between the straps
-   * - Liberty, SS, TT and FF
+   * - Liberty of mode func, SS, TT and FF
      - ``rbe_SS.lib``, ``rbe_TT.lib``, ``rbe_FF.lib``
      - ``make views``
      - the routed database, one session per corner, constraints of mode func
        without the input drivers
+   * - Liberty of mode shift, SS, TT and FF
+     - ``rbe_shift_SS.lib``, ``rbe_shift_TT.lib``, ``rbe_shift_FF.lib``
+     - ``make views``
+     - the routed database, one session per corner, constraints of mode
+       shift without their ``set_driving_cell`` lines, with the parasitics
+       that the func session of the corner wrote. The libraries are named
+       ``rbe_shift_SS``, ``rbe_shift_TT`` and ``rbe_shift_FF``, and the cell
+       is ``rbe``.
    * - Netlist
      - ``rbe.v``
      - ``make views``
@@ -729,11 +832,94 @@ equal those of releases 1.1 and 1.2.
      - ``make views``
      - the bit-exact Python reference model with one test case
 
-The views are judged before hand-off by ``make check-views`` (Liberty models
-against full timing within 5 ps or 2%), ``make check-pins`` and the sign-off
-of the same run. In run 14 the models lay within 1.07 ps (SS), 0.91 ps
-(TT) and 0.89 ps (FF) of full timing, with the drivers of the constraints
-(run 11: 1.08, 0.97 and 0.80 ps).
+The chip loads the models and constraints of the mode that it times, as
+listed below. Mode func holds ``scan_en`` and ``scan_mode`` at 0. Mode shift
+holds both at 1 and runs ``clk`` and ``pclk`` at 5 ns, with the tester
+window from 3.5 to 5.0 ns. The capture cycles of scan are timed with the
+models of mode func.
+
+======  ============================  =====================
+Mode    Models                        Constraints
+======  ============================  =====================
+func    ``rbe_<corner>.lib``          ``rbe_func.sdc``
+shift   ``rbe_shift_<corner>.lib``    ``rbe_shift.sdc``
+======  ============================  =====================
+
+The committed constraints count each port delay from a reference register
+with ``-reference_pin``. The stand-alone ``rbe_func.sdc`` and
+``rbe_shift.sdc`` of the hand-off give the same delays as numbers, resolved
+to the clock arrival that ``-reference_pin`` gives: the late arrival of the
+reference register, under the 5 % derate, for the ``-max`` delays at SS, and
+its early arrival for the ``-min`` delays at FF. The hand-off of release 1.3
+wrote the mean arrival, the midpoint of the two. Against the committed
+constraints this moved every ``clk`` port by 17.7 ps at SS (``pclk``
+5.3 ps) and by −10.4 ps at FF, which is optimistic on the inputs. ``make
+check-sdc`` fails when the difference common to the inputs or to the outputs
+of a clock exceeds 0.5 ps. It is 0.00 ps in runs 18 and 20.
+
+The views are judged before hand-off by ``make check-views``, ``make
+check-pins``, ``make check-insertion`` and the sign-off of the same run.
+``make check-views`` holds the models of both modes to full timing under the
+committed constraints, with their drivers. It compares every port group at
+two conditions: the constraints' own transition and loads, and a 60 ps input
+transition with a 16 fF load on every output, moved to the middle of the
+group's table range where it falls outside it. The limit is 5 ps or 2 %,
+whichever is larger. In run 20 the models lay within 0.75 ps in mode func
+and 2.54 ps in mode shift. On the 1.3 layout (run 18) they lay within
+0.80 ps in mode func and 2.63 ps in mode shift (``scan_out[15]``, clock to
+output). At the constraints' own condition the func models of run 14 lay
+within 1.07 ps (SS), 0.91 ps (TT) and 0.89 ps (FF) of full timing (run 11:
+1.08, 0.97 and 0.80 ps). ``make check-insertion`` fails on this release, as
+`Insertion delay in the Liberty models`_ gives.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 keeps the RTL, the values of the constraints, the outline,
+pins, pin order, M9 straps and abstract LEF of release 1.3, whose abstract
+equals 1.2's. Its one layout change is a routing keep-out at the seam. The
+router blocks M2 to M7 in a strip of 1 µm along the north and south die
+edges, except for the span of the chain pins on M5, which stays open up to
+0.5 µm beyond the outer pins. Two merged 1.3 instances had shown 2,639
+routed wires and vias within 1 µm of the seam (run 17). Release 1.3.1 is
+therefore a new layout. Run 20 (``make signoff`` from a clean checkout) and
+run 22 (the sign-off with ``--release``) sign it off.
+
+What changes for the chip
+-------------------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Change in release 1.3.1
+   * - Layout at the seam
+     - the routing keep-out above. Within 1 µm of the north and south
+       edges each instance holds only its chain pins with their M5 wires
+       and the M9 straps, as `Abutment`_ gives. The pins, pin order view and
+       abstract LEF are unchanged, so the floorplan of the column stays.
+   * - Registers
+     - none. VERSION still reads 0x5242_0102.
+   * - Liberty models
+     - models of mode shift added (``rbe_shift_SS.lib``, ``rbe_shift_TT.lib``
+       and ``rbe_shift_FF.lib``), which carry the timing of the scan ports
+       in shift. The chip times scan shift on them and mode func on the func
+       models, as `Hand-off views`_ gives.
+   * - SDC of each mode
+     - every port delay is resolved to the arrival of the reference
+       register that the committed constraints use, late at SS and early at
+       FF. Against the hand-off of 1.3 the ``clk`` port delays move by
+       17.7 ps at SS and 10.4 ps at FF, and the ``pclk`` port delays by
+       5.3 ps at SS.
+   * - Power
+     - the power is given by group, beside that of an idle block, as `Power
+       by group`_ gives.
+   * - Views and figures
+     - rebuilt from the new layout. The views and the release figures come
+       from run 20.
 
 Release 1.3
 ===========
@@ -989,11 +1175,12 @@ The items below are open or unchecked at hand-off.
   x alignment of `Bump alignment`_, one bump pitch and pad size, and no
   offset between those. A bump on the shared edge of two instances is counted
   in full for each, and the chip's grid and bump drop come on top.
-- The insertion delay arcs of the Liberty models differ from the measured
-  arrivals and are not checked against the layout.
+- The insertion delay arcs of the Liberty models fail ``make
+  check-insertion``, as `Insertion delay in the Liberty models`_ gives. The
+  chip takes the insertion delay from the measured arrivals.
 - The power and IR figures are estimates, because of the stated macro
   power and the typical-only SRAM model.
-- The timing of the scan ports in mode shift is not in the Liberty models,
-  only in `Scan port timing`_.
+- The seam check covers two instances only. It cannot see the metal of the
+  SRAM macros or the chip's routing and fill over the column.
 - Chip-level DRC and routing with the abstract have not been run, and routing
   to the west pins of a stacked column has not been tried.

@@ -211,6 +211,25 @@ the figure was not measured.
      - --
      - --
      - --
+   * - 20
+     - d940db9
+     - ``make signoff`` from a clean checkout, 16 of 17 own checks
+       (check-insertion a listed miss), SIGNOFF PASS
+     - +14.4
+     - 0
+     - +9.4
+     - 0
+     - 0 router, 0 deck
+     - 14,281 cells, 11,470 macros
+   * - 21
+     - f7d1d83
+     - kit's deck over the whole die, killed for memory in its 28th rule
+     - --
+     - --
+     - --
+     - --
+     - not counted
+     - --
 
 Records:
 
@@ -233,3 +252,5 @@ Records:
 * `Run 17: seam check and a router keep-out at the seam <17_seam_keepout.rst>`_
 * `Run 18: first shift models and the model checks <18_shift_models.rst>`_
 * `Run 19: mutant proofs and the bank priority check <19_function_checks.rst>`_
+* `Run 20: sign-off of release 1.3.1 from a clean checkout <20_release_1_3_1.rst>`_
+* `Run 21: kit's DRC deck over the whole die <21_drc_full_die.rst>`_
