@@ -559,8 +559,8 @@ and no valid, select, enable, reset or scan control toggles in it. The
 activity is the difference of the SAIF files of two runs, and the power is
 computed at the same SS corner and with the same parasitics as the workload
 figure. The same method applied to the whole workload (``make
-power-workload``) repeats the sign-off total within 1 % (+0.06 % on the 1.3
-layout, run 18).
+power-workload``) repeats the sign-off total within 1 % (133.77 mW against 133.70 mW,
++0.06 %, on the layout of run 20).
 
 The idle block draws 89 % of the workload figure, almost all of it in the
 macros. The SRAM Liberty charges 1.345 pJ on every clock edge, whatever the
