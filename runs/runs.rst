@@ -230,6 +230,16 @@ the figure was not measured.
      - --
      - not counted
      - --
+   * - 22
+     - 2989178
+     - sign-off alone with ``--release`` on the run 20 layout, record
+       compared, SIGNOFF PASS
+     - +14.4
+     - 0
+     - +9.4
+     - 0
+     - 0 router, 0 deck
+     - 14,281 cells, 11,470 macros
 
 Records:
 
@@ -254,3 +264,4 @@ Records:
 * `Run 19: mutant proofs and the bank priority check <19_function_checks.rst>`_
 * `Run 20: sign-off of release 1.3.1 from a clean checkout <20_release_1_3_1.rst>`_
 * `Run 21: kit's DRC deck over the whole die <21_drc_full_die.rst>`_
+* `Run 22: release bars on the release 1.3.1 layout <22_release_bars_1_3_1.rst>`_
