@@ -240,6 +240,15 @@ the figure was not measured.
      - 0
      - 0 router, 0 deck
      - 14,281 cells, 11,470 macros
+   * - 23
+     - d940db9
+     - ``make layout views`` from a clean clone, hashes of release 1.3.1
+     - +14.4
+     - 0
+     - +9.4
+     - 0
+     - 0 router
+     - 14,281 cells, 11,470 macros
 
 Records:
 
@@ -265,3 +274,4 @@ Records:
 * `Run 20: sign-off of release 1.3.1 from a clean checkout <20_release_1_3_1.rst>`_
 * `Run 21: kit's DRC deck over the whole die <21_drc_full_die.rst>`_
 * `Run 22: release bars on the release 1.3.1 layout <22_release_bars_1_3_1.rst>`_
+* `Run 23: rebuild of release 1.3.1 with its hashes <23_hashes_1_3_1.rst>`_
