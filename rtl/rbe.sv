@@ -183,6 +183,31 @@ module rbe #(
   );
 
   // ------------------------------------------------------------------------------
+  // Idle clock gate
+  // ------------------------------------------------------------------------------
+
+  logic idle_open;
+  logic strip_clk;
+  logic obuf_empty;
+  logic weights_quiet;
+
+  // The strip units are clocked from strip_clk, the rest from clk
+  rbe_idle u_idle (
+    .clk           (clk),
+    .reset_gate_n  (core_gate_n),
+    .reset         (reset),
+    .presetn       (presetn),
+    .scan_en       (scan_en),
+    .cfg_valid     (cfg_valid),
+    .busy          (busy),
+    .in_valid      (in_valid),
+    .obuf_empty    (obuf_empty),
+    .weights_quiet (weights_quiet),
+    .gate_open     (idle_open),
+    .gated_clk     (strip_clk)
+  );
+
+  // ------------------------------------------------------------------------------
   // Strip sequencer
   // ------------------------------------------------------------------------------
 
@@ -259,6 +284,7 @@ module rbe #(
     .LANES (LANES)
   ) u_seq (
     .clk                (clk),
+    .strip_clk          (strip_clk),
     .reset              (reset),
     .scan_en            (scan_en),
     .cfg_valid          (cfg_valid),
@@ -355,7 +381,7 @@ module rbe #(
   rbe_lbuf #(
     .LANES (LANES)
   ) u_lbuf (
-    .clk           (clk),
+    .clk           (strip_clk),
     .reset         (reset),
     .scan_en       (scan_en),
     .act_write     (act_write),
@@ -384,6 +410,7 @@ module rbe #(
   for (genvar b = 0; b < 8; b++) begin : lb_bank
     rbe_sram_sp u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (lb_enable[b]),
       .write      (lb_write[b]),
       .address    (lb_address[b]),
@@ -415,11 +442,14 @@ module rbe #(
 
   rbe_wts u_wts (
     .clk              (clk),
+    .strip_clk        (strip_clk),
     .reset            (reset),
     .scan_en          (scan_en),
+    .quiet            (weights_quiet),
     .in_valid         (in_valid),
     .in_kind          (in_kind),
     .in_first         (in_first),
+    .in_last          (in_last),
     .in_data          (in_data),
     .load_ready       (load_ready),
     .load_start       (load_start),
@@ -464,6 +494,7 @@ module rbe #(
   for (genvar b = 0; b < 2; b++) begin : dwk_bank
     rbe_sram_sp u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (dwk_enable[b]),
       .write      (dwk_write[b]),
       .address    (dwk_address[b]),
@@ -475,6 +506,7 @@ module rbe #(
   for (genvar b = 0; b < 2; b++) begin : pww_bank
     rbe_sram_sp u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (pww_enable[b]),
       .write      (pww_write[b]),
       .address    (pww_address[b]),
@@ -496,7 +528,7 @@ module rbe #(
   // Lane i applies the kernel row to pixels x0+i-3 to x0+i+3
   for (genvar i = 0; i < LANES; i++) begin : u_dw
     rbe_dw_lane u_lane (
-      .clk            (clk),
+      .clk            (strip_clk),
       .reset          (reset),
       .scan_en        (scan_en),
       .mac_valid      (dw_mac_valid),
@@ -534,7 +566,7 @@ module rbe #(
   rbe_pp #(
     .LANES (LANES)
   ) u_pp (
-    .clk                (clk),
+    .clk                (strip_clk),
     .reset              (reset),
     .scan_en            (scan_en),
     .result_valid       (dw_result_valid[0]),
@@ -559,6 +591,7 @@ module rbe #(
 
   rbe_sram_tp pp_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write         (pp_write),
     .write_address (pp_write_address),
     .write_data    (pp_write_data),
@@ -582,7 +615,7 @@ module rbe #(
   rbe_res #(
     .LANES (LANES)
   ) u_res (
-    .clk            (clk),
+    .clk            (strip_clk),
     .reset          (reset),
     .scan_en        (scan_en),
     .act_write      (act_write),
@@ -605,6 +638,7 @@ module rbe #(
   for (genvar b = 0; b < 4; b++) begin : res_bank
     rbe_sram_sp u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (res_enable[b]),
       .write      (res_write[b]),
       .address    (res_sram_address[b]),
@@ -625,7 +659,7 @@ module rbe #(
 
   for (genvar i = 0; i < LANES; i++) begin : u_pw
     rbe_pw_lane u_lane (
-      .clk          (clk),
+      .clk          (strip_clk),
       .reset        (reset),
       .scan_en      (scan_en),
       .mac_valid    (pw_mac_valid),
@@ -655,7 +689,7 @@ module rbe #(
   rbe_obuf #(
     .LANES (LANES)
   ) u_obuf (
-    .clk               (clk),
+    .clk               (strip_clk),
     .reset             (reset),
     .scan_en           (scan_en),
     .alloc             (obuf_alloc),
@@ -672,7 +706,8 @@ module rbe #(
     .out_last          (out_last),
     .strip_done        (strip_done),
     .strip_done_bank   (strip_done_bank),
-    .slot_cfg_bank     (slot_cfg_bank)
+    .slot_cfg_bank     (slot_cfg_bank),
+    .empty             (obuf_empty)
   );
 
   // ------------------------------------------------------------------------------

@@ -30,7 +30,8 @@ module rbe_obuf #(
   // Strip completion
   output logic                   strip_done,
   output logic                   strip_done_bank,
-  output logic [1:0]             slot_cfg_bank
+  output logic [1:0]             slot_cfg_bank,
+  output logic                   empty
 );
 
   localparam logic [1:0] SLOT_FREE = 2'd0;
@@ -168,5 +169,6 @@ module rbe_obuf #(
   assign strip_done = out_valid && out_ready && out_last && out_strip_last;
   assign strip_done_bank = out_bank;
   assign slot_cfg_bank = slot_bank;
+  assign empty = slot_state == '0 && !out_valid;
 
 endmodule

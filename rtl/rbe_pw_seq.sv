@@ -185,7 +185,25 @@ module rbe_pw_seq #(
   assign s2_running = state != IDLE;
   assign s2_group = group;
   assign s2_next = (state == IDLE || group_end) ? 3'd0 : group + 3'd1;
-  assign s2_advance = running && channel == '0;
+
+  // The advance is a register, set in the cycle before the step of channel 0
+  // (a start, or the last channel of an output group that is not the last),
+  // and kept while that step waits. It reaches the scale prefetch and so the
+  // kernel bank enables, which must settle before the macro clock gates.
+  logic advance;
+  logic advance_next;
+
+  assign advance_next = start || (running && (step ? channel_end && !group_end : channel == '0));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
+  assign s2_advance = advance;
 
   assign weight_read = running;
   assign weight_bank = group[0];

@@ -6,6 +6,7 @@ module rbe_seq #(
   parameter int LANES = 4
 ) (
   input  logic                 clk,
+  input  logic                 strip_clk,
   input  logic                 reset,
   input  logic                 scan_en,
 
@@ -287,7 +288,7 @@ module rbe_seq #(
   rbe_issue #(
     .LANES (LANES)
   ) u_issue (
-    .clk            (clk),
+    .clk            (strip_clk),
     .reset          (reset),
     .bank_cfg       (bank_cfg),
     .bank_issue     (bank_issue),
@@ -334,7 +335,7 @@ module rbe_seq #(
   // last depthwise step, so the pointwise read of word w comes at least six
   // cycles after that step and one cycle after the write of the word's odd
   // channel at 5 + 2w. A hold only delays the reads.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (reset) begin
       group_ready <= 1'b0;
       group_ready_bank <= 1'b0;
@@ -353,7 +354,7 @@ module rbe_seq #(
     assign pp_free[b] = !pp_writing[b] && !pp_full[b] && (!pp_reading[b] || pw_last_group);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (reset) begin
       pp_writing <= '0;
       pp_full <= '0;
@@ -385,7 +386,7 @@ module rbe_seq #(
   // ------------------------------------------------------------------------------
 
   rbe_dw_seq u_dw_seq (
-    .clk              (clk),
+    .clk              (strip_clk),
     .reset            (reset),
     .bank_cfg         (bank_cfg),
     .window_ready     (window_ready),
@@ -418,7 +419,7 @@ module rbe_seq #(
   rbe_pw_seq #(
     .LANES (LANES)
   ) u_pw_seq (
-    .clk              (clk),
+    .clk              (strip_clk),
     .reset            (reset),
     .bank_cfg         (bank_cfg),
     .pp_full          (pp_full),

@@ -4,13 +4,16 @@
 
 module rbe_wts (
   input  logic              clk,
+  input  logic              strip_clk,
   input  logic              reset,
   input  logic              scan_en,
+  output logic              quiet,
 
   // Weight-load packets
   input  logic              in_valid,
   input  logic [1:0]        in_kind,
   input  logic              in_first,
+  input  logic              in_last,
   input  logic [63:0]       in_data,
   output logic              load_ready,
   output logic              load_start,
@@ -198,10 +201,6 @@ module rbe_wts (
   always_ff @(posedge clk) begin
     if (reset) begin
       kernel_capture_load <= '0;
-      kernel_first <= 1'b0;
-      kernel_first_bank <= 1'b0;
-      kernel_second <= 1'b0;
-      kernel_second_bank <= 1'b0;
       scale_first <= 1'b0;
       scale_first_bank <= 1'b0;
       scale_first_entry <= '0;
@@ -218,10 +217,6 @@ module rbe_wts (
       prefetch_second_buffer <= '0;
     end else begin
       kernel_capture_load <= dwk_enable & ~dwk_write;
-      kernel_first <= kernel_read && !kernel_write_hit[kernel_bank];
-      kernel_first_bank <= kernel_bank;
-      kernel_second <= kernel_first;
-      kernel_second_bank <= kernel_first_bank;
       scale_first <= scale_read && !kernel_write_hit[scale_bank];
       scale_first_bank <= scale_bank;
       scale_first_entry <= scale_entry;
@@ -238,6 +233,21 @@ module rbe_wts (
         prefetch_second_word[b] <= prefetch_first_word[b];
         prefetch_second_buffer[b] <= prefetch_first_buffer[b];
       end
+    end
+  end
+
+  // Kernel rows
+  always_ff @(posedge strip_clk) begin
+    if (reset) begin
+      kernel_first <= 1'b0;
+      kernel_first_bank <= 1'b0;
+      kernel_second <= 1'b0;
+      kernel_second_bank <= 1'b0;
+    end else begin
+      kernel_first <= kernel_read && !kernel_write_hit[kernel_bank];
+      kernel_first_bank <= kernel_bank;
+      kernel_second <= kernel_first;
+      kernel_second_bank <= kernel_first_bank;
     end
   end
 
@@ -262,7 +272,7 @@ module rbe_wts (
   end
 
   // Central kernel row register, copied again inside every lane
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (reset) begin
       kernel_row <= '0;
     end else if (kernel_second) begin
@@ -419,7 +429,7 @@ module rbe_wts (
 
   // The lanes switch buffers three cycles after the advance, when the first
   // step of the new output group reaches them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (reset) begin
       lane_select <= '0;
     end else begin
@@ -461,7 +471,29 @@ module rbe_wts (
 
   assign pww_write_data = in_data;
 
+  // ------------------------------------------------------------------------------
+  // Quiet store
+  // ------------------------------------------------------------------------------
+
+  logic load_open;
+
+  // A load packet counts from its header to its last beat, however far apart
+  // its beats arrive.
   always_ff @(posedge clk) begin
+    if (reset) begin
+      load_open <= 1'b0;
+    end else if (load_beat && in_last && load_ready) begin
+      load_open <= 1'b0;
+    end else if (load_start) begin
+      load_open <= 1'b1;
+    end
+  end
+
+  // No load packet open and the scale refetch that a kernel-store write
+  // starts has ended on both banks, with nothing in flight
+  assign quiet = !load_open && !load_beat && !refetch && prefetch_want == '0 && prefetch_first == '0 && prefetch_second == '0;
+
+  always_ff @(posedge strip_clk) begin
     if (reset) begin
       point_capture_load <= '0;
       point_first <= 1'b0;
@@ -482,7 +514,7 @@ module rbe_wts (
     logic capture_clk;
 
     rbe_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (strip_clk),
       .enable      (point_capture_load[b]),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
@@ -498,7 +530,7 @@ module rbe_wts (
   end
 
   // Central weight word register, copied again inside every lane
-  always_ff @(posedge clk) begin
+  always_ff @(posedge strip_clk) begin
     if (reset) begin
       pw_weights <= '0;
     end else if (point_second) begin
