@@ -19,27 +19,40 @@ file mkdir $report_dir
 proc plain_name {object} { string map {\\ ""} [$object getName] }
 
 # ------------------------------------------------------------------------------
-# Macro clock pins
+# Macro clock gates
 # ------------------------------------------------------------------------------
 
-# The macro clock pins leave the clock net while the tree is built, so that
-# the tree builder does not give them a tree of their own, and join the
-# register tree afterwards.
-set macro_pins {}
+# Every macro clock pin is driven by a clock gate of its own. The gates' clock
+# inputs leave the clock net while the tree is built, so that the tree builder
+# neither buffers them as a macro tree nor balances the macros with the
+# registers, and join the register tree afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set pin_name "[plain_name $inst]/[[$iterm getMTerm] getName]"
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne "clk"} {
-            error "cts: [plain_name $inst]/[[$iterm getMTerm] getName] is not on clk"
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+            error "cts: $pin_name is not driven by a gate of its own"
         }
-        lappend macro_pins $iterm
-        $iterm disconnect
+        set gate NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+                set gate [$other getInst]
+            }
+        }
+        if {$gate eq "NULL"} { error "cts: $pin_name is not driven by a clock gate" }
+        set gate_clock [$gate findITerm CLK]
+        if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "clk"} {
+            error "cts: clock gate [plain_name $gate] of $pin_name is not on clk"
+        }
+        lappend macro_gates [list $gate $iterm]
+        $gate_clock disconnect
     }
 }
-if {[llength $macro_pins] != $::env(MACRO_CLOCK_PINS)} {
-    error "cts: found [llength $macro_pins] macro clock pins, not $::env(MACRO_CLOCK_PINS)"
+if {[llength $macro_gates] != $::env(MACRO_CLOCK_PINS)} {
+    error "cts: found [llength $macro_gates] macro clock gates, not $::env(MACRO_CLOCK_PINS)"
 }
 
 # ------------------------------------------------------------------------------
@@ -55,12 +68,13 @@ clock_tree_synthesis \
 report_cts -out_file $report_dir/8_cts_tree.txt
 
 # ------------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Macro clock gates on the register tree
 # ------------------------------------------------------------------------------
 
-# A leaf net qualifies when buffers alone lead back from it to the clk port,
-# so no clock gate lies between the port and a macro.
-proc ungated_from {net root} {
+# A leaf net qualifies when buffers and the idle gate alone lead back from it
+# to the clk port. Every macro access falls in a cycle in which the idle gate
+# is open, so a macro gate may hang below it.
+proc leaf_root {net root} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[$net getName] eq $root} { return 1 }
         set driver NULL
@@ -69,8 +83,14 @@ proc ungated_from {net root} {
         }
         if {$driver eq "NULL"} { return 0 }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
-        set net [[$inst findITerm A] getNet]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master] && [string match *u_idle* [plain_name $inst]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return 0
+        }
         if {$net eq "NULL"} { return 0 }
     }
     return 0
@@ -89,7 +109,7 @@ foreach inst [$block getInsts] {
             incr registers
         }
     }
-    if {$registers == 0 || ![ungated_from $net clk]} continue
+    if {$registers == 0 || ![leaf_root $net clk]} continue
     lappend leaves [list $inst $net]
 }
 if {![llength $leaves]} { error "cts: no leaf net of the clk tree found" }
@@ -99,12 +119,12 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each macro clock pin gets a buffer of its own, driven from the net that
-# feeds the nearest leaf buffer. A macro clock pin loads as much as a leaf's
-# registers, so it sits one level above them in the tree, beside that leaf.
+# Each macro gate takes the place of a hang buffer: it is driven from the net
+# that feeds the nearest leaf buffer, one level above the registers, and
+# stands beside its macro clock pin.
 set hung {}
-set count 0
-foreach iterm $macro_pins {
+foreach entry $macro_gates {
+    lassign $entry gate iterm
     lassign [pin_center $iterm] pin_x pin_y
     set best ""
     set best_distance 0
@@ -119,15 +139,12 @@ foreach iterm $macro_pins {
     }
     lassign $best leaf_inst leaf_net
     set parent [[$leaf_inst findITerm A] getNet]
-    $iterm connect $parent
-    set macro_pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
-    set buffer [insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins $macro_pin \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-        -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count]
+    [$gate findITerm CLK] connect $parent
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
     [$iterm getNet] setSigType CLOCK
-    lappend hung [format "%-40s %-5s %-28s %6.1f um" [plain_name [$iterm getInst]] \
-        [[$iterm getMTerm] getName] [plain_name $parent] [expr {$best_distance / double($dbu)}]]
-    incr count
+    lappend hung [format "%-40s %-5s %-28s %-44s %6.1f um" [plain_name [$iterm getInst]] \
+        [[$iterm getMTerm] getName] [plain_name $parent] [plain_name $gate] [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
 set channel [open $report_dir/8_cts_macro_pins.txt w]
