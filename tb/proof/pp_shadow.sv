@@ -128,6 +128,7 @@ module pp_shadow (
     .LANES (LANES)
   ) u_seq (
     .clk                (clk),
+    .strip_clk          (clk),
     .reset              (reset),
     .scan_en            (1'b0),
     .cfg_valid          (cfg_valid),

@@ -12,7 +12,7 @@ PROOF_PP_MUTATION   ?= pp_group_written
 
 # Run and mutation, in the order in which each rests on the one before
 PROOF_RUNS := lbuf_bank_hold:$(PROOF_LBUF_MUTATION) apb_kernel:none issue_order:none \
-              window_order:none pp_shadow:$(PROOF_PP_MUTATION)
+              window_order:none pp_shadow:$(PROOF_PP_MUTATION) pw_advance:none
 
 # A run passes only on the solver's PASS. A failed, undecided or timed-out
 # proof, or a missing status, fails the target.

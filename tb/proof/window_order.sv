@@ -118,6 +118,7 @@ module window_order (
     .LANES (LANES)
   ) u_seq (
     .clk                (clk),
+    .strip_clk          (clk),
     .reset              (reset),
     .scan_en            (1'b0),
     .cfg_valid          (cfg_valid),
