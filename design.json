@@ -9,6 +9,7 @@
     "rtl/rbe_dw_lane.sv",
     "rtl/rbe_dw_seq.sv",
     "rtl/rbe_flag_sync.sv",
+    "rtl/rbe_idle.sv",
     "rtl/rbe_issue.sv",
     "rtl/rbe_lbuf.sv",
     "rtl/rbe_obuf.sv",
