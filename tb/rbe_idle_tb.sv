@@ -117,7 +117,7 @@ module rbe_idle_tb;
 
   string test_name = "start";
   string case_root = "tests/idle";
-  string case_name = "power-on";
+  string case_name = "setup";
   real   clk_period = 0.714;
   int    cycle = 0;
   int    pclk_cycle = 0;
@@ -159,9 +159,11 @@ module rbe_idle_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  localparam int PCLK_PERIOD_PS = 10000;
+
   initial begin
     #2.9;
-    forever #5.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD_PS / 2000.0) pclk = ~pclk;
   end
 
   always @(posedge clk) begin
@@ -207,9 +209,11 @@ module rbe_idle_tb;
 
 `ifdef RBE_INTERNAL
   localparam bit INTERNAL = 1'b1;
+  localparam int HOLD_OFF = 8;
   logic gate_before = 1'b1;
   logic cfg_before = 1'b0;
   logic in_before = 1'b0;
+  int   last_request = -1000;
 
   always @(negedge clk) begin
     logic gate;
@@ -222,6 +226,14 @@ module rbe_idle_tb;
     if (rst_n && presetn && $isunknown(gate))
       fail("gate_open unknown out of reset");
     closed_now = gate === 1'b0 && !scan_en;
+
+    // A cycle with cfg_valid or in_valid opens the gate for the next
+    // HOLD_OFF cycles at least, whatever else is idle
+    if (closed_now && cycle - last_request <= HOLD_OFF)
+      fail($sformatf("gate closed %0d cycles after cfg_valid or in_valid", cycle - last_request));
+    if (cfg === 1'b1 || in === 1'b1)
+      last_request = cycle;
+
     if (closed_now) begin
       closed_total++;
       case_closed++;
@@ -894,7 +906,7 @@ module rbe_idle_tb;
   // values found with the internal checks.
   int offer_to_in = 2;
   int in_to_close = 10;
-  int setup_to_cfg = 4;
+  int setup_to_cfg = 33;
 
   // A lone header-only packet while idle gives the first two figures
   task automatic calibrate();
@@ -930,9 +942,9 @@ module rbe_idle_tb;
     return -1;
   endfunction
 
-  // A header-only packet wakes the idle block, and the packets queued by
-  // the caller in beats are offered so that their first beat reaches in_valid
-  // in the cycle in which the gate closes again
+  // A header-only packet wakes the idle block, and the beats that the caller
+  // put in landing are offered so that the first of them reaches in_valid in
+  // the cycle in which the gate closes again
   beat_t landing [$];
 
   task automatic land_packets(input int attempt, output bit landed);
@@ -987,7 +999,7 @@ module rbe_idle_tb;
     @(posedge pclk);
     periods = 2;
     do begin
-      setup_time = now_ps() + periods * 10000;
+      setup_time = now_ps() + periods * PCLK_PERIOD_PS;
       setup_cycle = cycle_at(setup_time);
       wake_offer = setup_cycle + setup_to_cfg - in_to_close - offer_to_in;
       periods++;
