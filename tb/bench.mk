@@ -49,10 +49,11 @@ bench: $(BENCH_DIR)/obj/rbe_tb
 
 # The sign-off bench with the checks that read inside rbe bound into it. A run
 # passes with BENCH PASS last, no BENCH FAIL, a line of the saturation check
-# but for test=scan, and the summary of the bank check. That summary comes
-# after BENCH PASS, so it is left out of the tail.
+# but for test=scan, and the summaries of the bank check and the gate check.
+# Those summaries come after BENCH PASS, so they are left out of the tail. A
+# run without a closed gate cycle still passes here.
 INTERNAL_DIR   := $(BUILD)/tb_internal
-INTERNAL_FILES := $(BENCH_FILES) tb/rbe_sat_check.sv tb/rbe_bank_check.sv
+INTERNAL_FILES := $(BENCH_FILES) tb/rbe_sat_check.sv tb/rbe_bank_check.sv tb/rbe_gate_check.sv
 INTERNAL_JOBS  ?= 4
 
 # Runs that must meet at least one conflict of each kind
@@ -78,16 +79,19 @@ bench-internal: $(INTERNAL_DIR)/obj/rbe_tb
 	  residual=$$(echo "$$summary" | sed -n 's/.*residual \([0-9]*\)).*/\1/p'); \
 	  case " $(FETCH_CONFLICT_RUNS) " in *" $$run "*) fetch_least=1 ;; *) fetch_least=0 ;; esac; \
 	  case " $(RESIDUAL_CONFLICT_RUNS) " in *" $$run "*) residual_least=1 ;; *) residual_least=0 ;; esac; \
-	  if [ "$$(grep -v '^- \|^bank check: ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+	  gate=$$(grep "^gate check: [0-9]* closed cycles checked, [0-9]* open, [0-9]* in mode shift$$" $$log); \
+	  if [ "$$(grep -v '^- \|^bank check: \|^gate check: ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
 	     && { [ $$run = test=scan ] || grep -q "^saturation check: DONE" $$log; } \
 	     && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && [ -n "$$fetch" ] && [ -n "$$residual" ] \
-	     && [ $$fetch -ge $$fetch_least ] && [ $$residual -ge $$residual_least ]; then \
+	     && [ $$fetch -ge $$fetch_least ] && [ $$residual -ge $$residual_least ] \
+	     && [ -n "$$gate" ] && [ "$$(echo "$$gate" | wc -l)" -eq 1 ]; then \
 	    passed=$$((passed + 1)); printf '%-24s pass %6.2f s\n' $$run $$seconds; \
 	  else \
 	    failed=$$((failed + 1)); printf '%-24s FAIL %6.2f s\n' $$run $$seconds; \
 	    grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
 	  fi; \
 	  echo "$${summary:-no bank check summary}"; \
+	  echo "$${gate:-no gate check summary}"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
