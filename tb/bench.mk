@@ -97,6 +97,77 @@ bench-internal: $(INTERNAL_DIR)/obj/rbe_tb
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Idle bench
+# ------------------------------------------------------------------------------
+
+# The idle bench with every internal check bound. A run passes with BENCH
+# PASS last, no BENCH FAIL, every case passed, one bank check summary and one
+# gate check summary with at least one closed cycle checked.
+IDLE_DIR   := $(BUILD)/tb_idle
+IDLE_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/rbe_idle_tb.sv tb/rbe_sat_check.sv \
+              tb/rbe_bank_check.sv tb/rbe_gate_check.sv
+IDLE_RUNS  := test=start test=load test=scales test=passthru test=config test=corereset \
+              test=apbreset
+
+$(IDLE_DIR)/obj/rbe_idle_tb: $(IDLE_FILES)
+	mkdir -p $(IDLE_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+RBE_INTERNAL \
+	  --timescale 1ns/1ps --top-module rbe_idle_tb -Mdir $(IDLE_DIR)/obj -o rbe_idle_tb \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(IDLE_FILES) > $(IDLE_DIR)/build.log 2>&1 || (tail -30 $(IDLE_DIR)/build.log; false)
+
+.PHONY: bench-idle
+bench-idle: $(IDLE_DIR)/obj/rbe_idle_tb
+	@passed=0; failed=0; \
+	for run in $(IDLE_RUNS); do \
+	  log=$(IDLE_DIR)/$$run.log; start=$$(date +%s.%N); \
+	  $(IDLE_DIR)/obj/rbe_idle_tb +$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  bank=$$(grep "^bank check: [0-9]* conflict cycles" $$log); \
+	  gate=$$(grep "^gate check: [0-9]* closed cycles checked, [0-9]* open, [0-9]* in mode shift$$" $$log); \
+	  closed=$$(echo "$$gate" | sed -n 's/^gate check: \([0-9]*\) closed.*/\1/p'); \
+	  if [ "$$(grep -v '^- \|^bank check: \|^gate check: ' $$log | tail -1)" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL\|^CASE .* FAIL" $$log && grep -q "^CASE .* PASS" $$log \
+	     && [ "$$(echo "$$bank" | wc -l)" -eq 1 ] && [ -n "$$bank" ] \
+	     && [ "$$(echo "$$gate" | wc -l)" -eq 1 ] && [ -n "$$closed" ] && [ $$closed -gt 0 ]; then \
+	    passed=$$((passed + 1)); printf '%-24s pass %6.2f s\n' $$run $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-24s FAIL %6.2f s\n' $$run $$seconds; \
+	    grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
+	  fi; \
+	  grep -h "^CASE " $$log | cut -c1-300; \
+	  echo "$${gate:-no gate check summary}"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The same runs at the ports alone, as a netlist would be run
+IDLE_PORTS_DIR := $(BUILD)/tb_idle_ports
+
+$(IDLE_PORTS_DIR)/obj/rbe_idle_tb: $(BENCH_RTL) $(BENCH_MODELS) tb/rbe_idle_tb.sv
+	mkdir -p $(IDLE_PORTS_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module rbe_idle_tb -Mdir $(IDLE_PORTS_DIR)/obj -o rbe_idle_tb \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $^ > $(IDLE_PORTS_DIR)/build.log 2>&1 || (tail -30 $(IDLE_PORTS_DIR)/build.log; false)
+
+.PHONY: bench-idle-ports
+bench-idle-ports: $(IDLE_PORTS_DIR)/obj/rbe_idle_tb
+	@passed=0; failed=0; \
+	for run in $(IDLE_RUNS); do \
+	  log=$(IDLE_PORTS_DIR)/$$run.log; \
+	  $(IDLE_PORTS_DIR)/obj/rbe_idle_tb +$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
+	     && ! grep -q "BENCH FAIL\|^CASE .* FAIL" $$log && grep -q "^CASE .* PASS" $$log; then \
+	    passed=$$((passed + 1)); echo "$$run pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$run FAIL"; grep -m 3 "BENCH FAIL\|rror" $$log | cut -c1-300; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Four-state runs
 # ------------------------------------------------------------------------------
 
