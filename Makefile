@@ -32,7 +32,7 @@ function:
 equiv-route:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-CI_STEPS := function bench-internal mutant-proofs route-ci check-floorplan early equiv-route scan-sim xcheck
+CI_STEPS := function bench-internal bench-idle mutant-proofs route-ci check-floorplan early equiv-route scan-sim xcheck
 
 .PHONY: ci
 ci:
