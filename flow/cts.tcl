@@ -22,10 +22,11 @@ proc plain_name {object} { string map {\\ ""} [$object getName] }
 # Macro clock gates
 # ------------------------------------------------------------------------------
 
-# Every macro clock pin is driven by a clock gate of its own. The gates' clock
-# inputs leave the clock net while the tree is built, so that the tree builder
-# neither buffers them as a macro tree nor balances the macros with the
-# registers, and join the register tree afterwards.
+# Every macro clock pin is driven by a clock gate of its own, whose clock
+# input is on the idle gate's output net. The gates' clock inputs leave that
+# net while the tree is built, so that the tree builder neither buffers them
+# as a macro tree nor balances the macros with the registers, and join the
+# register tree below the same net afterwards.
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -44,10 +45,10 @@ foreach inst [$block getInsts] {
         }
         if {$gate eq "NULL"} { error "cts: $pin_name is not driven by a clock gate" }
         set gate_clock [$gate findITerm CLK]
-        if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "clk"} {
-            error "cts: clock gate [plain_name $gate] of $pin_name is not on clk"
+        if {[$gate_clock getNet] eq "NULL"} {
+            error "cts: clock gate [plain_name $gate] of $pin_name has no clock"
         }
-        lappend macro_gates [list $gate $iterm]
+        lappend macro_gates [list $gate $iterm [[$gate_clock getNet] getName]]
         $gate_clock disconnect
     }
 }
@@ -71,9 +72,8 @@ report_cts -out_file $report_dir/8_cts_tree.txt
 # Macro clock gates on the register tree
 # ------------------------------------------------------------------------------
 
-# A leaf net qualifies when buffers and the idle gate alone lead back from it
-# to the clk port. Every macro access falls in a cycle in which the idle gate
-# is open, so a macro gate may hang below it.
+# A leaf net qualifies for a gate when buffers alone lead back from it to the
+# net that the gate's clock input had.
 proc leaf_root {net root} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[$net getName] eq $root} { return 1 }
@@ -83,14 +83,8 @@ proc leaf_root {net root} {
         }
         if {$driver eq "NULL"} { return 0 }
         set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            set net [[$inst findITerm A] getNet]
-        } elseif {[string match ICG* $master] && [string match *u_idle* [plain_name $inst]]} {
-            set net [[$inst findITerm CLK] getNet]
-        } else {
-            return 0
-        }
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
         if {$net eq "NULL"} { return 0 }
     }
     return 0
@@ -109,10 +103,18 @@ foreach inst [$block getInsts] {
             incr registers
         }
     }
-    if {$registers == 0 || ![leaf_root $net clk]} continue
+    if {$registers == 0} continue
     lappend leaves [list $inst $net]
 }
-if {![llength $leaves]} { error "cts: no leaf net of the clk tree found" }
+set roots [lsort -unique [lmap entry $macro_gates { lindex $entry 2 }]]
+foreach root $roots {
+    set qualified {}
+    foreach leaf $leaves {
+        if {[leaf_root [lindex $leaf 1] $root]} { lappend qualified $leaf }
+    }
+    if {![llength $qualified]} { error "cts: no leaf net below $root found" }
+    dict set root_leaves $root $qualified
+}
 
 proc pin_center {iterm} {
     set box [$iterm getBBox]
@@ -124,11 +126,11 @@ proc pin_center {iterm} {
 # stands beside its macro clock pin.
 set hung {}
 foreach entry $macro_gates {
-    lassign $entry gate iterm
+    lassign $entry gate iterm root
     lassign [pin_center $iterm] pin_x pin_y
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
+    foreach leaf [dict get $root_leaves $root] {
         lassign $leaf inst net
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]

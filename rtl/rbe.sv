@@ -191,7 +191,10 @@ module rbe #(
   logic obuf_empty;
   logic weights_quiet;
 
-  // The strip units are clocked from strip_clk, the rest from clk
+  // The strip units and the macro clock gates are clocked from strip_clk, the
+  // rest from clk. Every macro access falls in a cycle in which this gate is
+  // open, the weight loads and the scale refetch too, because the gate stays
+  // open while a load packet is open or the weight store is not quiet.
   rbe_idle u_idle (
     .clk           (clk),
     .reset_gate_n  (core_gate_n),
@@ -409,7 +412,7 @@ module rbe #(
 
   for (genvar b = 0; b < 8; b++) begin : lb_bank
     rbe_sram_sp u_sram (
-      .clk        (clk),
+      .clk        (strip_clk),
       .scan_en    (scan_en),
       .enable     (lb_enable[b]),
       .write      (lb_write[b]),
@@ -493,7 +496,7 @@ module rbe #(
 
   for (genvar b = 0; b < 2; b++) begin : dwk_bank
     rbe_sram_sp u_sram (
-      .clk        (clk),
+      .clk        (strip_clk),
       .scan_en    (scan_en),
       .enable     (dwk_enable[b]),
       .write      (dwk_write[b]),
@@ -505,7 +508,7 @@ module rbe #(
 
   for (genvar b = 0; b < 2; b++) begin : pww_bank
     rbe_sram_sp u_sram (
-      .clk        (clk),
+      .clk        (strip_clk),
       .scan_en    (scan_en),
       .enable     (pww_enable[b]),
       .write      (pww_write[b]),
@@ -590,7 +593,7 @@ module rbe #(
   );
 
   rbe_sram_tp pp_ram (
-    .clk           (clk),
+    .clk           (strip_clk),
     .scan_en       (scan_en),
     .write         (pp_write),
     .write_address (pp_write_address),
@@ -637,7 +640,7 @@ module rbe #(
 
   for (genvar b = 0; b < 4; b++) begin : res_bank
     rbe_sram_sp u_sram (
-      .clk        (clk),
+      .clk        (strip_clk),
       .scan_en    (scan_en),
       .enable     (res_enable[b]),
       .write      (res_write[b]),
