@@ -77,13 +77,30 @@ if {$changed} {
         dict set nets_before [$inst getName] $names
     }
 
+    # The cells on the ports keep their size. A hold fix that slows one of them
+    # takes from an input path whose budget the constraints fix, and the
+    # hold paths behind it can take their delay further in.
+    set port_cells {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            lappend port_cells [plain_name [$iterm getInst]]
+        }
+    }
+    set_dont_touch [get_cells $port_cells]
+
     # The incremental session drops the parasitics, so they are read again.
     remove_fillers
     global_route -start_incremental
     read_parasitics
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+    # Hold buffers may spend setup slack only down to the setup margin, which
+    # the routing of the new cells takes back in part.
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+    unset_dont_touch [get_cells $port_cells]
 
     # Only new and resized cells move while they are legalized.
     set locked {}
