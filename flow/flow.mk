@@ -470,7 +470,7 @@ early: $(RBE_DIR)/7_place.odb
 # Own checks in lanes that run side by side, each lane one step at a time.
 # The IR sweep takes most of the time, so it has a lane of its own.
 SIGNOFF_LANE_1 := ir-sweep
-SIGNOFF_LANE_2 := check-seam mutant-proofs
+SIGNOFF_LANE_2 := check-seam mutant-proofs power-idle
 SIGNOFF_LANE_3 := scan-sim xcheck check-floorplan check-views check-insertion check-pins check-sdc check-clock check-vt \
                   scan-window column-timing clock-arrival equiv compare-abstract
 SIGNOFF_LANES  := 1 2 3

@@ -17,6 +17,9 @@ POWER_SIGNOFF  ?= $(BUILD)/signoff/rbe/report.json
 POWER_IDLE_FROM_NS ?= 250
 POWER_IDLE_TO_NS   ?= 400
 
+# Idle limit of release 1.4, stated macro power included (estimate)
+POWER_IDLE_MAX_MW  ?= 38
+
 POWER_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(POWER_CORNER)_nldm_*.lib*)))
 POWER_MODELS  = sim/asap7_cells.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v
@@ -88,4 +91,4 @@ endef
 # the run's finish), and the idle window, which must hold clock edges and no
 # transfer
 $(eval $(call power_window,workload,0,100000,,--signoff $(POWER_SIGNOFF) --tolerance 1))
-$(eval $(call power_window,idle,$(POWER_IDLE_FROM_NS),$(POWER_IDLE_TO_NS),--idle,))
+$(eval $(call power_window,idle,$(POWER_IDLE_FROM_NS),$(POWER_IDLE_TO_NS),--idle,--max-mw $(POWER_IDLE_MAX_MW)))

@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--min-annotated", type=float, default=95.0)
     parser.add_argument("--signoff")
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--max-mw", type=float, help="limit of the total, stated macro power included")
     args = parser.parse_args()
 
     text = pathlib.Path(args.report).read_text()
@@ -74,6 +75,12 @@ def main():
     leakage = sum(values[2] for values in groups.values())
     print(f"{'total':<16}{'':>8}{'':>11}{'':>11}{leakage:>11.3f}{total:>11.3f}  "
           f"({total / 0.63:.1f} mA at 0.63 V)")
+
+    if args.max_mw is not None:
+        verdict = "PASS" if total <= args.max_mw else "FAIL"
+        print(f"power: total {total:.3f} mW, limit {args.max_mw:.3f} mW, {verdict}")
+        if total > args.max_mw:
+            fail(f"total {total:.3f} mW over the limit of {args.max_mw:.3f} mW")
 
     if args.signoff:
         report = json.loads(pathlib.Path(args.signoff).read_text())
