@@ -604,3 +604,82 @@ covers each.
      - ``make same-layout`` and run 16, equal to run 14's own files. The
        1.3.1 layout differs by the seam keep-out of H1, as run 17 records.
 
+Findings on release 1.4
+=======================
+
+The plan of the macro clock gates and the idle gate was read for faults
+before the RTL was changed. The findings are listed below with the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 27 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by (run, passed)
+   * - P1
+     - A kernel-store write in cycle W starts a scale refetch whose staged
+       words land at W+4 to W+7, while the group reads as fetched from W+5
+       to W+8. A gate that closes 3 cycles after a load ending with a
+       scale-changing kernel packet leaves staged words stale, and START then
+       skips the refetch, so six output channels are requantized with the
+       previous block's scales. The locked bench loads kernel packets first
+       and waits long enough, so it cannot see this.
+     - high
+     - The scale prefetch, its staged scales and their fetch control stay on
+       ``clk``, and the gate stays open while a load packet is open or the
+       weight store is not quiet (refetch running or a read in flight), plus
+       the hold-off of 8 cycles, so the kernel banks are read only in open
+       cycles.
+     - Idle bench, cases scale_refetch and scale_landed; gate check (every
+       chip enable 0 in closed cycles) in ``make bench-idle`` and
+       ``make bench-internal``
+   * - P2
+     - The ICGx1 of the existing wrapper, driving a macro clock pin of about
+       27 fF, gives about 385 ps of slew at SS and 237 ps at TT against the
+       sign-off's 60 ps clock-pin slew, so all 18 pins would fail, and its
+       enable would lose about 196 ps. The tree script hangs macro pins only
+       on ungated leaves and stops on a gated pin.
+     - medium
+     - The cell is the wrapper's parameter, ICGx5 in SLVT. The gate takes the
+       hang buffer's place and the tree script hangs the gate's clock input
+       below the net it had. The enable paths of 1.3.1 were sorted first.
+     - First clock tree (run 24): clock-pin slew at most 47.1 ps at SS, gate
+       enables at least 35.3 ps; the sign-off's electrical and slack checks
+   * - P3
+     - The RTL reads ``pp_ram`` on every second channel of every output group
+       and each kernel bank 288 of 512 cycles, so the mean duty is 22.4%,
+       not 18.6%, and the workload estimate about 77 mW.
+     - low
+     - Duty and estimate corrected. The 85 mW goal keeps about 8 mW of
+       margin, and the IR sweep uses the gated activity.
+     - Sign-off power goal and ``make ir-sweep``
+   * - P4
+     - ``take`` is combinational from ``cfg_valid`` and writes the bank and
+       issue flags, ``ingress_active`` and the ingress counters at the next
+       edge. A gate opened by a registered strip start opens one edge later,
+       so those writes would be lost and ``n_tready`` and pass-through behind
+       the first activation beat would stop for good.
+     - medium
+     - The take and all state that it writes stay on ``clk``. The gate opens
+       on ``cfg_valid`` in the edge after the take, before the first write
+       into a gated unit.
+     - Idle bench, cases start_cfg and start_row (START and first row in the
+       first closed cycle)
+   * - P5
+     - "No gated unit is read while closed" fails in every idle cycle,
+       because free-running logic reads ``out_valid``, ``out_last``,
+       ``strip_done`` and ``bank_busy`` of gated units, and narrowed until it
+       passes it checks nothing.
+     - medium
+     - Per closed cycle: no strobe into a gated unit (``alloc``,
+       ``result_valid``, ``job_valid``, ``step_valid``, ``load_grant``,
+       ``act_write``), and every output read by free-running logic at its
+       idle value (``out_valid``, ``strip_done``, both ``bank_busy``, the 18
+       chip enables).
+     - ``tb/rbe_gate_check.sv`` in ``make bench-internal`` (12 runs) and
+       ``make bench-idle`` (7 runs); seen to fail with the busy term left
+       out and with the quiet term and hold-off left out

@@ -1042,3 +1042,96 @@ Pass-through latency                   at most 3 cycles          3
 No RTL change was made, so the cycle budgets of findings S1 and S2 are
 untouched (no cycle added on either path), and the pipeline and latency
 tables of the Pipeline and schedule section hold for 1.3 as written.
+
+Release 1.4: power recovery
+===========================
+
+Release 1.4 lowers the power of release 1.3.1 at the same 1.5 GHz grade, with
+its function, cycles, register map, VERSION (0x5242_0102), outline, pins and
+abstract. Run 20 put the workload at 133.7 mW (est.), of which the macros drew
+100.11 mW, and 72.7 mW of that was the SRAM Liberty's clock-pin energy
+(1.345 pJ per edge at 18 clock pins), charged on every edge whatever the
+enables. The idle block drew 119.1 mW (est.), because the clock tree and the
+registers without an enable keep switching between strips. Each macro is
+accessed on about 22.4% of the cycles over the 18 pins at the workload.
+
+Macro clock gates
+-----------------
+
+Every macro clock pin is driven by a clock gate of its own inside its SRAM
+wrapper, one for each port of ``pp_ram``, enabled by that cycle's port
+enable (the term that drives ``ce_in``, ``wen_in`` or ``ren_in``). The
+wrappers take ``strip_clk``, the output of the idle gate below. The cell
+is the wrapper's ``GATE_CELL`` parameter. An ICGx1 of 1.3.1's per-stage
+gates would drive the macro pin (about 27 fF with its wire) with about
+385 ps of slew at SS, so the wrappers use ICGx5 in SLVT. The gate stands at
+the macro clock pin and hangs on the register tree where 1.3.1's hang buffer
+stood. The macros are on no scan chain, so each gate's enable is forced low
+while ``scan_en`` is high, and its test enable is tied low.
+
+The kit's simulation view drives unknown read data after a cycle without an
+access, and the bench passes with that view, so read data is never used
+without its access. A gated macro holds its read data instead, and its
+contents change only on enabled cycles in both views.
+
+A gate's enable is timed against the clock at the gate, which leads the
+macro's clock by the gate, and against the gate's own setup. The 18 enable
+paths of release 1.3.1 were sorted by slack first (run 23). The two kernel
+bank enables had 15.7 and 24.5 ps, less than the gate's loss, because they
+run from the pointwise loop through the scale prefetch's target logic. The
+loop's advance to the prefetch is now a register set one cycle earlier
+(``pw_advance``), proved equal to the step of channel 0 in every cycle
+(``make mutant-proofs``), so every access is unchanged.
+
+Idle gate
+---------
+
+An idle gate (``u_idle``) gates the clock of the units that work only in a
+strip or for a weight load: the line buffer, the depthwise and pointwise
+lanes, the ping-pong store, the residual store, the output buffer, the
+sequencer's issue, ping-pong state and step loops, and the weight store's
+broadcast registers (kernel row, pointwise word, their read pipelines and the
+lane select). These units are clocked from ``strip_clk``. The following stay
+on ``clk``: the chain port, the APB side and its synchronizers, the reset
+pipelines, the configuration banks, the take and everything it writes (bank
+busy, issue and arrival flags, ingress counters), and the weight store's
+load path with the scale prefetch, its staged scales and their fetch control.
+A START, a configuration write and pass-through are therefore never lost,
+and the pass-through latency stays 3 cycles.
+
+The enable is the register ``gate_open``, with no logic between it and the
+gate. It opens on any of the conditions below, and closes 8 cycles after the
+last of them has ended:
+
+=========================  ===================================================
+Condition                  Reason
+=========================  ===================================================
+core reset (either stage)  gated registers are reset synchronously
+APB reset, synchronized    either reset holds the branch open
+``cfg_valid``              a START seen in the core
+strip busy                 from the take to the strip's DONE
+``in_valid``               a packet for this instance at the chain port
+output buffer not empty    slots or a beat still to send
+weight store not quiet     a load packet open, or a scale refetch running
+=========================  ===================================================
+
+The take writes its state on ``clk`` in the edge after ``cfg_valid``, and
+the branch opens in the edge after that, before the first write into a gated
+unit. A load packet counts from its header to its last beat however far
+apart its beats arrive, so a kernel-store write and the refetch that it
+starts always fall in open cycles, and the staged scales share the prefetch's
+clock. ``scan_en`` opens the branch in mode shift. The enable and the
+synchronizer are scan flops on the chains.
+
+Clock tree
+----------
+
+The idle gate sits at the root of ``strip_clk``, and 1.3.1's per-stage gates
+stay below it. The tree builder balances the gated branch with the free one.
+Every macro access, weight loads and the scale refetch included, falls in a
+cycle in which the idle gate is open, so the macro gates hang below it. The
+tree script takes the macro gates' clock inputs off ``strip_clk`` while the
+tree is built and then connects each to the net that feeds the nearest leaf
+buffer below ``strip_clk``, where 1.3.1 hung a buffer. Hung on the ungated
+leaves instead, the gates of the first trial stood up to 125 µm from their
+pins, and the skew at SS rose to 81.7 ps.
