@@ -664,9 +664,10 @@ run that covers each.
        so those writes would be lost and ``n_tready`` and pass-through behind
        the first activation beat would stop for good.
      - medium
-     - The take and all state that it writes stay on ``clk``. The gate opens
-       on ``cfg_valid`` in the edge after the take, before the first write
-       into a gated unit.
+     - The take and all state that it writes stay on ``clk``. The enable
+       rises on ``cfg_valid`` at the edge at which the take writes, so the
+       strip units see their first edge one cycle later, before their first
+       write.
      - Idle bench, cases start_cfg and start_row (START and first row in the
        first closed cycle)
    * - P5

@@ -1115,9 +1115,9 @@ output buffer not empty    slots or a beat still to send
 weight store not quiet     a load packet open, or a scale refetch running
 =========================  ===================================================
 
-The take writes its state on ``clk`` in the edge after ``cfg_valid``, and
-the branch opens in the edge after that, before the first write into a gated
-unit. A load packet counts from its header to its last beat however far
+The take writes its state on ``clk`` at the edge that ends the cycle of
+``cfg_valid``, and the enable rises at that same edge, so the strip units see
+their first edge one cycle later, before their first write. A load packet counts from its header to its last beat however far
 apart its beats arrive, so a kernel-store write and the refetch that it
 starts always fall in open cycles, and the staged scales share the prefetch's
 clock. ``scan_en`` opens the branch in mode shift. The enable and the
