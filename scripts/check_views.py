@@ -49,7 +49,8 @@ def numbers(text):
 
 
 # Pins of a model: direction, the index ranges of the tables that read each
-# pin's transition or load, and the clock tree path tables.
+# pin's transition or load, and the clock tree path tables by type, sense and
+# edge.
 def read_model(path):
     text = pathlib.Path(path).read_text()
     templates = {}
@@ -75,11 +76,13 @@ def read_model(path):
         elif match := re.match(r"direction\s*:\s*(\w+);", line):
             pin["direction"] = match.group(1)
         elif line.startswith("timing()"):
-            arc = {"related": None, "type": None}
+            arc = {"related": None, "type": None, "sense": None}
         elif arc is not None and (match := re.match(r'related_pin\s*:\s*"([^"]+)";', line)):
             arc["related"] = match.group(1)
         elif arc is not None and (match := re.match(r"timing_type\s*:\s*(\w+);", line)):
             arc["type"] = match.group(1)
+        elif arc is not None and (match := re.match(r"timing_sense\s*:\s*(\w+);", line)):
+            arc["sense"] = match.group(1)
         elif arc is not None and (match := re.match(r"(\w+)\((\w+)\)\s*\{", line)):
             table = {"kind": match.group(1), "template": match.group(2), "values": ""}
             if table["template"] != "scalar" and table["template"] not in templates:
@@ -101,7 +104,8 @@ def read_model(path):
                         raise ValueError(f"{path}: unknown table variable {variable}")
                 if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path"):
                     (variable, index), = axes.values()
-                    pin["tree"][(arc["type"], table["kind"])] = (index, numbers(table["values"][len("values"):].strip("();")))
+                    key = (arc["type"], arc["sense"] or "positive_unate", table["kind"])
+                    pin["tree"][key] = (index, numbers(table["values"][len("values"):].strip("();")))
             table = None
         elif line.startswith("}") and table is None and arc is not None:
             arc = None
