@@ -406,10 +406,10 @@ CLOCK_SKEW_LIMIT_PS    = 60
 SLVT_LIMIT_PCT         = 32
 
 # The models of each mode against full timing of the layout under the
-# committed constraints, and their insertion arcs against the clock arrivals
-# at the port registers. The sessions run on one thread each, STA_THREADS at
-# a time. CHECK_MODEL_DIR names other models, such as those of
-# views-with-drivers.
+# committed constraints, and their clock tree arcs against the earliest and
+# latest clock arrivals at the register clock pins, formed as the model writer
+# forms them. The sessions run on one thread each, STA_THREADS at a time.
+# CHECK_MODEL_DIR names other models, such as those of views-with-drivers.
 CHECK_MODEL_DIR ?= $(VIEW_DIR)
 CHECK_MODES     ?= $(VIEW_MODES)
 CHECK_CORNERS   ?= $(VIEW_CORNERS)

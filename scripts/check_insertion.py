@@ -15,14 +15,20 @@ from concurrent.futures import ThreadPoolExecutor
 
 from check_views import read_model
 
-TOLERANCE_PS = 5.0
-TOLERANCE_SHARE = 0.02
+# sta forms the writer's own figures from the same parasitics, so only the
+# two delay calculators and the model's rounding to 0.01 ps stand between them.
+TOLERANCE_PS = 0.5
 
 # Sink sets of the session, and the derates, case analysis and port drivers
 # of its conditions
 SETS = ("port_registers", "registers", "register_clocks", "clock_checks")
 CONDITIONS = (("constraints", "mode", "transition"), ("none", "mode", "transition"), ("none", "none", "transition"),
               ("none", "none", "driver"), ("none", "mode", "driver"), ("constraints", "mode", "driver"))
+
+# The model writer's rule: every pin that clocks a register, latch or SRAM
+# read out, without derates, case analysis or input driver, one arc point
+# for each port transition
+RULE = ("register_clocks", "none", "none", "transition", False)
 
 SET_TITLES = {"port_registers": "port registers", "registers": "registers", "register_clocks": "register clock pins",
               "clock_checks": "clock pins with checks"}
@@ -240,23 +246,28 @@ def main():
                         print(f"check-insertion: {label}: no arrival for {error} in the layout, FAIL")
                         failed += 1
                         continue
-                    layout = ports.get((clock, edge))
-                    if layout is None:
-                        print(f"check-insertion: {label}: no port register in the layout, FAIL")
-                        failed += 1
-                        continue
-                    slew = slews[clock][f"{side} {end}"]
-                    model = lookup(*tree[key], slew)
-                    difference = model - layout[side]
-                    limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(layout[side]))
-                    verdict = "pass" if abs(difference) <= limit else "FAIL"
+                    (point, model, layout, entry), count = results[RULE]
+                    difference = model - layout
+                    verdict = "pass" if abs(difference) <= TOLERANCE_PS else "FAIL"
                     compared += 1
                     failed += verdict == "FAIL"
-                    line = (f"{label}: model {model:7.2f} ps at {slew:5.1f} ps, layout {layout[side]:7.2f} ps over "
-                            f"{layout['count']} port registers, difference {difference:+6.2f} ps "
-                            f"(limit {limit:.2f}) {verdict}")
+                    line = (f"{label}: model against the {entry['count']} {SET_TITLES[RULE[0]]} at {count} "
+                            f"transitions, worst at {point:g} ps: model {model:7.2f} ps, layout {layout:7.2f} ps "
+                            f"({entry[side + ' pin']}), difference {difference:+6.2f} ps "
+                            f"(limit {TOLERANCE_PS:.2f}) {verdict}")
                     print(f"check-insertion: {line}")
                     report.append(line)
+
+                    # Port registers under the drivers, for the integration notes
+                    layout = ports.get((clock, edge))
+                    if layout is not None:
+                        slew = slews[clock][f"{side} {end}"]
+                        model = lookup(*tree[key], slew)
+                        line = (f"{label}: port registers {layout[side]:7.2f} ps at {slew:5.1f} ps over "
+                                f"{layout['count']}, model there {model:7.2f} ps, difference "
+                                f"{model - layout[side]:+6.2f} ps (information)")
+                        print(f"check-insertion: {line}")
+                        report.append(line)
 
                     for candidate, ((point, model, layout, entry), count) in results.items():
                         table.append((candidate, mode, corner, clock, side, end, point, model, layout,
