@@ -190,6 +190,11 @@ set slews $::env(CHECK_SLEWS)
 write_transitions $channel "constraints mode"
 unset_timing_derate
 write_transitions $channel "none mode"
+
+# The case analysis is lifted because sta 3.1 blocks the rising clock edge at
+# every clock gate in mode shift. With scan_en high the gates' conditional
+# CLK to GCLK arcs hold, and as they carry the fall edge only, sta drops the
+# unconditioned arc that carries the rise. The model writer keeps it.
 source $::env(CHECK_UNCASE)
 write_transitions $channel "none none"
 
