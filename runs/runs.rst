@@ -249,6 +249,26 @@ the figure was not measured.
      - 0
      - 0 router
      - 14,281 cells, 11,470 macros
+   * - 24
+     - 0c07e04
+     - GDS and views, first layout with the macro and idle gates; power by
+       group, sign-off with ``--only`` timing, power, crossings, structure
+     - +20.2
+     - 0
+     - +9.7
+     - 0
+     - 0 router
+     - 70.6 mW workload, 31.8 mW idle (est.)
+   * - 25
+     - 85b5cc8
+     - macro gates on ``strip_clk``; ungated-leaf trial stopped at global
+       route (81.7 ps skew); ECO keeps the port cells
+     - +5.2 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0 router
+     - --
 
 Records:
 
@@ -275,3 +295,6 @@ Records:
 * `Run 21: kit's DRC deck over the whole die <21_drc_full_die.rst>`_
 * `Run 22: release bars on the release 1.3.1 layout <22_release_bars_1_3_1.rst>`_
 * `Run 23: rebuild of release 1.3.1 with its hashes <23_hashes_1_3_1.rst>`_
+* `Run 24: first clock tree and routed power of release 1.4 <24_first_layout_1_4.rst>`_
+* `Run 25: macro gates on the strip clock and the ECO fix <25_strip_clock_macros.rst>`_
+* `Run 27: clock tree arcs of the models and the writer's rule <27_insertion_rule.rst>`_
