@@ -11,6 +11,7 @@ module rbe_gate_check #(
   input logic             reset,
   input logic             scan_en,
   input logic             gate_open,
+  input logic             open_condition,
 
   // Strobes into the gated units
   input logic             obuf_alloc,
@@ -46,6 +47,27 @@ module rbe_gate_check #(
     $error("%s", message);
     $finish;
   endtask
+
+  // Hold-off: the branch is open in a cycle exactly when its open condition
+  // held in one of the 9 cycles before it (the enable register's cycle and
+  // the 8 of the hold-off)
+  logic [8:0] condition_history = '0;
+  int         history_cycles = 0;
+
+  always @(posedge clk) begin
+    if (scan_en || $isunknown(open_condition)) begin
+      history_cycles = 0;
+    end else begin
+      if (history_cycles >= 9 && gate_open !== (|condition_history)) begin
+        $display("BENCH FAIL gate check: gate_open %b with the open condition %b in the 9 cycles before (clk cycle %0d, %0t ps)",
+                 gate_open, condition_history, cycle, $time);
+        $error("hold-off");
+        $finish;
+      end
+      condition_history = {condition_history[7:0], open_condition};
+      history_cycles++;
+    end
+  end
 
   // Values at a rising edge are those of the cycle that it ends, and that
   // edge reaches strip_clk exactly when gate_open was 1 in the cycle
@@ -117,6 +139,7 @@ bind rbe rbe_gate_check #(.LANES(LANES)) u_gate_check (
   .reset           (reset),
   .scan_en         (scan_en),
   .gate_open       (u_idle.gate_open),
+  .open_condition  (u_idle.active),
   .obuf_alloc      (obuf_alloc),
   .dw_result_valid (dw_result_valid),
   .pw_result_valid (pw_result_valid),
