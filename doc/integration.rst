@@ -8,13 +8,13 @@ Design
 ======
 
 The rbe macro is one instance of the fused reparameterized block engine of
-the vision NPU, hardened in ASAP7. Release 1.3.1 runs at 1.5 GHz at SS
-(0.63 V, 100 C), as release 1.3 does, where release 1.2 ran at 1.4 GHz. Eight
-instances abut north to south in one column. The south chain port of each
-instance meets the north chain port of the instance below it at the shared
-edge, so the chain needs no wire of the chip. The clock, reset, APB, interrupt
-and scan pins are on the west edge, and the supply pins are vertical straps on
-M9.
+the vision NPU, hardened in ASAP7. Release 1.4 runs at 1.5 GHz at SS
+(0.63 V, 100 C), as releases 1.3 and 1.3.1 do, where release 1.2 ran at
+1.4 GHz. Eight instances abut north to south in one column. The south chain
+port of each instance meets the north chain port of the instance below it
+at the shared edge, so the chain needs no wire of the chip. The clock,
+reset, APB, interrupt and scan pins are on the west edge, and the supply
+pins are vertical straps on M9.
 
 These notes give what the chip needs to place, clock, supply, reset and test
 the column. The ports and registers are specified in the Scapolite-RBE
@@ -22,17 +22,18 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. These notes describe release 1.3.1 of the 1.5 GHz grade. Run 20
-built it from a clean checkout and signed it off, and run 22 repeated the
-sign-off for the release. Its ``clk`` period is 666 ps. `Release 1.3.1`_
-gives what changes for the chip against release 1.3, and `Release 1.3`_
-what changed against release 1.2. The outline, pins, pin order view and
-abstract are those that run 09 built for release 1.1 and that releases 1.2,
-1.3 and 1.3.1 keep unchanged, so the figures of `Outline and pins`_ and
-`Abutment`_ marked run 09 hold for 1.3.1. The clock, IR, power, scan
-window and column timing figures come from run 20 on the 1.3.1 layout, and
-a figure that names run 14 was measured on the 1.3 layout and not taken
-again. The views of the hand-off come from run 20. Release 1.0 (runs 07 and 08) had
+record. These notes describe release 1.4 of the 1.5 GHz grade, whose release
+bars have not been run yet. Run 26 built it from a clean checkout and gave
+SIGNOFF PASS, and run 29 rebuilt the same layout from the commit that fixed
+two of its own checks. Its ``clk`` period is 666 ps. `Release 1.4`_ gives
+what changes for the chip against release 1.3.1, `Release 1.3.1`_ what
+changed against release 1.3, and `Release 1.3`_ what changed against
+release 1.2. The outline, pins, pin order view and abstract are those that
+run 09 built for release 1.1 and that every later release keeps, so the
+figures of `Outline and pins`_ and `Abutment`_ marked run 09 hold for 1.4.
+The clock, IR, power, scan window and column timing figures come from run
+26 on the 1.4 layout, and a figure that names an earlier run was measured
+on an earlier layout and not taken again. Release 1.0 (runs 07 and 08) had
 another outline, and its figures are not repeated here. A figure marked
 (est.) rests on the typical-only timing model of the SRAM macros or on the
 stated macro power of 1.5 mW and 1.0 mW, and is an estimate.
@@ -226,7 +227,7 @@ of the following hold:
 It failed on a pair with 0.1 µm of overlap, on one shifted by 0.048 µm and
 on one shifted by 0.012 µm (a jog), and on an M5 stub of another net placed
 0.05 µm inside the edge (run 17). On the 1.3.1 layout it lists 920 shapes
-within 1 µm of the seam and passes (run 20). The check cannot see the metal
+within 1 µm of the seam and passes (runs 20 and 26). The check cannot see the metal
 of the SRAM macros, which are black boxes in the GDS. The GDS carries no
 nets, so the nets are taken from the DEF. Columns of more than two instances
 and the chip's own routing and fill over the column are not covered.
@@ -460,40 +461,45 @@ IR drop at each offset
 
 The static drop of each rail was analysed at each of the eight offsets by
 ``make ir-sweep``, which runs the sign-off's own power and IR checks once for
-each offset with the feed points of that offset, on the layout of run
-20. The figures below are estimates, because they rest on the stated
-macro power and the typical-only SRAM model.
+each offset with the feed points of that offset, on the layout of release
+1.4 (run 26), with the activity of the gated design. The figures below are
+estimates, because they rest on the stated macro power and the typical-only
+SRAM model.
 
-======  ========  ============  ===========================  ============  ===============================
-Inst.   d (µm)    ``VDD`` (%)   ``VDD`` worst point          ``VSS`` (%)   ``VSS`` worst point
-======  ========  ============  ===========================  ============  ===============================
-0       0.00      1.6568        ``pp_ram`` (103.65, 78.72)   1.3363        ``pp_ram`` (103.65, 78.72)
-1       9.84      1.6459        ``pp_ram`` (103.65, 78.72)   1.2246        ``pp_ram`` (103.65, 78.72)
-2       19.68     1.7256        ``pp_ram`` (103.65, 78.72)   1.2338        ``lb_bank[7]`` (228.03, 136.78)
-3       29.52     1.6670        ``pp_ram`` (103.65, 78.72)   1.1408        ``res_bank[3]`` (228.03, 22.94)
-4       39.36     1.7084        ``pp_ram`` (103.65, 78.72)   1.2684        ``res_bank[3]`` (228.03, 22.94)
-5       49.20     1.6670        ``pp_ram`` (103.65, 78.72)   1.3410        ``pp_ram`` (103.65, 78.72)
-6       9.04      1.6338        ``pp_ram`` (103.65, 78.72)   1.2954        ``pp_ram`` (103.65, 78.72)
-7       18.88     1.7495        ``pp_ram`` (103.65, 78.72)   1.2321        ``lb_bank[7]`` (228.03, 136.78)
-======  ========  ============  ===========================  ============  ===============================
+======  ========  ============  ===================================  ============  ==========================================
+Inst.   d (µm)    ``VDD`` (%)   ``VDD`` worst point                  ``VSS`` (%)   ``VSS`` worst point
+======  ========  ============  ===================================  ============  ==========================================
+0       0.00      1.0463        ``clkbuf_0_clk`` (3.94, 80.19)       0.8756        ``strip_clk`` leaf buffer (230.80, 83.70)
+1       9.84      1.0397        ``clkbuf_0_clk`` (3.94, 80.19)       0.8718        ``strip_clk`` leaf buffer (230.80, 83.70)
+2       19.68     1.1008        ``clkbuf_0_clk`` (3.94, 80.19)       0.8578        ``strip_clk`` leaf buffer (230.80, 83.70)
+3       29.52     1.0740        ``clkbuf_0_clk`` (3.94, 80.19)       0.8982        ``strip_clk`` leaf buffer (230.80, 83.70)
+4       39.36     1.0832        ``clkbuf_0_clk`` (3.94, 80.19)       0.8578        ``strip_clk`` leaf buffer (230.80, 83.70)
+5       49.20     1.0487        ``clkbuf_0_clk`` (3.94, 80.19)       0.8714        ``strip_clk`` leaf buffer (230.80, 83.70)
+6       9.04      1.0378        ``clkbuf_0_clk`` (3.94, 80.19)       0.9011        ``strip_clk`` leaf buffer (230.80, 83.70)
+7       18.88     1.1119        ``clkbuf_0_clk`` (3.94, 80.19)       0.8710        ``strip_clk`` leaf buffer (230.80, 83.70)
+======  ========  ============  ===================================  ============  ==========================================
 
-``VDD`` is worst at d = 18.88 µm (1.7495 %, 11.0 mV) and ``VSS`` at d =
-49.20 µm (1.3410 %, 8.4 mV), at the same offsets as in 1.3 (1.7489 % and
-1.3406 % in run 14) and 1.2 (1.6268 % and 1.2498 % in run 11). The sign-off configuration feeds ``VDD``
-from the points of the first offset and ``VSS`` from those of the second, so
-the signed-off figure of each rail is the worst of the column, and ``make
-ir-sweep`` fails when the configuration holds other points. Both rails stay
-within the limit of 2 % at every offset analysed. The sweep does not cover
-offsets between those analysed, another bump pitch or pad size, another x
-alignment, or a chip with more than eight instances in the column.
+``VDD`` is worst at d = 18.88 µm (1.1119 %, 7.0 mV) and ``VSS`` at d =
+9.04 µm (0.9011 %, 5.7 mV). In release 1.3.1 (run 20) both were worst at
+``pp_ram`` (1.7495 % and 1.3410 %). With the macro clock gates ``pp_ram``
+draws a small part of its former power, and the worst points move to the
+clock root buffer at the west edge and a leaf buffer of the strip clock at
+the east edge. The sign-off configuration feeds ``VDD`` from the points of
+the first offset and ``VSS`` from those of the second, so the signed-off
+figure of each rail is the worst of the column, and ``make ir-sweep`` fails
+when the configuration holds other points (as it did in run 26, which still
+fed ``VSS`` from 49.20 µm). Both rails stay within the limit of 2 % at every
+offset analysed. The sweep does not cover offsets between those analysed,
+another bump pitch or pad size, another x alignment, or a chip with more
+than eight instances in the column.
 
 Bumps and current
 -----------------
 
-One instance draws 212 mA (est.) from each rail, 133.5 mW at 0.63 V in run
-14 (1.2: 197 mA, 124.4 mW in run 11). Depending on the offset, 15 or 20 bumps of
-each rail land on its straps, so each bump carries 10.6 to 14.1 mA (est.)
-of that instance's current (1.2: 9.9 to 13.2 mA). A
+One instance draws 111 mA (est.) from each rail, 69.96 mW at 0.63 V in run
+26 (1.3.1: 212 mA, 133.7 mW in run 20). Depending on the offset, 15 or 20
+bumps of each rail land on its straps, so each bump carries 5.6 to 7.4 mA
+(est.) of that instance's current (1.3.1: 10.6 to 14.1 mA). A
 bump whose pad straddles the shared edge of two instances lands on the straps
 of both and feeds both, so it carries the share of each. The block's analysis
 holds every feed point at the nominal supply and counts such a bump in full
@@ -510,27 +516,26 @@ every cell, so the whole 2% is the block's own budget and the chip grid, the
 bumps and the package take no share of it. The chip holds the feed points at
 the nominal supply within a budget of its own, on top of the block's 2%. If
 the chip were held to a single 2% from the bumps to the cells, its grid would
-be left with what the block does not use at its worst offset, 0.25% on
-``VDD`` and 0.66% on ``VSS`` in run 20 (est.), which is no workable
-share.
+be left with what the block does not use at its worst offset, 0.89% on
+``VDD`` and 1.10% on ``VSS`` in run 26 (est.).
 
 Power figures
 -------------
 
 The power and IR figures are listed below. They were measured by the
-sign-off in run 20, those of 1.3 by run 14 and those of 1.2 by run 11. All
+sign-off in run 26 and run 20, the IR drop of release 1.4 by its sweep. All
 of them rest on the stated macro power and the typical-only SRAM model.
 
-==========================================  =======================  =======================  =======================
-Figure                                      Release 1.3.1 (run 20)   Release 1.3 (run 14)     Release 1.2 (run 11)
-==========================================  =======================  =======================  =======================
-Power at SS, workload activity              133.7 mW (est.)          133.5 mW (est.)          124.4 mW (est.)
-Macro power within it                       100.1 mW (est.)          100.1 mW (est.)          --
-Supply current at 0.63 V                    212 mA (est.)            212 mA (est.)            197 mA (est.)
-Column of eight instances                   1.07 W, 1.70 A (est.)    1.07 W, 1.70 A (est.)    995 mW, 1.58 A (est.)
-Static IR drop, ``VDD``, worst offset       1.75 %, 11.0 mV (est.)   1.75 %, 11.0 mV (est.)   1.63 %, 10.2 mV (est.)
-Static IR drop, ``VSS``, worst offset       1.34 %, 8.5 mV (est.)    1.34 %, 8.4 mV (est.)    1.25 %, 7.9 mV (est.)
-==========================================  =======================  =======================  =======================
+==========================================  =======================  =======================
+Figure                                      Release 1.4 (run 26)     Release 1.3.1 (run 20)
+==========================================  =======================  =======================
+Power at SS, workload activity              69.96 mW (est.)          133.7 mW (est.)
+Macro power within it                       38.57 mW (est.)          100.1 mW (est.)
+Supply current at 0.63 V                    111 mA (est.)            212 mA (est.)
+Column of eight instances                   560 mW, 888 mA (est.)    1.07 W, 1.70 A (est.)
+Static IR drop, ``VDD``, worst offset       1.11 %, 7.0 mV (est.)    1.75 %, 11.0 mV (est.)
+Static IR drop, ``VSS``, worst offset       0.90 %, 5.7 mV (est.)    1.34 %, 8.5 mV (est.)
+==========================================  =======================  =======================
 
 The current is the power divided by 0.63 V, and the column figures are eight
 times those of one instance.
@@ -538,43 +543,41 @@ times those of one instance.
 Power by group
 --------------
 
-The sign-off's power of the release run is split by group in the table
-below, beside the power of an idle block. All figures are at SS in mW.
+The sign-off's power of the first release 1.4 run is split by group in the
+table below, beside the power of an idle block and the figures of release
+1.3.1. All figures are at SS in mW.
 
-=================================  ==================  ==================
-Group                              Workload (run 20)   Idle (est.)
-=================================  ==================  ==================
-Clock network                      8.18                7.27
-Sequential                         15.15               10.41
-Combinational                      10.25               1.41
-Macro                              100.11              99.98 (74.98
-                                                       Liberty, 25.00
-                                                       stated)
-Total                              133.7 (212 mA)      119.1 (189.0 mA)
-Leakage (part of the above)        3.78                4.13
-=================================  ==================  ==================
+=================================  ===========  =============  ===========  =============
+Group                              1.4 (run 26) 1.4 idle (est.) 1.3.1        1.3.1 idle
+=================================  ===========  =============  ===========  =============
+Clock network                      6.95         1.38           8.18         7.27
+Sequential                         14.22        1.58           15.15        10.41
+Combinational                      10.21        1.40           10.25        1.41
+Macro, Liberty                     13.57        2.19           75.11        74.98
+Macro, stated                      25.00        25.00          25.00        25.00
+Total                              69.96        31.5           133.7        119.1
+=================================  ===========  =============  ===========  =============
 
-The idle figure comes from ``make power-idle`` on the layout of run 20
-(the same final DEF), run at commit 68caf46. It simulates the routed
-netlist at gate level with the unchanged testbench, run ``test=workload``,
-and takes the window from 250 to 400 ns. The window holds 225 ``clk`` and
-15 ``pclk`` cycles after the CHAIN write and before the first north beat,
-and no valid, select, enable, reset or scan control toggles in it. The
-activity is the difference of the SAIF files of two runs, and the power is
-computed at the same SS corner and with the same parasitics as the workload
-figure. The same method applied to the whole workload (``make
-power-workload``) repeats the sign-off total within 1 % (133.77 mW against 133.70 mW,
-+0.06 %, on the layout of run 20).
+The idle figure comes from ``make power-idle``, which runs among the own
+checks and holds it to 38 mW (run 26: 31.545 mW; run 29 on the same layout
+passed it too). It simulates the routed netlist at gate level with the
+unchanged testbench, run ``test=workload``, and takes the window from 250 to
+400 ns: 225 ``clk`` and 15 ``pclk`` cycles after the CHAIN write and before
+the first north beat. The activity is the difference of the SAIF files of
+two runs, and the power is computed at the same SS corner and with the same
+parasitics as the workload figure. ``make power-workload`` on the first
+routed layout with the gates repeated the sign-off's workload figure to
+0.2 mW (run 24).
 
-The idle block draws 89 % of the workload figure, almost all of it in the
-macros. The SRAM Liberty charges 1.345 pJ on every clock edge, whatever the
-enables. The 18 macro clock pins therefore draw 18 × 2 edges × 1.345 pJ ×
-1.5015 GHz = 72.7 mW, which is 72.6 % of the 100.1 mW of macro power and
-54 % of the total. A compiled SRAM would gate most of this energy inside the
-macro. The stated 25 mW (1.5 mW per fakeram, 1.0 mW per fakeregfile) and
-2.2 mW of leakage make up the rest. Both figures are estimates, because the
-SRAM model is typical-only, the macro power is stated and the activity is
-taken without delays, so it holds no glitch power.
+At the workload the macros' Liberty figure is their clock-pin energy in the
+cycles that access them (1.345 pJ per edge, now charged only when the gate
+opens) and 2.2 mW of leakage. When idle the idle gate stops the strip units,
+every macro gate is closed, and the block draws its leakage and the stated
+macro power. Both figures are estimates: the SRAM model is typical-only, the
+macro power is the stated figure, and the activity is taken without delays,
+so it holds no glitch power. A compiled SRAM gates much of its clock-pin
+energy inside, so the chip will see less saving at the macros than these
+figures give.
 
 Resets
 ======
@@ -687,25 +690,25 @@ ports at each check, in ps.
      - ``scan_out`` hold
      - Window held, 3.5 to 5.0 ns
    * - SS
-     - 2,286.5
-     - 994.1
-     - 572.9
-     - 1,134.2
+     - 2,306.1
+     - 988.6
+     - 580.8
+     - 1,128.0
      - yes
    * - TT
-     - 2,343.7
-     - 991.1
-     - 708.3
-     - 1,087.2
+     - 2,354.8
+     - 990.2
+     - 724.9
+     - 1,082.5
      - yes
    * - FF
-     - 2,376.7
-     - 989.1
-     - 786.6
-     - 1,060.7
+     - 2,382.8
+     - 990.0
+     - 802.3
+     - 1,057.2
      - yes
 
-The figures are those of run 20 from ``make scan-window``, which also gives
+The figures are those of run 26 from ``make scan-window``, which also gives
 the window at the pins per corner in ``reports/scan_window.txt`` of the
 layout's build folder.
 
@@ -746,19 +749,20 @@ Column timing
 
 The chain crossings between two abutted instances are timed on the Liberty
 models by ``make column-timing``, setup at SS and hold at FF, with a clock
-skew of 60 ps between the two instances. Its report of run 20
+skew of 60 ps between the two instances. Its report of run 26
 (``reports/column_timing.txt`` in the layout's build folder) gives the
-figures below, for two 1.3.1 instances at a ``clk`` period of 666 ps.
+figures below, for two 1.4 instances at a ``clk`` period of 666 ps.
 
 =====================  ===========  ===========================================  =======
 Check                  Worst slack  Crossing                                     Result
 =====================  ===========  ===========================================  =======
-Setup at SS, 60 ps     +136.5 ps    ``s_tvalid`` of the upper instance to        pass
+Setup at SS, 60 ps     +119.6 ps    ``s_tvalid`` of the upper instance to        pass
                                     ``n_tvalid`` of the lower one
-Hold at FF, 60 ps      +18.5 ps     ``s_tdata[40]`` to ``n_tdata[40]``           pass
+Hold at FF, 60 ps      +20.2 ps     ``s_tuser[5]`` to ``n_tuser[5]``             pass
 =====================  ===========  ===========================================  =======
 
-These are the figures of run 20, on its models. Release 1.3 gave +128.9 ps
+These are the figures of run 26, on its models. Release 1.3.1 gave
++136.5 ps and +18.5 ps (run 20), release 1.3 +128.9 ps
 and +19.9 ps on the models of run 14, release 1.2
 +113.2 ps and +25.4 ps at 714 ps on the models of run 09, and release 1.0
 +151.7 ps and +14.9 ps on those of run 07. The layout
@@ -777,11 +781,11 @@ missed setup by 69.7 ps on ``n_tready`` to ``s_tready``.
 Hand-off views
 ==============
 
-The hand-off views of release 1.3.1 are written by ``make views`` into
+The hand-off views of release 1.4 are written by ``make views`` into
 ``views/`` of the layout's build folder and are listed below. Every view of
-the hand-off comes from run 20, the ``make signoff`` run from a clean
-checkout that signs off release 1.3.1. The abstract and the pin order view
-equal those of releases 1.1, 1.2 and 1.3.
+the hand-off comes from run 26, the first ``make signoff`` run from a clean
+checkout of release 1.4, and run 29 rebuilt them equal. The abstract and
+the pin order view equal those of releases 1.1 to 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -868,13 +872,17 @@ committed constraints, with their drivers. It compares every port group at
 two conditions: the constraints' own transition and loads, and a 60 ps input
 transition with a 16 fF load on every output, moved to the middle of the
 group's table range where it falls outside it. The limit is 5 ps or 2 %,
-whichever is larger. In run 20 the models lay within 0.75 ps in mode func
-and 2.54 ps in mode shift. On the 1.3 layout (run 18) they lay within
+whichever is larger. In run 26 the models lay within 0.74 ps in mode func
+and 1.91 ps in mode shift (run 20: 0.75 ps and 2.54 ps). On the 1.3 layout (run 18) they lay within
 0.80 ps in mode func and 2.63 ps in mode shift (``scan_out[15]``, clock to
 output). At the constraints' own condition the func models of run 14 lay
 within 1.07 ps (SS), 0.91 ps (TT) and 0.89 ps (FF) of full timing (run 11:
-1.08, 0.97 and 0.80 ps). ``make check-insertion`` fails on this release, as
-`Insertion delay in the Liberty models`_ gives.
+1.08, 0.97 and 0.80 ps). ``make check-insertion`` holds the clock tree
+arcs to the model writer's rule, as `Insertion delay in the Liberty
+models`_ gives. In mode shift the installed sta carries no rising ``clk``
+edge through a clock gate whose test enable is held high, so the shift
+comparison leaves out the registers behind a clock gate, nearly every
+register since release 1.4. The sign-off times them.
 
 Release 1.4
 ===========
@@ -884,8 +892,11 @@ register map, outline, pins, pin order, M9 straps and abstract LEF of
 release 1.3.1. Every SRAM macro clock pin is driven by a clock gate of its
 own, enabled in the cycles in which its port is accessed, and an idle gate
 stops the clock of the strip units between strips and loads. Release 1.4 is
-a new layout. Run 26 (``make signoff`` from a clean checkout) and run 29
-(the sign-off with ``--release``) sign it off.
+a new layout. Run 26 (``make signoff`` from a clean checkout) gave SIGNOFF
+PASS on it with two own checks failing, both fixed since, and run 29
+rebuilt the same layout from the fixed commit. The one-command sign-off with
+every own check passing and the release bars have not been run yet, so
+release 1.3.1 stays the current release until they pass.
 
 What changes for the chip
 -------------------------

@@ -1135,3 +1135,34 @@ tree is built and then connects each to the net that feeds the nearest leaf
 buffer below ``strip_clk``, where 1.3.1 hung a buffer. Hung on the ungated
 leaves instead, the gates of the first trial stood up to 125 µm from their
 pins, and the skew at SS rose to 81.7 ps.
+
+Results
+-------
+
+Run 26 built release 1.4 from a clean checkout and the sign-off gave SIGNOFF
+PASS on it. Its figures are listed below beside the targets of the release.
+
+=====================================  ========================  =====================
+Figure (run 26)                        Target                    Value
+=====================================  ========================  =====================
+Workload power at SS (est.)            at most 85 mW             69.96 mW
+Idle power, 250 to 400 ns (est.)       at most 38 mW             31.5 mW
+``clk`` period at SS, setup slack      666 ps, at least 0 ps     +18.8 ps
+Hold slack at FF                       at least +5 ps            +9.2 ps
+Clock insertion, skew at SS            380 ps, 60 ps             269.8 ps, 34.2 ps
+Clock-pin slew                         the sign-off's limit      met, 33.3 ps
+Start utilization                      63 % ± 1.5 %              64.1 %
+SLVT share                             at most 32 %              14.2 %
+IR drop, worst offset (est.)           2 % per rail              1.1119 %, 0.9011 %
+Models against full timing             5 ps or 2 %               0.74 ps, 1.91 ps
+Abstract                               equal to 1.2's            equal
+Cycles per pixel, 64/64 7×7            at most 512               512
+Pass-through latency                   at most 3 cycles          3
+=====================================  ========================  =====================
+
+The workload figure is near the plan's estimate of about 77 mW, lower
+because the sequential and clock groups fell with the tree (run 24). Of the
+own checks, the IR sweep failed in run 26 on the feed points of the
+configuration and check-insertion on the former comparison; both are fixed,
+and run 29 rebuilt the same layout from the fixed commit. The release bars
+are still to be run.
