@@ -1160,8 +1160,9 @@ Cycles per pixel, 64/64 7×7            at most 512               512
 Pass-through latency                   at most 3 cycles          3
 =====================================  ========================  =====================
 
-The workload figure is near the plan's estimate of about 77 mW, lower
-because the sequential and clock groups fell with the tree (run 24). Of the
+The workload figure lies under the plan's estimate of about 77 mW, because
+the macros' clock-pin energy came out at 11.4 mW against the estimated
+16.3 mW, and the logic at 31.4 mW against 33.6 mW. Of the
 own checks, the IR sweep failed in run 26 on the feed points of the
 configuration and check-insertion on the former comparison; both are fixed,
 and run 29 rebuilt the same layout from the fixed commit. The release bars
