@@ -269,6 +269,26 @@ the figure was not measured.
      - 0
      - 0 router
      - --
+   * - 26
+     - 5c0d9f8
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, 16 of 18 own
+       checks (IR feed points and the former insertion check failed)
+     - +18.8
+     - 0
+     - +9.2
+     - 0
+     - 0 router, 0 deck
+     - 14,273 cells, 11,470 macros
+   * - 27
+     - 5cfd007
+     - check-insertion on the model writer's rule, on the 1.3.1 views of run
+       23 and the 1.4 views of run 25
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records:
 
@@ -297,4 +317,5 @@ Records:
 * `Run 23: rebuild of release 1.3.1 with its hashes <23_hashes_1_3_1.rst>`_
 * `Run 24: first clock tree and routed power of release 1.4 <24_first_layout_1_4.rst>`_
 * `Run 25: macro gates on the strip clock and the ECO fix <25_strip_clock_macros.rst>`_
+* `Run 26: first clean-checkout sign-off of release 1.4 <26_first_signoff_1_4.rst>`_
 * `Run 27: clock tree arcs of the models and the writer's rule <27_insertion_rule.rst>`_
