@@ -52,6 +52,7 @@ check_setup -unconstrained_endpoints -verbose > $report_dir/${stage}_ci_unconstr
 set channel [open $report_dir/${stage}_ci_unconstrained.txt]
 set unconstrained 0
 set unread {}
+set bounded {}
 set listing 0
 foreach line [split [read $channel] "\n"] {
     if {[regexp {unconstrained endpoint} $line]} { set listing 1; continue }
@@ -65,10 +66,20 @@ foreach line [split [read $channel] "\n"] {
         lappend unread $name
         continue
     }
+
+    # A synchronizer input from an asynchronous port has no clocked check,
+    # but the constraints bound it with a maximum delay, which the timer
+    # then reports as a path.
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} {
+        lappend bounded $name
+        continue
+    }
     incr unconstrained
 }
 close $channel
 puts [format "route-ci: %-24s %6s %s" unread_inputs [llength $unread] $unread]
+puts [format "route-ci: %-24s %6s %s" bounded_by_max_delay [llength $bounded] $bounded]
 judge unconstrained_endpoints $unconstrained
 
 # ------------------------------------------------------------------------------
