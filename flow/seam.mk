@@ -108,3 +108,55 @@ drc-full:
 drc-full-judge:
 	$(PYTHON_EXE) scripts/drc_full.py $(DRC_DIR)/full.lyrdb --stock $(DRC_STOCK_LIST) --time $(DRC_DIR)/time.txt \
 	    --out $(DRC_DIR)/drc_full.txt
+
+# ------------------------------------------------------------------------------
+# Kit's deck over the die in bands
+# ------------------------------------------------------------------------------
+
+# Band cores in um, across the full die width unless a width is given. The
+# border must cover the deck's widest reach, the 30 um of ACTIVE.LUP.1, or a
+# core device whose tap lies outside the band is marked.
+DRC_BAND_HEIGHT ?= 20
+DRC_BAND_WIDTH  ?=
+DRC_BAND_BORDER ?= 31
+DRC_BAND_JOBS   ?= 1
+DRC_BAND_DIR    ?= $(DRC_DIR)/bands
+
+# GB for all running bands together; a band over it is stopped and fails
+DRC_BAND_MEMORY ?= 14
+
+# Minutes per band, empty for no limit
+DRC_BAND_TIMEOUT ?=
+
+# Band numbers to run, for a trial; the judge fails on every band not run
+DRC_BAND_ONLY ?=
+
+# Bands run flat, in one tile of the deck's own 1 mm, because deep mode stalls
+# in ACTIVE.LUP.1: its not_interacting on devices grown by 30 um grew to 14 GB
+# on one band in deep mode. Empty for deep mode. A single tile runs on one
+# thread whatever DRC_THREADS says, so DRC_BAND_JOBS sets the cores in use.
+DRC_BAND_TILE ?= 1000
+
+drc-bands: DRC_TILING = $(if $(DRC_BAND_TILE),-rd tile_size=$(DRC_BAND_TILE) -rd tile_border=$(DRC_BAND_BORDER))
+
+.PHONY: drc-bands
+drc-bands:
+	@for file in $(DRC_GDS) $(DRC_STOCK_LIST) $(DRC_DECK); do \
+	  test -f $$file || { echo "drc-bands: $$file missing"; echo "drc-bands: FAIL"; exit 1; }; \
+	done
+	@mkdir -p $(DRC_BAND_DIR)
+	@rm -f $(DRC_BAND_DIR)/band_* $(DRC_BAND_DIR)/bands.txt $(DRC_DIR)/drc_bands.txt
+	$(PYTHON_EXE) scripts/drc_bands.py cut $(DRC_GDS) --out $(DRC_BAND_DIR) --height $(DRC_BAND_HEIGHT) \
+	    $(if $(DRC_BAND_WIDTH),--width $(DRC_BAND_WIDTH)) --border $(DRC_BAND_BORDER)
+	@echo "drc-bands: deck $(if $(DRC_BAND_TILE),flat,in deep mode with $(DRC_THREADS) threads) per band, $(DRC_BAND_JOBS) bands at a time"
+	-$(PYTHON_EXE) scripts/drc_bands.py run $(DRC_BAND_DIR) --jobs $(DRC_BAND_JOBS) --memory $(DRC_BAND_MEMORY) \
+	    $(if $(DRC_BAND_TIMEOUT),--timeout $(DRC_BAND_TIMEOUT)) $(if $(DRC_BAND_ONLY),--only '$(DRC_BAND_ONLY)') \
+	    -- $(DRC_RUN)
+	@$(MAKE) --no-print-directory drc-bands-judge
+
+# Markers in the band cores by rule, against the stock rules. It follows a
+# failed band run too, and a band that did not finish or left no readable
+# report fails it.
+.PHONY: drc-bands-judge
+drc-bands-judge:
+	$(PYTHON_EXE) scripts/drc_bands.py judge $(DRC_BAND_DIR) --stock $(DRC_STOCK_LIST) --out $(DRC_DIR)/drc_bands.txt
