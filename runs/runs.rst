@@ -289,6 +289,16 @@ the figure was not measured.
      - --
      - --
      - --
+   * - 28
+     - fbed253
+     - kit's deck on the 1.3.1 GDS in bands of 20 µm with 31 µm borders, no
+       band finished
+     - --
+     - --
+     - --
+     - --
+     - not counted
+     - --
 
 Records:
 
@@ -319,3 +329,4 @@ Records:
 * `Run 25: macro gates on the strip clock and the ECO fix <25_strip_clock_macros.rst>`_
 * `Run 26: first clean-checkout sign-off of release 1.4 <26_first_signoff_1_4.rst>`_
 * `Run 27: clock tree arcs of the models and the writer's rule <27_insertion_rule.rst>`_
+* `Run 28: kit's DRC deck over the die in bands <28_drc_bands.rst>`_
