@@ -547,16 +547,16 @@ The sign-off's power of the first release 1.4 run is split by group in the
 table below, beside the power of an idle block and the figures of release
 1.3.1. All figures are at SS in mW.
 
-=================================  ===========  =============  ===========  =============
-Group                              1.4 (run 26) 1.4 idle (est.) 1.3.1        1.3.1 idle
-=================================  ===========  =============  ===========  =============
-Clock network                      6.95         1.38           8.18         7.27
-Sequential                         14.22        1.58           15.15        10.41
-Combinational                      10.21        1.40           10.25        1.41
-Macro, Liberty                     13.57        2.19           75.11        74.98
-Macro, stated                      25.00        25.00          25.00        25.00
-Total                              69.96        31.5           133.7        119.1
-=================================  ===========  =============  ===========  =============
+=================================  ============  ================  ===========  ===========
+Group                              1.4 (run 26)  1.4 idle (est.)   1.3.1        1.3.1 idle
+=================================  ============  ================  ===========  ===========
+Clock network                      6.95          1.38              8.18         7.27
+Sequential                         14.22         1.58              15.15        10.41
+Combinational                      10.21         1.40              10.25        1.41
+Macro, Liberty                     13.57         2.19              75.11        74.98
+Macro, stated                      25.00         25.00             25.00        25.00
+Total                              69.96         31.5              133.7        119.1
+=================================  ============  ================  ===========  ===========
 
 The idle figure comes from ``make power-idle``, which runs among the own
 checks and holds it to 38 mW (run 26: 31.545 mW; run 29 on the same layout

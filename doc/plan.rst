@@ -1123,8 +1123,8 @@ starts always fall in open cycles, and the staged scales share the prefetch's
 clock. ``scan_en`` opens the branch in mode shift. The enable and the
 synchronizer are scan flops on the chains.
 
-Clock tree
-----------
+Tree through the gates
+----------------------
 
 The idle gate sits at the root of ``strip_clk``, and 1.3.1's per-stage gates
 stay below it. The tree builder balances the gated branch with the free one.

@@ -22,15 +22,15 @@ took ``clk`` in this RTL, but the tree script let a gate hang below the idle
 gate, which 14 of them did. The flow's figures at the stages (SS unless
 named) are listed below.
 
-==============================  ===========  ===========  ===========
-Figure                          Tree         Global route  ECO (final)
-==============================  ===========  ===========  ===========
-Setup slack                     +2.6 ps      +7.1 ps      +6.1 ps
-Hold slack at FF                +8.6 ps      +2.0 ps      +9.9 ps
-Insertion, min to max           252.8-290.6  251.1-287.9  231.2-268.3
-Skew over registers and macros  37.7 ps      36.8 ps      37.1 ps
-Overflow                        --           0            --
-==============================  ===========  ===========  ===========
+==============================  ===========  =============  ===========
+Figure                          Tree         Global route   ECO (final)
+==============================  ===========  =============  ===========
+Setup slack                     +2.6 ps      +7.1 ps        +6.1 ps
+Hold slack at FF                +8.6 ps      +2.0 ps        +9.9 ps
+Insertion, min to max           252.8-290.6  251.1-287.9    231.2-268.3
+Skew over registers and macros  37.7 ps      36.8 ps        37.1 ps
+Overflow                        --           0              --
+==============================  ===========  =============  ===========
 
 The macro pins are the latest sinks (255.6 to 268.3 ps at SS against a
 register mean of 246.4 ps), because the gate is slower than the buffer it

@@ -2,9 +2,9 @@
 .. 26_first_signoff_1_4.rst    First clean-checkout sign-off of release 1.4
 .. ------------------------------------------------------------------------------
 
-==================================================
+====================================================
 Run 26: first clean-checkout sign-off of release 1.4
-==================================================
+====================================================
 
 Run 26 ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` as one
 command from a clean clone of commit 5c0d9f8, with the locked limits beside

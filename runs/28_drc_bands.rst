@@ -2,9 +2,9 @@
 .. 28_drc_bands.rst    Kit's DRC deck over the die in bands
 .. ------------------------------------------------------------------------------
 
-=========================================
+============================================
 Run 28: kit's DRC deck over the die in bands
-=========================================
+============================================
 
 Run 21 could not finish the kit's deck over the whole die of release 1.3.1
 (killed for memory at 24.8 GB in rule ACTIVE.W.2). Run 28 cut the same GDS

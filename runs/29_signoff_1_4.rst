@@ -44,10 +44,15 @@ The figures of every own check equal run 26's on the same layout.
 3. Sign-off
 ===========
 
-@SIGNOFF@
+The sign-off command started after the own checks and had passed lock,
+design, placement, structure, grid, crossings, equiv, lvs, bench, coverage,
+electrical, parasitics, slack, corners, routing and macros when this
+session closed. Its other checks (timing constraints, power, IR, gatesim,
+DRC, mutants, rtl, goals, record) had no verdict, so run 29 gives no
+sign-off verdict, and run 26 stays the SIGNOFF PASS of this layout.
 
 4. Not run
 ==========
 
-The release bars (``signoff run --release``) were not run on this layout in
-this session.
+The sign-off command did not finish, and the release bars (``signoff run
+--release``) were not run on this layout.

@@ -299,6 +299,16 @@ the figure was not measured.
      - --
      - not counted
      - --
+   * - 29
+     - e776406
+     - ``make signoff`` from a clean checkout, same layout as run 26, 18 of
+       18 own checks; sign-off command stopped unfinished
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - 14,273 cells, 11,470 macros
 
 Records:
 
@@ -330,3 +340,4 @@ Records:
 * `Run 26: first clean-checkout sign-off of release 1.4 <26_first_signoff_1_4.rst>`_
 * `Run 27: clock tree arcs of the models and the writer's rule <27_insertion_rule.rst>`_
 * `Run 28: kit's DRC deck over the die in bands <28_drc_bands.rst>`_
+* `Run 29: clean-checkout sign-off of release 1.4, fixed commit <29_signoff_1_4.rst>`_
