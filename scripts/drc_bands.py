@@ -15,7 +15,7 @@ import klayout.rdb as rdb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_seam import die_box  # noqa: E402
-from drc_full import read_stock_list  # noqa: E402
+from drc_full import read_stock_list, rule_name  # noqa: E402
 
 BAND_LIST = "bands.txt"
 
@@ -139,14 +139,14 @@ def start_band(folder, index, command):
     return {"index": index, "process": process, "paths": paths, "start": time.monotonic(), "peak": 0, "stop": None}
 
 
-def finish_band(run, status, rusage):
-    elapsed = time.monotonic() - run["start"]
-    peak = max(run["peak"], rusage.ru_maxrss)
-    paths = run["paths"]
-    if run["stop"]:
-        result = run["stop"]
+def finish_band(band, status, rusage):
+    elapsed = time.monotonic() - band["start"]
+    peak = max(band["peak"], rusage.ru_maxrss)
+    paths = band["paths"]
+    if band["stop"]:
+        result = band["stop"]
     elif not os.WIFEXITED(status) or os.WEXITSTATUS(status) != 0:
-        result = "crashed" if not os.WIFEXITED(status) else f"exit-{os.WEXITSTATUS(status)}"
+        result = f"signal-{os.WTERMSIG(status)}" if os.WIFSIGNALED(status) else f"exit-{os.WEXITSTATUS(status)}"
     elif not os.path.isfile(paths["lyrdb"]):
         result = "no-report"
     else:
@@ -154,7 +154,7 @@ def finish_band(run, status, rusage):
             result = "error" if any(line.startswith("ERROR") for line in handle) else "done"
     with open(paths["usage"], "w") as handle:
         handle.write(f"{result} {elapsed:.1f} {peak}\n")
-    print(f"drc-bands: {band_name(run['index'])} {result} in {elapsed:.0f} s, peak {peak / 1024 ** 2:.2f} GB")
+    print(f"drc-bands: {band_name(band['index'])} {result} in {elapsed:.0f} s, peak {peak / 1024 ** 2:.2f} GB")
     return result
 
 
@@ -212,7 +212,7 @@ def marker_boxes(path, dbu):
     database.load(path)
     boxes = []
     for item in database.each_item():
-        rule = database.category_by_id(item.category_id()).name()
+        rule = rule_name(database, item)
         box = db.DBox()
         for value in item.each_value():
             if value.is_polygon():
@@ -223,6 +223,8 @@ def marker_boxes(path, dbu):
                 box += value.edge().bbox()
             elif value.is_box():
                 box += value.box()
+        if not rule:
+            raise ValueError(f"{path}: marker without a rule name")
         if box.empty():
             raise ValueError(f"{path}: marker of rule {rule} without geometry")
         boxes.append((rule, box.to_itype(dbu)))

@@ -9,12 +9,19 @@ from collections import Counter
 import klayout.rdb as rdb
 
 
+# The deck writes M1.S.2 under a blank name, so a blank name takes the rule
+# from the head of the description, as the sign-off's list names it.
+def rule_name(database, item):
+    category = database.category_by_id(item.category_id())
+    return category.name().strip() or category.description.split(" : ")[0].strip()
+
+
 def read_counts(path):
     database = rdb.ReportDatabase("")
     database.load(path)
     counts = Counter()
     for item in database.each_item():
-        counts[database.category_by_id(item.category_id()).name()] += 1
+        counts[rule_name(database, item)] += 1
     return counts
 
 
