@@ -32,19 +32,12 @@ function:
 equiv-route:
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-CI_STEPS := function bench-internal bench-idle mutant-proofs route-ci check-floorplan early equiv-route scan-sim xcheck
+# Lanes of steps that run side by side, each lane one step at a time. The
+# first two lanes read only the RTL and start at once; the placed database
+# is then built alone, and the last two lanes start from it.
+CI_LANES := "function bench-idle" "bench-internal mutant-proofs" \
+            "route-ci equiv-route scan-sim xcheck" "check-floorplan early"
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "=== $$step failed"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@bash scripts/ci_lanes.sh $(BUILD)/ci $(RBE_DIR)/7_place.odb 2 $(CI_LANES)
