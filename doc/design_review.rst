@@ -584,7 +584,7 @@ covers each.
      - The kit's deck runs once over the whole release GDS, its markers
        counted by rule and set beside the sign-off's stock rules.
      - ``make drc-full`` (run 21), not finished: killed for memory in the
-       28th rule of the deck; ``make drc-bands`` (run 28), no band
+       latch-up rule ACTIVE.LUP.1; ``make drc-bands`` (run 28), no band
        finished; listed as open
    * - H4
      - Shift models written from constraints with input drivers would carry

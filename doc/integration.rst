@@ -738,10 +738,12 @@ except for the chain pins and their M5 wires, as `Abutment`_ gives.
 The kit's DRC deck is run once over the whole release GDS by ``make
 drc-full`` (run 21). Its markers are counted by rule and set against the
 rules that the sign-off's DRC report lists as broken by the stock blocks
-too. In run 21 it did not finish: it stayed in its 28th rule (ACTIVE.W.2)
-for over 100 minutes on one thread and was killed for memory at 24.8 GB, so
-no rule was counted. The die is covered by the sign-off's deck on 77 of its
-384 windows and by the seam check's band only. Chip-level DRC with the
+too. In run 21 it did not finish: it stayed in its 45th rule, the
+latch-up rule ACTIVE.LUP.1, for over 100 minutes on one thread and was
+killed for memory at 24.8 GB, so no rule was counted. In run 28 one band of
+20 µm at the south edge finished and gave markers only in stock rules. The
+rest of the die is covered by the sign-off's deck on 77 of its 384 windows
+and by the seam check's band only. Chip-level DRC with the
 macro placed has not been run.
 
 Column timing

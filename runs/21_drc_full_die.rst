@@ -17,9 +17,13 @@ in ``signoff/pending``.
 ===========
 
 The deck ran in its own deep mode with 4 threads, beside the own checks and
-the sign-off of run 20 and a CI run. It passed its first 27 rules in
-33 minutes and then stayed in ACTIVE.W.2 (line 186 of the deck), whose
-operations run flat on one thread over every active shape of the die. After
+the sign-off of run 20 and a CI run. It passed its first 44 rules in
+33 minutes and then stayed in the latch-up rule ACTIVE.LUP.1, the 45th of
+272, which grows every device's active by 30 µm and looks for taps in the
+result. KLayout numbers the lines of the deck's macro text, which begins on
+line 18 of the kit's file, so its line 186 is line 203 of the file. This
+record first named the rule ACTIVE.W.2, line 186 of the file; run 28 found
+the offset. After
 8,416 s, with 24.8 GB in use, it was killed by the system for memory when
 the release run (run 22) started beside it::
 

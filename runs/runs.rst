@@ -223,7 +223,7 @@ the figure was not measured.
      - 14,281 cells, 11,470 macros
    * - 21
      - f7d1d83
-     - kit's deck over the whole die, killed for memory in its 28th rule
+     - kit's deck over the whole die, killed for memory in ACTIVE.LUP.1
      - --
      - --
      - --
