@@ -134,9 +134,10 @@ stage_script = $(word 2,$(subst :, ,$(1)))
 define layout_stage
 $(RBE_DIR)/$(call stage_name,$(1)).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/setup.tcl flow/$(call stage_script,$(1)).tcl $(2) $(3); \
-	   echo '$$(call shell_quote,$$(COMMON_SETTINGS) $$($(call stage_script,$(1))_SETTINGS))'; } | sha256sum > $$@.new
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	 { sha256sum flow/setup.tcl flow/$(call stage_script,$(1)).tcl $(2) $(3); \
+	   echo '$$(call shell_quote,$$(COMMON_SETTINGS) $$($(call stage_script,$(1))_SETTINGS))'; } | sha256sum > $$$$new; \
+	 cmp -s $$$$new $$@ && rm -f $$$$new || mv -f $$$$new $$@
 
 $(RBE_DIR)/$(call stage_name,$(1)).odb: $(RBE_DIR)/$(call stage_name,$(1)).sha
 	@mkdir -p $(LOG_DIR)
