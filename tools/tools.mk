@@ -31,8 +31,9 @@ synth: $(SYNTH_DIR)/rbe.v
 # Redone when the content of a script, constraint or source changes
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTH_TOOL) --version; sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+	@new=$$(mktemp $@.XXXXXX); \
+	 { $(SYNTH_TOOL) --version; sha256sum $(SYNTH_INPUTS); } | sha256sum > $$new; \
+	 cmp -s $$new $@ && rm -f $$new || mv -f $$new $@
 
 $(SYNTH_DIR)/rbe.v: $(SYNTH_DIR)/inputs.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIKE=$(SYNTH_LIKE) \
