@@ -83,7 +83,13 @@ DRC_DIR ?= $(RBE_DIR)/drc_full
 DRC_TILE        ?=
 DRC_TILE_BORDER ?= 31
 
-drc-full: DRC_TILING = $(if $(DRC_TILE),-rd tile_size=$(DRC_TILE) -rd tile_border=$(DRC_TILE_BORDER))
+# The latch-up rule ACTIVE.LUP.1 as the deck has it (deck), or left out of
+# the deck's run and replaced by the stricter tap distance of drc-latchup
+# (own), since the deck's form of it outgrows the machine's memory
+DRC_LATCHUP ?= deck
+
+drc-full: DRC_TILING = $(if $(DRC_TILE),-rd tile_size=$(DRC_TILE) -rd tile_border=$(DRC_TILE_BORDER)) \
+                       $(if $(filter own,$(DRC_LATCHUP)),-rd skip_latchup=1)
 
 # Rules that stock blocks break too: the sign-off's DRC check lists only
 # their markers, rule by rule
@@ -102,6 +108,10 @@ drc-full:
 	  || { tail -20 $(DRC_DIR)/full.log; echo "drc-full: FAIL"; exit 1; }
 	@if grep -q "^ERROR" $(DRC_DIR)/full.log; then grep -m 3 "^ERROR" $(DRC_DIR)/full.log; echo "drc-full: FAIL"; exit 1; fi
 	@$(MAKE) --no-print-directory drc-full-judge
+	@if [ "$(DRC_LATCHUP)" = own ]; then \
+	  echo "drc-full: ACTIVE.LUP.1 was left out of the deck's run; drc-latchup checks it"; \
+	  $(MAKE) --no-print-directory drc-latchup; \
+	fi
 
 # Markers of a finished deck run by rule, against the stock rules
 .PHONY: drc-full-judge
@@ -160,3 +170,13 @@ drc-bands:
 .PHONY: drc-bands-judge
 drc-bands-judge:
 	$(PYTHON_EXE) scripts/drc_bands.py judge $(DRC_BAND_DIR) --stock $(DRC_STOCK_LIST) --out $(DRC_DIR)/drc_bands.txt
+
+# ------------------------------------------------------------------------------
+# Tap distance of every device, a stricter form of ACTIVE.LUP.1
+# ------------------------------------------------------------------------------
+
+.PHONY: drc-latchup
+drc-latchup:
+	@test -f $(DRC_GDS) || { echo "drc-latchup: $(DRC_GDS) missing"; echo "drc-latchup: FAIL"; exit 1; }
+	@mkdir -p $(DRC_DIR)
+	$(PYTHON_EXE) scripts/drc_latchup.py $(DRC_GDS) --deck $(DRC_DECK) --out $(DRC_DIR)/drc_latchup.txt

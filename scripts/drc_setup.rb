@@ -32,4 +32,25 @@ module DRC
       $tile_size ? tile_borders_as_set(($tile_border || 31).to_f) : tile_borders_as_set(*border)
     end
   end
+
+  # With skip_latchup set, the latch-up rule ACTIVE.LUP.1 is left out: its
+  # growth of the devices by 30 um gives an empty layer and the rule writes
+  # no category. make drc-latchup checks the tap distance in its place. No
+  # other sizing of the deck reaches 30 um.
+  class DRCLayer
+    alias_method :sized_as_set, :sized
+    alias_method :output_as_set, :output
+
+    def sized(*args)
+      if $skip_latchup && args.size == 1 && args[0].is_a?(Numeric) && args[0] >= 30.0
+        return DRCLayer::new(@engine, RBA::Region::new)
+      end
+      sized_as_set(*args)
+    end
+
+    def output(*args)
+      return nil if $skip_latchup && args[0] == "ACTIVE.LUP.1"
+      output_as_set(*args)
+    end
+  end
 end
