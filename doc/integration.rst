@@ -22,10 +22,10 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. These notes describe release 1.4 of the 1.5 GHz grade, whose release
-bars have not been run yet. Run 26 built it from a clean checkout and gave
-SIGNOFF PASS, and run 29 rebuilt the same layout from the commit that fixed
-two of its own checks. Its ``clk`` period is 666 ps. `Release 1.4`_ gives
+record. These notes describe release 1.4 of the 1.5 GHz grade. Run 30 built
+it with one ``make signoff`` from a clean checkout and gave SIGNOFF PASS
+with every own check passing, and run 31 passed the release bars on that
+layout. Runs 26 and 29 built the same layout before. Its ``clk`` period is 666 ps. `Release 1.4`_ gives
 what changes for the chip against release 1.3.1, `Release 1.3.1`_ what
 changed against release 1.3, and `Release 1.3`_ what changed against
 release 1.2. The outline, pins, pin order view and abstract are those that
@@ -894,11 +894,10 @@ register map, outline, pins, pin order, M9 straps and abstract LEF of
 release 1.3.1. Every SRAM macro clock pin is driven by a clock gate of its
 own, enabled in the cycles in which its port is accessed, and an idle gate
 stops the clock of the strip units between strips and loads. Release 1.4 is
-a new layout. Run 26 (``make signoff`` from a clean checkout) gave SIGNOFF
-PASS on it with two own checks failing, both fixed since, and run 29
-rebuilt the same layout from the fixed commit. The one-command sign-off with
-every own check passing and the release bars have not been run yet, so
-release 1.3.1 stays the current release until they pass.
+a new layout. Run 30 (``make signoff`` from a clean checkout) gave SIGNOFF
+PASS on it with all 18 own checks passing, and run 31 passed the release
+bars (release true). Runs 26 and 29 built the same layout; the figures
+below that name run 26 are equal in run 30.
 
 What changes for the chip
 -------------------------

@@ -1140,7 +1140,10 @@ Results
 -------
 
 Run 26 built release 1.4 from a clean checkout and the sign-off gave SIGNOFF
-PASS on it. Its figures are listed below beside the targets of the release.
+PASS on it. Run 30 rebuilt the same layout with one ``make signoff`` from a
+clean checkout of the fixed commit, with SIGNOFF PASS and all 18 own checks
+passing, and run 31 passed the release bars. The figures are listed below
+beside the targets of the release; run 30's equal them.
 
 =====================================  ========================  =====================
 Figure (run 26)                        Target                    Value
@@ -1164,6 +1167,5 @@ The workload figure lies under the plan's estimate of about 77 mW, because
 the macros' clock-pin energy came out at 11.4 mW against the estimated
 16.3 mW, and the logic at 31.4 mW against 33.6 mW. Of the
 own checks, the IR sweep failed in run 26 on the feed points of the
-configuration and check-insertion on the former comparison; both are fixed,
-and run 29 rebuilt the same layout from the fixed commit. The release bars
-are still to be run.
+configuration and check-insertion on the former comparison; both were fixed
+before runs 29 and 30, in which every own check passed.

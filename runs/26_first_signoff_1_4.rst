@@ -32,8 +32,10 @@ One of its survivors is new in release 1.4::
 It closes the idle gate one cycle early, which the sign-off's bench cannot
 see at the ports. The gate check now holds the gate open in exactly the 9
 cycles after each cycle of its open condition, which kills it (run 29's
-record). The other survivor is the ``group_written`` mutant of release
-1.3.1, proved equivalent by ``make mutant-proofs``. The DRC check ran on 77
+record). The other two survivors are those of release 1.3.1, the
+``group_written`` mutant (survivor 15) and the line-buffer ``request_bank``
+mutant (survivor 31), both proved equivalent by ``make mutant-proofs``. This
+record first named only the first of the two. The DRC check ran on 77
 of 384 windows and found 51,719 markers in the 17 rules that stock blocks
 break too, none in another.
 

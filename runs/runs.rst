@@ -309,6 +309,34 @@ the figure was not measured.
      - 0
      - 0 router
      - 14,273 cells, 11,470 macros
+   * - 30
+     - e5a6d87
+     - ``make signoff`` from a clean checkout, same layout as run 26, 18 of
+       18 own checks, SIGNOFF PASS
+     - +18.8
+     - 0
+     - +9.2
+     - 0
+     - 0 router
+     - 14,273 cells, 11,470 macros
+   * - 31
+     - 0bf35fb
+     - release bars on run 30's layout, SIGNOFF PASS, release true
+     - +18.8
+     - 0
+     - +9.2
+     - 0
+     - 0 router
+     - 14,273 cells, 11,470 macros
+   * - 32
+     - dd45d30
+     - kit's deck over the whole 1.4 GDS; latch-up rule by tap distance
+     - --
+     - --
+     - --
+     - --
+     - LUP 0; rest not counted
+     - --
 
 Records:
 
@@ -341,3 +369,6 @@ Records:
 * `Run 27: clock tree arcs of the models and the writer's rule <27_insertion_rule.rst>`_
 * `Run 28: kit's DRC deck over the die in bands <28_drc_bands.rst>`_
 * `Run 29: clean-checkout sign-off of release 1.4, fixed commit <29_signoff_1_4.rst>`_
+* `Run 30: one-command sign-off of release 1.4, every own check <30_signoff_1_4.rst>`_
+* `Run 31: release bars on the release 1.4 layout <31_release_bars_1_4.rst>`_
+* `Run 32: kit's DRC deck over the whole die of 1.4 <32_drc_full_1_4.rst>`_
