@@ -583,9 +583,11 @@ covers each.
      - high
      - The kit's deck runs once over the whole release GDS, its markers
        counted by rule and set beside the sign-off's stock rules.
-     - ``make drc-full`` (run 21), not finished: killed for memory in the
-       latch-up rule ACTIVE.LUP.1; ``make drc-bands`` (run 28), no band
-       finished; listed as open
+     - ``make drc-full`` (runs 21 and 32), not finished: killed for memory
+       in the latch-up rule ACTIVE.LUP.1 on both GDS; ``make drc-bands``
+       (run 28), one band of eight finished; ``make drc-latchup`` (run 32),
+       the latch-up rule in a stricter form, passed on the 1.4 GDS; listed
+       as open
    * - H4
      - Shift models written from constraints with input drivers would carry
        the driver delay in their arcs, and a comparison that adds the

@@ -69,9 +69,17 @@ ACTIVE.LUP.1 category, and drc-latchup runs after the judge. A test deck
 on the test layout showed the rule gone with the option and present
 without it.
 
-RESULT_OWN
+A first run with 4 threads, started at 09:36, reached line 146 of the
+deck's text (FIN.W.1a, on 7.5 million fin edges) in 787 s and was stopped
+by the watcher at 09:46, when run 31 left 1.4 GB free. A second run with 8
+threads started at 10:35, after run 31, and had reached line 146 at 10:44.
 
 4. What stands
 ==============
 
-STANDS_OWN
+The deck as the kit has it has still not finished over the whole die, now
+on both releases' GDS. Its latch-up rule, the one that stalls, has no
+marker on the 1.4 GDS by the stricter tap-distance form. The rest of the
+deck has seen the die only in the sign-off's 77 windows, the seam check's
+band and run 28's band_00 of the 1.3.1 GDS, so the chip's request stays
+open in ``signoff/pending``.
