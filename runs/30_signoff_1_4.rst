@@ -68,7 +68,34 @@ passed with three survivors, the same three as run 26:
 The sign-off's DRC check ran on 77 of the die's 384 windows and found
 51,719 markers in the 17 rules that stock blocks break too, none in another.
 
-4. Not run here
+4. Against release 1.3.1
+========================
+
+The figures of run 30 against run 20. The power groups were split by
+``scripts/power_groups.py`` from run 26's power report; run 30's total is
+the same 69.956 mW on the same layout and workload run, and its groups were
+not split again.
+
+======================================  ================  ================
+Figure                                  Run 20 (1.3.1)    Run 30 (1.4)
+======================================  ================  ================
+Power at SS, workload (est.)            133.7 mW          69.96 mW
+Clock network (run 26's split)          8.18 mW           6.95 mW
+Sequential (run 26's split)             15.15 mW          14.22 mW
+Combinational (run 26's split)          10.25 mW          10.21 mW
+Macro (run 26's split)                  100.11 mW         38.57 mW
+Idle power, power-idle (est.)           119.1 mW          31.545 mW
+Setup slack at SS                       +14.4 ps          +18.8 ps
+Hold slack at FF                        +9.4 ps           +9.2 ps
+Insertion delay, check-clock            252.5 ps          269.8 ps
+Skew, check-clock                       24.3 ps           34.2 ps
+IR drop, VDD and VSS (est.)             1.7495, 1.3410 %  1.1119, 0.9011 %
+SLVT share                              17.1 %            14.2 %
+Synthesized cells                       75,593            74,954
+Cell area                               14,280.9 µm²      14,272.5 µm²
+======================================  ================  ================
+
+5. Not run here
 ===============
 
 The release bars were run on this layout in run 31. The kit's deck over the
