@@ -74,25 +74,25 @@ The table below gives every band run, each with the deck as the kit has it.
 Deep mode is the deck's own, and flat runs the band in one tile of the
 deck's 1 mm (``DRC_BAND_TILE=1000``), which keeps it on one thread.
 
-=====  =========  ======  ===============  ===========================  ========  =======
-Run    Band       Region  Mode, threads    Result                       Time (s)  Peak GB
-=====  =========  ======  ===============  ===========================  ========  =======
-a      03, 60-80  82 µm   deep, 2          stopped at the 20 min limit     1,202     4.28
-                                           in GATE.S.1
-b      03, 60-80  82 µm   deep, 1          stopped for memory in           6,782    14.01
-                                           ACTIVE.LUP.1 (entered at
-                                           2,189 s)
-b      04, 80-100 82 µm   deep, 1          stopped when the two bands      3,543     7.26
-                                           passed 14 GB together, in
-                                           ACTIVE.LUP.1 (entered at
-                                           2,144 s)
-c      00, 0-20   51 µm   deep, 2          stopped by hand after 2 min         --       --
-                                           to run it flat
-d      00, 0-20   51 µm   flat, 1          done                           11,159     2.73
-e      01, 20-40  71 µm   flat, 1          stopped by hand in              7,901     4.34
-                                           GCUT.GATE.EX.1, past
-                                           ACTIVE.LUP.1
-=====  =========  ======  ===============  ===========================  ========  =======
+=====  ==========  ======  ===============  ===========================  ========  =======
+Run    Band        Region  Mode, threads    Result                       Time (s)  Peak GB
+=====  ==========  ======  ===============  ===========================  ========  =======
+a      03, 60-80   82 µm   deep, 2          stopped at the 20 min limit     1,202     4.28
+                                            in GATE.S.1
+b      03, 60-80   82 µm   deep, 1          stopped for memory in           6,782    14.01
+                                            ACTIVE.LUP.1 (entered at
+                                            2,189 s)
+b      04, 80-100  82 µm   deep, 1          stopped when the two bands      3,543     7.26
+                                            passed 14 GB together, in
+                                            ACTIVE.LUP.1 (entered at
+                                            2,144 s)
+c      00, 0-20    51 µm   deep, 2          stopped by hand after 2 min         --       --
+                                            to run it flat
+d      00, 0-20    51 µm   flat, 1          done                           11,159     2.73
+e      01, 20-40   71 µm   flat, 1          stopped by hand in              7,901     4.34
+                                            GCUT.GATE.EX.1, past
+                                            ACTIVE.LUP.1
+=====  ==========  ======  ===============  ===========================  ========  =======
 
 Runs b ran the two bands side by side, and run e ran beside run d for its
 first 56 minutes. The machine was shared with layout and sign-off runs

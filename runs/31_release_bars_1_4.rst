@@ -2,9 +2,9 @@
 .. 31_release_bars_1_4.rst    Release bars on the release 1.4 layout
 .. ------------------------------------------------------------------------------
 
-=============================================
+==============================================
 Run 31: release bars on the release 1.4 layout
-=============================================
+==============================================
 
 Run 31 ran the sign-off command alone, ``signoff run signoff/rbe.toml
 --release -j 8 -D layout=build/rbe``, on the layout that run 30 built in its
