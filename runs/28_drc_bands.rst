@@ -86,7 +86,7 @@ b      04, 80-100  82 µm   deep, 1          stopped when the two bands      3,5
                                             passed 14 GB together, in
                                             ACTIVE.LUP.1 (entered at
                                             2,144 s)
-c      00, 0-20    51 µm   deep, 2          stopped by hand after 2 min         --       --
+c      00, 0-20    51 µm   deep, 2          stopped by hand after 2 min        --       --
                                             to run it flat
 d      00, 0-20    51 µm   flat, 1          done                           11,159     2.73
 e      01, 20-40   71 µm   flat, 1          stopped by hand in              7,901     4.34
