@@ -72,7 +72,10 @@ without it.
 A first run with 4 threads, started at 09:36, reached line 146 of the
 deck's text (FIN.W.1a, on 7.5 million fin edges) in 787 s and was stopped
 by the watcher at 09:46, when run 31 left 1.4 GB free. A second run with 8
-threads started at 10:35, after run 31, and had reached line 146 at 10:44.
+threads started at 10:35, after run 31. At 11:18 its log's last operation
+was on line 186 of the deck's text, the first ACTIVE.LUP.1 line, whose
+growth the option empties, and the run ended there when its machine was
+shut down. Neither run wrote a marker database.
 
 4. What stands
 ==============
