@@ -78,15 +78,17 @@ check-seam:
 DRC_GDS ?= $(RBE_DIR)/final.gds
 DRC_DIR ?= $(RBE_DIR)/drc_full
 
-# Tiles in um for the whole die, empty for the deck's deep mode. The border
-# covers the 30 um reach of ACTIVE.LUP.1.
-DRC_TILE        ?=
-DRC_TILE_BORDER ?= 31
-
 # The latch-up rule ACTIVE.LUP.1 as the deck has it (deck), or left out of
 # the deck's run and replaced by the stricter tap distance of drc-latchup
 # (own), since the deck's form of it outgrows the machine's memory
 DRC_LATCHUP ?= deck
+
+# Tiles in um for the whole die, empty for the deck's deep mode. The tiles run
+# flat and side by side, one to a thread. The border covers the 30 um reach of
+# ACTIVE.LUP.1; without that rule the widest reach of the deck is the 2 um of
+# the two 1 um shrinks in M8.W.5 and M9.W.5, and 5 um covers it.
+DRC_TILE        ?=
+DRC_TILE_BORDER ?= $(if $(filter own,$(DRC_LATCHUP)),5,31)
 
 drc-full: DRC_TILING = $(if $(DRC_TILE),-rd tile_size=$(DRC_TILE) -rd tile_border=$(DRC_TILE_BORDER)) \
                        $(if $(filter own,$(DRC_LATCHUP)),-rd skip_latchup=1)
@@ -97,9 +99,7 @@ DRC_STOCK_LIST ?= $(BUILD)/signoff/rbe/drc/violations.txt
 
 .PHONY: drc-full
 drc-full:
-	@for file in $(DRC_GDS) $(DRC_STOCK_LIST); do \
-	  test -f $$file || { echo "drc-full: $$file missing"; echo "drc-full: FAIL"; exit 1; }; \
-	done
+	@test -f $(DRC_GDS) || { echo "drc-full: $(DRC_GDS) missing"; echo "drc-full: FAIL"; exit 1; }
 	@mkdir -p $(DRC_DIR)
 	@rm -f $(DRC_DIR)/full.lyrdb $(DRC_DIR)/time.txt
 	@echo "drc-full: deck on $(DRC_GDS) with $(DRC_THREADS) threads, $(if $(DRC_TILE),tiles of $(DRC_TILE) um,deep mode)"
@@ -113,9 +113,12 @@ drc-full:
 	  $(MAKE) --no-print-directory drc-latchup; \
 	fi
 
-# Markers of a finished deck run by rule, against the stock rules
+# Markers of a finished deck run by rule, against the stock rules. The deck
+# does not read the stock list, so the judge alone asks for it and can be run
+# again once the sign-off has written it.
 .PHONY: drc-full-judge
 drc-full-judge:
+	@test -f $(DRC_STOCK_LIST) || { echo "drc-full: $(DRC_STOCK_LIST) missing"; echo "drc-full: FAIL"; exit 1; }
 	$(PYTHON_EXE) scripts/drc_full.py $(DRC_DIR)/full.lyrdb --stock $(DRC_STOCK_LIST) --time $(DRC_DIR)/time.txt \
 	    --out $(DRC_DIR)/drc_full.txt
 
