@@ -31,6 +31,29 @@ module DRC
     def tile_borders(*border)
       $tile_size ? tile_borders_as_set(($tile_border || 31).to_f) : tile_borders_as_set(*border)
     end
+
+    # In tiled mode an operation reads its own reach around each tile on top
+    # of the border. For the deck's reaches of 1 mm (GATE.AUX.2, ACTIVE.AUX.3)
+    # every tile would read the whole die, and the run stalled there for more
+    # than 20 minutes; such an operation runs flat over the die once, as
+    # without tiles, and the tiles are set again after it.
+    def untiled
+      return yield unless $tile_size
+      flat
+      begin
+        yield
+      ensure
+        tiles_as_set($tile_size.to_f)
+        tile_borders_as_set(($tile_border || 31).to_f)
+      end
+    end
+  end
+
+  # Reaches from 100 um up run without tiles
+  UNTILED_REACH = 100.0
+
+  def self.wide_reach?(args)
+    args.any? { |arg| arg.is_a?(Numeric) && arg >= UNTILED_REACH }
   end
 
   # With skip_latchup set, the latch-up rule ACTIVE.LUP.1 is left out: its
@@ -41,11 +64,17 @@ module DRC
     alias_method :sized_as_set, :sized
     alias_method :output_as_set, :output
 
+    alias_method :notch_as_set, :notch
+
     def sized(*args)
       if $skip_latchup && args.size == 1 && args[0].is_a?(Numeric) && args[0] >= 30.0
         return DRCLayer::new(@engine, RBA::Region::new)
       end
-      sized_as_set(*args)
+      DRC.wide_reach?(args) ? @engine.untiled { sized_as_set(*args) } : sized_as_set(*args)
+    end
+
+    def notch(*args)
+      DRC.wide_reach?(args) ? @engine.untiled { notch_as_set(*args) } : notch_as_set(*args)
     end
 
     def output(*args)
