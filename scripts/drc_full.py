@@ -10,10 +10,18 @@ import klayout.rdb as rdb
 
 
 # The deck writes M1.S.2 under a blank name, so a blank name takes the rule
-# from the head of the description, as the sign-off's list names it.
+# from the head of the description, as the sign-off's list names it. Where the
+# deck's text lacks the comma between name and description (LIG.LISD.S.7,
+# V1.AUX.1 and others), the name is the rule twice and the description run
+# together, and the rule is the first half of its head.
 def rule_name(database, item):
     category = database.category_by_id(item.category_id())
-    return category.name().strip() or category.description.split(" : ")[0].strip()
+    name = category.name().strip() or category.description.split(" : ")[0].strip()
+    if " : " in name:
+        head = name.split(" : ")[0].strip()
+        half = len(head) // 2
+        name = head[:half] if len(head) % 2 == 0 and head[:half] == head[half:] else head
+    return name
 
 
 def read_counts(path):
