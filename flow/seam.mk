@@ -88,7 +88,8 @@ DRC_LATCHUP ?= deck
 # ACTIVE.LUP.1; without that rule the widest reach of the deck is the 2 um of
 # the two 1 um shrinks in M8.W.5 and M9.W.5, and 5 um covers it.
 DRC_TILE        ?=
-DRC_TILE_BORDER ?= $(if $(filter own,$(DRC_LATCHUP)),5,31)
+DRC_OWN_BORDER  ?= 5
+DRC_TILE_BORDER ?= $(if $(filter own,$(DRC_LATCHUP)),$(DRC_OWN_BORDER),31)
 
 drc-full: DRC_TILING = $(if $(DRC_TILE),-rd tile_size=$(DRC_TILE) -rd tile_border=$(DRC_TILE_BORDER)) \
                        $(if $(filter own,$(DRC_LATCHUP)),-rd skip_latchup=1)
@@ -150,7 +151,13 @@ DRC_BAND_ONLY ?=
 # thread whatever DRC_THREADS says, so DRC_BAND_JOBS sets the cores in use.
 DRC_BAND_TILE ?= 1000
 
-drc-bands: DRC_TILING = $(if $(DRC_BAND_TILE),-rd tile_size=$(DRC_BAND_TILE) -rd tile_border=$(DRC_BAND_BORDER))
+drc-bands: DRC_TILING = $(if $(DRC_BAND_TILE),-rd tile_size=$(DRC_BAND_TILE) -rd tile_border=$(DRC_BAND_BORDER)) \
+                        $(if $(filter own,$(DRC_LATCHUP)),-rd skip_latchup=1)
+
+# How the die is cut, in place of rows and columns of bands, and the judge's
+# report file
+DRC_BAND_CUT ?= --height $(DRC_BAND_HEIGHT) $(if $(DRC_BAND_WIDTH),--width $(DRC_BAND_WIDTH))
+DRC_BAND_OUT ?= $(DRC_DIR)/drc_bands.txt
 
 .PHONY: drc-bands
 drc-bands:
@@ -158,9 +165,8 @@ drc-bands:
 	  test -f $$file || { echo "drc-bands: $$file missing"; echo "drc-bands: FAIL"; exit 1; }; \
 	done
 	@mkdir -p $(DRC_BAND_DIR)
-	@rm -f $(DRC_BAND_DIR)/band_* $(DRC_BAND_DIR)/bands.txt $(DRC_DIR)/drc_bands.txt
-	$(PYTHON_EXE) scripts/drc_bands.py cut $(DRC_GDS) --out $(DRC_BAND_DIR) --height $(DRC_BAND_HEIGHT) \
-	    $(if $(DRC_BAND_WIDTH),--width $(DRC_BAND_WIDTH)) --border $(DRC_BAND_BORDER)
+	@rm -f $(DRC_BAND_DIR)/band_* $(DRC_BAND_DIR)/bands.txt $(DRC_BAND_OUT)
+	$(PYTHON_EXE) scripts/drc_bands.py cut $(DRC_GDS) --out $(DRC_BAND_DIR) $(DRC_BAND_CUT) --border $(DRC_BAND_BORDER)
 	@echo "drc-bands: deck $(if $(DRC_BAND_TILE),flat,in deep mode with $(DRC_THREADS) threads) per band, $(DRC_BAND_JOBS) bands at a time"
 	-$(PYTHON_EXE) scripts/drc_bands.py run $(DRC_BAND_DIR) --jobs $(DRC_BAND_JOBS) --memory $(DRC_BAND_MEMORY) \
 	    $(if $(DRC_BAND_TIMEOUT),--timeout $(DRC_BAND_TIMEOUT)) $(if $(DRC_BAND_ONLY),--only '$(DRC_BAND_ONLY)') \
@@ -172,7 +178,20 @@ drc-bands:
 # report fails it.
 .PHONY: drc-bands-judge
 drc-bands-judge:
-	$(PYTHON_EXE) scripts/drc_bands.py judge $(DRC_BAND_DIR) --stock $(DRC_STOCK_LIST) --out $(DRC_DIR)/drc_bands.txt
+	$(PYTHON_EXE) scripts/drc_bands.py judge $(DRC_BAND_DIR) --stock $(DRC_STOCK_LIST) --out $(DRC_BAND_OUT)
+
+# Strips along the inner tile edges of a tiled drc-full run, each run flat in
+# one piece without ACTIVE.LUP.1. In tiles, rules that filter edges by length
+# can differ on a tile edge, where the edges are cut (drc-tile-check); each
+# strip's core covers the 2 um reach of the deck either side of the edge.
+DRC_LINE_CORE ?= 2
+
+.PHONY: drc-tile-lines
+drc-tile-lines:
+	@test -n "$(DRC_TILE)" || { echo "drc-tile-lines: no DRC_TILE of the tiled run"; echo "drc-tile-lines: FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory drc-bands DRC_LATCHUP=own DRC_BAND_DIR=$(DRC_DIR)/lines \
+	    DRC_BAND_BORDER=$(DRC_OWN_BORDER) DRC_BAND_OUT=$(DRC_DIR)/drc_tile_lines.txt \
+	    DRC_BAND_CUT="--tile-lines $(DRC_TILE) --tile-border $(DRC_OWN_BORDER) --line-core $(DRC_LINE_CORE)"
 
 # ------------------------------------------------------------------------------
 # Tap distance of every device, a stricter form of ACTIVE.LUP.1
@@ -183,3 +202,69 @@ drc-latchup:
 	@test -f $(DRC_GDS) || { echo "drc-latchup: $(DRC_GDS) missing"; echo "drc-latchup: FAIL"; exit 1; }
 	@mkdir -p $(DRC_DIR)
 	$(PYTHON_EXE) scripts/drc_latchup.py $(DRC_GDS) --deck $(DRC_DECK) --out $(DRC_DIR)/drc_latchup.txt
+
+# ------------------------------------------------------------------------------
+# Flat tiles of the deck against the deck in one piece
+# ------------------------------------------------------------------------------
+
+# A window of the die, in um, runs through the deck without ACTIVE.LUP.1 flat
+# in one piece (one tile of 1 mm) and in tiles of DRC_CHECK_TILE um with the
+# border of the full-die run without that rule; the markers of each rule must
+# cover the same area in both. Small tiles put many tile edges into the
+# window. Deep mode cannot be the reference: its report gives each cell's
+# markers once, not per instance.
+DRC_CHECK_BOX     ?= 100 60 140 100
+DRC_CHECK_TILE    ?= 10
+DRC_CHECK_THREADS ?= 4
+DRC_CHECK_DIR     ?= $(DRC_DIR)/tile_check
+DRC_CHECK_RUN      = $(DRC_TOOL) -b -rm scripts/drc_setup.rb -rd skip_latchup=1
+
+.PHONY: drc-tile-check
+drc-tile-check:
+	@test -f $(DRC_GDS) || { echo "drc-tile-check: $(DRC_GDS) missing"; echo "drc-tile-check: FAIL"; exit 1; }
+	@mkdir -p $(DRC_CHECK_DIR)
+	@rm -f $(DRC_CHECK_DIR)/*.lyrdb $(DRC_CHECK_DIR)/drc_tile_check.txt
+	$(PYTHON_EXE) scripts/drc_tile_check.py cut $(DRC_GDS) --box $(DRC_CHECK_BOX) --out $(DRC_CHECK_DIR)/window.gds
+	@echo "drc-tile-check: the window in one piece and in tiles of $(DRC_CHECK_TILE) um with a border of $(DRC_OWN_BORDER) um, side by side"
+	@$(DRC_CHECK_RUN) -rd max_threads=1 -rd tile_size=1000 -rd tile_border=0 -r $(DRC_DECK) \
+	    -rd in_gds=$(abspath $(DRC_CHECK_DIR))/window.gds \
+	    -rd report_file=$(abspath $(DRC_CHECK_DIR))/whole.lyrdb > $(DRC_CHECK_DIR)/whole.log 2>&1 & whole=$$!; \
+	 $(DRC_CHECK_RUN) -rd max_threads=$(DRC_CHECK_THREADS) -rd tile_size=$(DRC_CHECK_TILE) -rd tile_border=$(DRC_OWN_BORDER) \
+	    -r $(DRC_DECK) -rd in_gds=$(abspath $(DRC_CHECK_DIR))/window.gds \
+	    -rd report_file=$(abspath $(DRC_CHECK_DIR))/tiled.lyrdb > $(DRC_CHECK_DIR)/tiled.log 2>&1; status=$$?; \
+	 wait $$whole || status=1; \
+	 for mode in whole tiled; do \
+	   if grep -q "^ERROR" $(DRC_CHECK_DIR)/$$mode.log; then grep -m 3 "^ERROR" $(DRC_CHECK_DIR)/$$mode.log; status=1; fi; \
+	 done; \
+	 [ $$status = 0 ] || { echo "drc-tile-check: a deck run failed"; echo "drc-tile-check: FAIL"; exit 1; }
+	$(PYTHON_EXE) scripts/drc_tile_check.py compare $(DRC_CHECK_DIR)/whole.lyrdb $(DRC_CHECK_DIR)/tiled.lyrdb \
+	    --box $(DRC_CHECK_BOX) --tile $(DRC_CHECK_TILE) --tile-border $(DRC_OWN_BORDER) --line-core $(DRC_LINE_CORE) \
+	    --out $(DRC_CHECK_DIR)/drc_tile_check.txt
+
+# The comparison alone, on the deck runs of the last drc-tile-check
+.PHONY: drc-tile-compare
+drc-tile-compare:
+	$(PYTHON_EXE) scripts/drc_tile_check.py compare $(DRC_CHECK_DIR)/whole.lyrdb $(DRC_CHECK_DIR)/tiled.lyrdb \
+	    --box $(DRC_CHECK_BOX) --tile $(DRC_CHECK_TILE) --tile-border $(DRC_OWN_BORDER) --line-core $(DRC_LINE_CORE) \
+	    --out $(DRC_CHECK_DIR)/drc_tile_check.txt
+
+# ------------------------------------------------------------------------------
+# One kit cell alone
+# ------------------------------------------------------------------------------
+
+# The deck without ACTIVE.LUP.1, flat, on the kit cell DRC_CELL cut alone out
+# of the kit's GDS, to show whether a marker under that cell is its own
+DRC_CELL ?=
+
+.PHONY: drc-cell
+drc-cell:
+	@test -n "$(DRC_CELL)" || { echo "drc-cell: no DRC_CELL"; echo "drc-cell: FAIL"; exit 1; }
+	@mkdir -p $(DRC_DIR)/cells
+	$(PYTHON_EXE) scripts/drc_cell.py cut $(DRC_CELL) --gds-dir $(PLATFORM_DIR)/gds --out $(DRC_DIR)/cells/$(DRC_CELL).gds
+	@rm -f $(DRC_DIR)/cells/$(DRC_CELL).lyrdb
+	@$(DRC_TOOL) -b -rm scripts/drc_setup.rb -rd skip_latchup=1 -rd tile_size=1000 -rd tile_border=0 -rd max_threads=1 \
+	    -r $(DRC_DECK) -rd in_gds=$(abspath $(DRC_DIR))/cells/$(DRC_CELL).gds \
+	    -rd report_file=$(abspath $(DRC_DIR))/cells/$(DRC_CELL).lyrdb > $(DRC_DIR)/cells/$(DRC_CELL).log 2>&1 \
+	  || { tail -20 $(DRC_DIR)/cells/$(DRC_CELL).log; echo "drc-cell: FAIL"; exit 1; }
+	@if grep -q "^ERROR" $(DRC_DIR)/cells/$(DRC_CELL).log; then grep -m 3 "^ERROR" $(DRC_DIR)/cells/$(DRC_CELL).log; echo "drc-cell: FAIL"; exit 1; fi
+	$(PYTHON_EXE) scripts/drc_cell.py markers $(DRC_DIR)/cells/$(DRC_CELL).lyrdb

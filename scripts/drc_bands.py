@@ -57,25 +57,57 @@ def cut(args):
              f"dbu {dbu:.9g}",
              f"die {die.left} {die.bottom} {die.right} {die.top}",
              f"border {border}"]
+    if not args.tile_lines and args.height <= 0:
+        raise ValueError("neither a band height nor tile lines given")
+    if args.tile_lines:
+        cores = line_cores(die, round(args.tile_lines / dbu), round(args.tile_border / dbu),
+                           round(args.line_core / dbu))
+    else:
+        cores = [db.Box(left, bottom, right, top_edge)
+                 for bottom, top_edge in zip(rows, rows[1:]) for left, right in zip(columns, columns[1:])]
     index = 0
-    for bottom, top_edge in zip(rows, rows[1:]):
-        for left, right in zip(columns, columns[1:]):
-            core = db.Box(left, bottom, right, top_edge)
-            region = core.enlarged(border, border)
-            clipped = layout.cell(layout.clip(top.cell_index(), region))
-            clipped.name = f"{top.name}_{band_name(index)}"
-            options = db.SaveLayoutOptions()
-            options.select_cell(clipped.cell_index())
-            layout.write(os.path.join(args.out, band_name(index) + ".gds"), options)
-            lines.append(f"band {index} {core.left} {core.bottom} {core.right} {core.top}")
-            index += 1
+    for core in cores:
+        region = core.enlarged(border, border)
+        clipped = layout.cell(layout.clip(top.cell_index(), region))
+        clipped.name = f"{top.name}_{band_name(index)}"
+        options = db.SaveLayoutOptions()
+        options.select_cell(clipped.cell_index())
+        layout.write(os.path.join(args.out, band_name(index) + ".gds"), options)
+        lines.append(f"band {index} {core.left} {core.bottom} {core.right} {core.top}")
+        index += 1
 
     with open(os.path.join(args.out, BAND_LIST), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"drc-bands: {index} bands of {args.height:g} um"
-          + (f" by {args.width:g} um" if args.width else " across the die")
-          + f", border {args.border:g} um, cut from {args.gds}")
+    if args.tile_lines:
+        print(f"drc-bands: {index} strips of {2 * args.line_core:g} um along the edges of tiles of "
+              f"{args.tile_lines:g} um with a border of {args.tile_border:g} um, border {args.border:g} um, "
+              f"cut from {args.gds}")
+    else:
+        print(f"drc-bands: {index} bands of {args.height:g} um"
+              + (f" by {args.width:g} um" if args.width else " across the die")
+              + f", border {args.border:g} um, cut from {args.gds}")
     return 0
+
+
+# Strips along the inner tile edges of a tiled deck run, for the rules whose
+# markers on a tile edge differ from a run in one piece (edge lengths are cut
+# at tile edges). The deck lays its tiles over the die grown by the tile
+# border, as many as cover it, centred on the die; vertical strips come first,
+# then horizontal ones, each the core half-width either side of the edge and
+# across the die.
+def line_cores(die, tile, tile_border, half):
+    cores = []
+    for low, high, vertical in ((die.left, die.right, True), (die.bottom, die.top, False)):
+        count = -(-(high - low + 2 * tile_border) // tile)
+        origin = (low + high - count * tile) // 2
+        for step in range(1, count):
+            edge = origin + step * tile
+            if low < edge < high:
+                cores.append(db.Box(edge - half, die.bottom, edge + half, die.top) if vertical
+                             else db.Box(die.left, edge - half, die.right, edge + half))
+    if not cores:
+        raise ValueError("the tiles have no edge inside the die")
+    return cores
 
 
 def read_band_list(folder):
@@ -342,9 +374,13 @@ def main():
     step = steps.add_parser("cut", help="cut the GDS into bands")
     step.add_argument("gds")
     step.add_argument("--out", required=True)
-    step.add_argument("--height", type=float, required=True, help="core height in um")
+    step.add_argument("--height", type=float, default=0, help="core height in um")
     step.add_argument("--width", type=float, default=0, help="core width in um, 0 for the full die width")
     step.add_argument("--border", type=float, required=True, help="border around each core in um")
+    step.add_argument("--tile-lines", type=float, default=0,
+                      help="strips along the edges of a tiled run's tiles of this size in um, in place of bands")
+    step.add_argument("--tile-border", type=float, default=0, help="tile border of that run in um")
+    step.add_argument("--line-core", type=float, default=2, help="strip core half-width in um")
 
     step = steps.add_parser("run", help="run the deck on each band")
     step.add_argument("folder")
