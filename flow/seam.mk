@@ -95,8 +95,17 @@ drc-full: DRC_TILING = $(if $(DRC_TILE),-rd tile_size=$(DRC_TILE) -rd tile_borde
                        $(if $(filter own,$(DRC_LATCHUP)),-rd skip_latchup=1)
 
 # Rules that stock blocks break too: the sign-off's DRC check lists only
-# their markers, rule by rule
+# their markers, rule by rule, on its draw of windows. Several lists, from
+# draws with --seed, add up.
 DRC_STOCK_LIST ?= $(BUILD)/signoff/rbe/drc/violations.txt
+
+# The sign-off's DRC check alone on the draw of windows of DRC_SEED, for its
+# marker list
+DRC_SEED ?= 1
+
+.PHONY: drc-stock-seed
+drc-stock-seed:
+	$(SIGNOFF) run $(CONFIG) --only drc --seed $(DRC_SEED) --out $(BUILD)/signoff/drc_seed$(DRC_SEED)
 
 .PHONY: drc-full
 drc-full:
@@ -119,7 +128,9 @@ drc-full:
 # again once the sign-off has written it.
 .PHONY: drc-full-judge
 drc-full-judge:
-	@test -f $(DRC_STOCK_LIST) || { echo "drc-full: $(DRC_STOCK_LIST) missing"; echo "drc-full: FAIL"; exit 1; }
+	@for file in $(DRC_STOCK_LIST); do \
+	  test -f $$file || { echo "drc-full: $$file missing"; echo "drc-full: FAIL"; exit 1; }; \
+	done
 	$(PYTHON_EXE) scripts/drc_full.py $(DRC_DIR)/full.lyrdb --stock $(DRC_STOCK_LIST) --time $(DRC_DIR)/time.txt \
 	    --out $(DRC_DIR)/drc_full.txt
 

@@ -391,7 +391,7 @@ def main():
 
     step = steps.add_parser("judge", help="count markers in the cores against the stock rules")
     step.add_argument("folder")
-    step.add_argument("--stock", required=True, help="marker list of the sign-off's DRC check")
+    step.add_argument("--stock", required=True, nargs="+", help="marker lists of the sign-off's DRC check")
     step.add_argument("--out")
 
     # The deck command follows "--" and keeps its own options

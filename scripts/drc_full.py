@@ -35,25 +35,30 @@ def read_counts(path):
 
 # Stock rules as the sign-off's DRC check names them: its marker list holds
 # only markers of rules that stock blocks break too, one a line, rule first.
-def read_stock_list(path):
+# The check sees a draw of the die's windows, so a list names only the stock
+# rules with a marker in its draw; the lists of several draws (--seed) add up.
+def read_stock_list(paths):
     rules = set()
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 5:
-                raise ValueError(f"{path}:{number}: not a rule and a box")
-            rules.add(words[0])
-    if not rules:
-        raise ValueError(f"{path}: no rule")
+    for path in [paths] if isinstance(paths, str) else paths:
+        named = set()
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 5:
+                    raise ValueError(f"{path}:{number}: not a rule and a box")
+                named.add(words[0])
+        if not named:
+            raise ValueError(f"{path}: no rule")
+        rules |= named
     return rules
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("markers", nargs="?", help="report database of the deck")
-    parser.add_argument("--stock", required=True, help="marker list of the sign-off's DRC check")
+    parser.add_argument("--stock", required=True, nargs="+", help="marker lists of the sign-off's DRC check")
     parser.add_argument("--time", help="elapsed seconds and peak kB of the deck run")
     parser.add_argument("--out")
     args = parser.parse_args()
