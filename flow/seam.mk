@@ -197,12 +197,18 @@ drc-bands-judge:
 # strip's core covers the 2 um reach of the deck either side of the edge.
 DRC_LINE_CORE ?= 2
 
+# Strip pieces in um along the edge, empty for strips across the die. Flat in
+# one piece, the via enclosure checks of a strip across the dense middle of
+# the die took over 30 minutes each on one thread.
+DRC_LINE_PIECE ?= 40
+
 .PHONY: drc-tile-lines
 drc-tile-lines:
 	@test -n "$(DRC_TILE)" || { echo "drc-tile-lines: no DRC_TILE of the tiled run"; echo "drc-tile-lines: FAIL"; exit 1; }
 	@$(MAKE) --no-print-directory drc-bands DRC_LATCHUP=own DRC_BAND_DIR=$(DRC_DIR)/lines \
 	    DRC_BAND_BORDER=$(DRC_OWN_BORDER) DRC_BAND_OUT=$(DRC_DIR)/drc_tile_lines.txt \
-	    DRC_BAND_CUT="--tile-lines $(DRC_TILE) --tile-border $(DRC_OWN_BORDER) --line-core $(DRC_LINE_CORE)"
+	    DRC_BAND_CUT="--tile-lines $(DRC_TILE) --tile-border $(DRC_OWN_BORDER) --line-core $(DRC_LINE_CORE) \
+	                  $(if $(DRC_LINE_PIECE),--line-piece $(DRC_LINE_PIECE))"
 
 # ------------------------------------------------------------------------------
 # Tap distance of every device, a stricter form of ACTIVE.LUP.1

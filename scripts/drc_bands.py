@@ -61,7 +61,7 @@ def cut(args):
         raise ValueError("neither a band height nor tile lines given")
     if args.tile_lines:
         cores = line_cores(die, round(args.tile_lines / dbu), round(args.tile_border / dbu),
-                           round(args.line_core / dbu))
+                           round(args.line_core / dbu), round(args.line_piece / dbu))
     else:
         cores = [db.Box(left, bottom, right, top_edge)
                  for bottom, top_edge in zip(rows, rows[1:]) for left, right in zip(columns, columns[1:])]
@@ -79,7 +79,9 @@ def cut(args):
     with open(os.path.join(args.out, BAND_LIST), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     if args.tile_lines:
-        print(f"drc-bands: {index} strips of {2 * args.line_core:g} um along the edges of tiles of "
+        print(f"drc-bands: {index} strips of {2 * args.line_core:g} um"
+              + (f" in pieces of {args.line_piece:g} um" if args.line_piece else "")
+              + f" along the edges of tiles of "
               f"{args.tile_lines:g} um with a border of {args.tile_border:g} um, border {args.border:g} um, "
               f"cut from {args.gds}")
     else:
@@ -94,17 +96,26 @@ def cut(args):
 # at tile edges). The deck lays its tiles over the die grown by the tile
 # border, as many as cover it, centred on the die; vertical strips come first,
 # then horizontal ones, each the core half-width either side of the edge and
-# across the die.
-def line_cores(die, tile, tile_border, half):
+# across the die, or cut into pieces along the edge.
+def pairwise(values):
+    return list(zip(values, values[1:]))
+
+
+def line_cores(die, tile, tile_border, half, piece=0):
     cores = []
     for low, high, vertical in ((die.left, die.right, True), (die.bottom, die.top, False)):
         count = -(-(high - low + 2 * tile_border) // tile)
         origin = (low + high - count * tile) // 2
         for step in range(1, count):
             edge = origin + step * tile
-            if low < edge < high:
-                cores.append(db.Box(edge - half, die.bottom, edge + half, die.top) if vertical
-                             else db.Box(die.left, edge - half, die.right, edge + half))
+            if not low < edge < high:
+                continue
+            if vertical:
+                cores += [db.Box(edge - half, start, edge + half, end)
+                          for start, end in pairwise(cuts(die.bottom, die.top, piece))]
+            else:
+                cores += [db.Box(start, edge - half, end, edge + half)
+                          for start, end in pairwise(cuts(die.left, die.right, piece))]
     if not cores:
         raise ValueError("the tiles have no edge inside the die")
     return cores
@@ -381,6 +392,7 @@ def main():
                       help="strips along the edges of a tiled run's tiles of this size in um, in place of bands")
     step.add_argument("--tile-border", type=float, default=0, help="tile border of that run in um")
     step.add_argument("--line-core", type=float, default=2, help="strip core half-width in um")
+    step.add_argument("--line-piece", type=float, default=0, help="strip length in um, 0 for across the die")
 
     step = steps.add_parser("run", help="run the deck on each band")
     step.add_argument("folder")
