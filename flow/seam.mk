@@ -210,6 +210,13 @@ drc-tile-lines:
 	    DRC_BAND_CUT="--tile-lines $(DRC_TILE) --tile-border $(DRC_OWN_BORDER) --line-core $(DRC_LINE_CORE) \
 	                  $(if $(DRC_LINE_PIECE),--line-piece $(DRC_LINE_PIECE))"
 
+# The tiled full-die run's markers against the strips' within the strip
+# cores, by rule (a report, which fails only when a database can't be read)
+.PHONY: drc-tile-lines-compare
+drc-tile-lines-compare:
+	$(PYTHON_EXE) scripts/drc_tile_check.py strips $(DRC_DIR)/full.lyrdb $(DRC_DIR)/lines \
+	    --out $(DRC_DIR)/drc_tile_lines_compare.txt
+
 # ------------------------------------------------------------------------------
 # Tap distance of every device, a stricter form of ACTIVE.LUP.1
 # ------------------------------------------------------------------------------
