@@ -372,3 +372,4 @@ Records:
 * `Run 30: one-command sign-off of release 1.4, every own check <30_signoff_1_4.rst>`_
 * `Run 31: release bars on the release 1.4 layout <31_release_bars_1_4.rst>`_
 * `Run 32: kit's DRC deck over the whole die of 1.4 <32_drc_full_1_4.rst>`_
+* `Run 33: kit's DRC deck over the whole die of 1.4 in tiles <33_drc_full_tiled.rst>`_
