@@ -585,9 +585,12 @@ covers each.
        counted by rule and set beside the sign-off's stock rules.
      - ``make drc-full`` (runs 21 and 32), not finished: killed for memory
        in the latch-up rule ACTIVE.LUP.1 on both GDS; ``make drc-bands``
-       (run 28), one band of eight finished; ``make drc-latchup`` (run 32),
-       the latch-up rule in a stricter form, passed on the 1.4 GDS; listed
-       as open
+       (run 28), one band of eight finished; ``make drc-full
+       DRC_LATCHUP=own DRC_TILE=40`` with ``make drc-tile-lines`` (run 33),
+       the rest of the deck over the 1.4 die, every marker in a stock rule
+       of the sign-off's default or seed-1 draw; ``make drc-latchup`` (runs
+       32 and 33), the latch-up rule in a stricter form, passed; the deck's
+       own form of ACTIVE.LUP.1 listed as open
    * - H4
      - Shift models written from constraints with input drivers would carry
        the driver delay in their arcs, and a comparison that adds the

@@ -736,14 +736,17 @@ also keeps M2 to M7 out of the outer 1 µm of the north and south margins,
 except for the chain pins and their M5 wires, as `Abutment`_ gives.
 
 The kit's DRC deck is run once over the whole release GDS by ``make
-drc-full`` (run 21). Its markers are counted by rule and set against the
-rules that the sign-off's DRC report lists as broken by the stock blocks
-too. In run 21 it did not finish: it stayed in its 45th rule, the
-latch-up rule ACTIVE.LUP.1, for over 100 minutes on one thread and was
-killed for memory at 24.8 GB, so no rule was counted. In run 28 one band of
-20 µm at the south edge finished and gave markers only in stock rules. The
-rest of the die is covered by the sign-off's deck on 77 of its 384 windows
-and by the seam check's band only. Chip-level DRC with the
+drc-full``. Its markers are counted by rule and set against the rules that
+the sign-off's DRC report lists as broken by the stock blocks too. In its
+own form it has not finished: it stays in its 45th rule, the latch-up rule
+ACTIVE.LUP.1, on one thread until it is killed for memory (runs 21 and
+32). In run 33 the rest of the deck ran over the 1.4 die in flat tiles,
+with strips along the tile edges in one piece. It gave 336,479 markers in
+18 rules, all of them rules that the sign-off names as stock rules in its
+default or its seed-1 draw of windows. Two of them, GATE.ACTIVE.S.4, lie
+in the block's two AO211x2 cells, and the deck gives the same marker on
+the kit's AO211x2 cell alone. The latch-up rule, checked in a stricter
+form (every device within 30 µm of a tap), passed. Chip-level DRC with the
 macro placed has not been run.
 
 Column timing
