@@ -159,8 +159,9 @@ order: pixel x0 with channel groups 0 to Cout/8−1, then pixel x0+1, and so on.
 Byte i of the beat for channel group g is out[8g+i] as a signed INT8 value.
 ``tlast`` is high on the last beat, and ``tuser`` is {2'b00, 2'b00, OUT_DEST},
 that is kind 0 addressed to OUT_DEST. A packet takes OUT_DEST from the core's
-ID copy at its first beat and keeps it to the last. Packets leave in the order
-of the pixel groups, row by row, so a strip gives ROWS × 32/LANES packets.
+ID copy when its first beat enters the south output stage, and keeps it to
+the last. Packets leave in the order of the pixel groups, row by row, so a
+strip gives ROWS × 32/LANES packets.
 
 Pass-through and merge
 ----------------------
@@ -189,11 +190,13 @@ stage strictly in arrival order, so a beat that waits holds every beat behind
 it, for this instance or another.
 
 An own activation beat of input row R is written to line-buffer bank R mod 8
-and residual bank R mod 4 in one cycle, where R counts rows across strips. A
-beat at the head of the north stage waits in the following cases:
+and residual bank R mod 4 in one cycle, where R counts rows across strips.
+Every beat moves on from the north stage into the middle stage while the
+middle stage has room. A beat at the head of the middle stage waits in the
+following cases:
 
-- A pass-through beat waits while the middle stage is full, because the
-  south port is stalled by ``s_tready`` or is sending an own output packet.
+- A pass-through beat waits while the south stage cannot take it or an own
+  output packet has the south port.
 - An own activation beat waits while no strip configuration is active for
   ingress (no START has been taken, or the current strip has received all its
   rows and no further START has been taken).
@@ -263,8 +266,8 @@ Latency from input to output is not specified.
 
 Every pixel group of output row y is issued only when input row
 min(y+h, ROWS−1) has arrived up to pixel min(x0+LANES+2, 31) in every channel
-group. An upstream that is slower than the compute therefore slows the output
-without changing it.
+group. It waits for no further input. An upstream that is slower than the
+compute therefore slows the output without changing it.
 
 Registers
 =========
@@ -276,7 +279,8 @@ The registers are in the ``pclk`` domain. Every register is 32 bits, and
 ``paddr[1:0]`` are ignored. Unused bits read 0. Writes to read-only registers
 and bits are ignored without error.
 
-Transfers complete with zero wait states. The read data, ``pslverr`` and the
+Transfers complete with zero wait states. A write takes effect at the rising
+edge that ends its access phase. The read data, ``pslverr`` and the
 decision on a START are registered at the rising edge of ``pclk`` that ends
 the setup phase, so a read returns the register values from just before that
 edge. ``prdata`` is defined only in the access phase of a read, and
@@ -285,8 +289,9 @@ edge. ``prdata`` is defined only in the access phase of a read, and
 ``pready`` is low while the APB logic is in reset and for one ``pclk`` cycle
 after it. A transfer whose setup phase ends while the APB logic is in reset
 waits in its access phase until ``pready`` rises and then completes with its
-normal effect. When its setup phase ends at the last edge of the reset, that
-is one wait state.
+normal effect. Its read data, ``pslverr`` and START decision are registered at
+the edge at which ``pready`` rises. When its setup phase ends at the last edge
+of the reset, that is one wait state.
 
 ``pslverr`` is set for a transfer in exactly these cases:
 
@@ -383,11 +388,14 @@ under the ordinary flow control.
 BUSY and the events DONE, LOAD_IN_STRIP, RESERVED_KIND, MALFORMED,
 DW_SATURATED and PW_SATURATED reach
 ``pclk`` by status snapshots, which the core sends back to back, about 50 to
-70 ns apart with ``pclk`` at 10 ns. Each snapshot carries whether the core has an active strip and
-every event since the previous snapshot, so several events of one kind before
-a clear leave one set bit. BUSY reads 1 from TAKEN until a snapshot sent after
-the take arrives, and from then on it follows the snapshots, so it stays 1
-across back-to-back strips. The fall of BUSY at the end of a strip and its
+70 ns apart with ``pclk`` at 10 ns. With ``pclk`` at 10 ns, an event reaches
+STATUS at most 120 ns after the core raises it, and PENDING clears and TAKEN
+sets at most 120 ns after the START or after the moment the core can take the
+configuration, whichever is later. Each snapshot carries whether the core has
+an active strip and every event since the previous snapshot, so several
+events of one kind before a clear leave one set bit. BUSY reads 1 from TAKEN
+until a snapshot sent after the take arrives, and from then on it follows the
+snapshots, so it stays 1 across back-to-back strips. The fall of BUSY at the end of a strip and its
 DONE arrive in one snapshot, except when the snapshot is sent in the very
 cycle of the last output beat. DONE then arrives while BUSY still reads 1,
 and BUSY falls with the next snapshot. Outside a reset, BUSY never falls
@@ -525,7 +533,10 @@ below. Where the order is free, the outcome holds for either order.
    * - CHAIN written while packets flow
      - An incoming packet is routed by the ID copy at its first beat, and an
        own output packet carries the OUT_DEST of the copy at its first beat.
-       Which packets in flight see the new value is free. After several
+       Which packets in flight see the new value is free. Outside a core
+       reset, a packet whose first beat arrives 100 ns or more after the
+       write's access phase, and an own packet whose first beat enters the
+       south output stage that late, see the new value. After several
        writes the core holds the value of the last one.
    * - Write of 1 to a STATUS event bit in the cycle in which the event sets
        it
@@ -586,9 +597,11 @@ still return 0, and one whose setup phase ends at the third edge after the
 rise still returns 1.
 
 While CORE_RESET is set, START is refused with ``pslverr``, PENDING is
-cleared, BUSY reads 0, and ABORTED sets if BUSY or PENDING was set. A START
-whose setup phase ends at the edge at which CORE_RESET sets is accepted
-without ``pslverr``, but it is dropped and sets ABORTED.
+cleared, BUSY reads 0, and ABORTED sets if BUSY or PENDING was set. A core
+reset may also discard the DONE and events of a strip that ended shortly
+before it, and ABORTED then sets. A START whose setup phase ends at the edge
+at which CORE_RESET sets is accepted without ``pslverr``, but it is dropped
+and sets ABORTED.
 
 APB reset alone
 ---------------
