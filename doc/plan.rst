@@ -453,7 +453,10 @@ synchronizer wrapper.
    * - Status events and BUSY
      - clk to pclk
      - Request and acknowledge, held snapshots of BUSY and the event bits,
-       sent back to back.
+       sent back to back. A snapshot acts one ``pclk`` edge after its
+       capture and is dropped if the core reset flag has risen by then,
+       because a core reset clears the held snapshot while its request can
+       still be seen.
    * - Core reset flag
      - clk to pclk
      - Two-flop chain set asynchronously by ``rst_n``, so a short pulse is
@@ -464,10 +467,16 @@ two-flop release, then two ordinary flops of its domain. Its asynchronously
 asserted output forces ``n_tready``, ``s_tvalid`` and ``pready`` low, so no
 port completes a transfer while the logic behind it is in reset. Every
 register of the domain is reset synchronously from the last of the two
-ordinary flops, so assertion reaches all of them in the same cycle. The
-behaviour of each reset alone is given in the interface specification. Each
-reset is tested alone in mid-traffic, followed by an access in the first
-cycle after it ends.
+ordinary flops, so assertion reaches all of them in the same cycle. In the
+APB logic only ``pready`` takes the asynchronous output. The access enables
+take a copy of it sampled at every ``pclk`` edge, so an access that an APB
+reset cuts acts whole at one edge or not at all, and no configuration or ID
+request is raised while the copy is low. The chain stages take the core's
+asynchronous output as well. What they hold is reset within three ``clk``
+edges, and nothing of it reaches ``pclk`` first, because the snapshots sent
+after ``rst_n`` falls are dropped. The behaviour of each reset alone is given
+in the interface specification. Each reset is tested alone in mid-traffic,
+followed by an access in the first cycle after it ends.
 
 Floorplan
 =========

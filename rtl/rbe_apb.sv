@@ -149,8 +149,10 @@ module rbe_apb (
   logic        start_take;
   logic [31:0] read_value;
 
-  // The gate is sampled as well, because after a reset pulse shorter than a
-  // clock pgate_n rises one edge before the first reset edge.
+  // The asynchronous gate drives the pready port alone, and the registers take
+  // the sampled copy. An access that an APB reset cuts then acts whole at one
+  // edge or not at all, and a request follows it only while the copy is still
+  // high.
   always_ff @(posedge pclk) begin
     if (preset) begin
       bus_ready <= 1'b0;
@@ -160,7 +162,7 @@ module rbe_apb (
   end
 
   assign pready = pgate_n && bus_ready;
-  assign access_done = psel && penable && pready;
+  assign access_done = psel && penable && bus_ready;
   assign access_wait = psel && !access_done;
   assign index = paddr[11:2];
   assign mapped = index <= INDEX_IRQ_ENABLE;
@@ -276,8 +278,8 @@ module rbe_apb (
         read_value[31:16] = ctrl_res_scale;
       end
       INDEX_STATUS: begin
-        read_value[0] = busy_view;
-        read_value[1] = pending;
+        read_value[0] = busy_view && !core_reset;
+        read_value[1] = pending && !core_reset;
         read_value[2] = core_reset;
         read_value[15:8] = sticky;
       end
@@ -340,7 +342,7 @@ module rbe_apb (
         cfg_req <= 1'b0;
       end else if (start_take) begin
         pending <= 1'b1;
-      end else if (pending && !cfg_req && !cfg_ack_sync && id_idle && apb_settled) begin
+      end else if (pending && !cfg_req && !cfg_ack_sync && id_idle && apb_settled && bus_ready) begin
         cfg_req <= 1'b1;
       end
     end
@@ -358,7 +360,7 @@ module rbe_apb (
   // cycle before the flag is seen can still reach a core that is already out
   // of a short reset. The core therefore takes no configuration before its ID
   // has arrived, and a configuration request waits for the ID handshake.
-  assign id_push = (id_dirty || id_fetch_sync) && !core_reset && !id_req && !id_ack_sync && apb_settled;
+  assign id_push = (id_dirty || id_fetch_sync) && !core_reset && !id_req && !id_ack_sync && apb_settled && bus_ready;
   assign id_idle = !id_dirty && !id_fetch_sync && !id_req && !id_ack_sync;
 
   always_ff @(posedge pclk) begin
@@ -387,8 +389,11 @@ module rbe_apb (
   // APB side: status receiver
   // ------------------------------------------------------------------------------
 
-  logic status_capture;
-  logic status_write;
+  logic      status_capture;
+  logic      status_taken;
+  snapshot_t status_word;
+  logic      status_apply;
+  logic      status_write;
 
   // The receiver takes a request that is already high after its own reset,
   // because the core holds the request until it is acknowledged. The core
@@ -397,6 +402,24 @@ module rbe_apb (
   // is stable when it is taken.
   assign status_capture = status_req_sync && !status_ack;
   assign status_write = write_done && (index == INDEX_STATUS);
+
+  // A core reset clears the held snapshot within three clk cycles of the fall
+  // of rst_n, while its request can still be seen here. The core reset flag
+  // rises at the first pclk edge after the fall, so a snapshot acts one edge
+  // after its capture and is dropped if the flag has risen by then.
+  always_ff @(posedge pclk) begin
+    if (preset) begin
+      status_taken <= 1'b0;
+      status_word <= '0;
+    end else begin
+      status_taken <= status_capture;
+      if (status_capture) begin
+        status_word <= status_hold;
+      end
+    end
+  end
+
+  assign status_apply = status_taken && !core_reset;
 
   always_ff @(posedge pclk) begin
     if (preset) begin
@@ -418,12 +441,12 @@ module rbe_apb (
       busy_seen <= 1'b0;
       busy_hint <= '0;
     end else begin
-      if (status_capture) begin
-        busy_seen <= status_hold.busy;
+      if (status_apply) begin
+        busy_seen <= status_word.busy;
       end
       if (cfg_taken) begin
         busy_hint <= 2'd2;
-      end else if (status_capture && (busy_hint != 2'd0)) begin
+      end else if (status_apply && (busy_hint != 2'd0)) begin
         busy_hint <= busy_hint - 2'd1;
       end
     end
@@ -436,16 +459,18 @@ module rbe_apb (
 
   always_comb begin
     sticky_set = '0;
-    sticky_set.done = status_capture && status_hold.done;
+    sticky_set.done = status_apply && status_word.done;
     sticky_set.taken = cfg_taken;
     sticky_set.aborted = core_reset && (pending || busy_view || start_take);
-    sticky_set.load_in_strip = status_capture && status_hold.load_in_strip;
-    sticky_set.reserved_kind = status_capture && status_hold.reserved_kind;
-    sticky_set.malformed = status_capture && status_hold.malformed;
-    sticky_set.dw_saturated = status_capture && status_hold.dw_saturated;
-    sticky_set.pw_saturated = status_capture && status_hold.pw_saturated;
+    sticky_set.load_in_strip = status_apply && status_word.load_in_strip;
+    sticky_set.reserved_kind = status_apply && status_word.reserved_kind;
+    sticky_set.malformed = status_apply && status_word.malformed;
+    sticky_set.dw_saturated = status_apply && status_word.dw_saturated;
+    sticky_set.pw_saturated = status_apply && status_word.pw_saturated;
   end
 
+  // irq falls with the sampled gate, so a write that acts at the edge before
+  // an APB reset cannot raise it while the reset lasts.
   always_ff @(posedge pclk) begin
     if (preset) begin
       sticky <= '0;
@@ -456,7 +481,7 @@ module rbe_apb (
       end else begin
         sticky <= sticky | sticky_set;
       end
-      irq <= |(sticky & irq_enable);
+      irq <= bus_ready && |(sticky & irq_enable);
     end
   end
 

@@ -227,7 +227,7 @@ module rbe_wts (
       scale_second_group <= scale_first_group;
       for (int b = 0; b < 2; b++) begin
         prefetch_first[b] <= prefetch_hit[b];
-        prefetch_first_word[b] <= issued[b][1:0];
+        prefetch_first_word[b] <= issued_now[b][1:0];
         prefetch_first_buffer[b] <= fill_now;
         prefetch_second[b] <= prefetch_first[b];
         prefetch_second_word[b] <= prefetch_first_word[b];
