@@ -36,7 +36,7 @@ equiv-route:
 # first two lanes read only the RTL and start at once; the placed database
 # is then built alone, and the last two lanes start from it. The mutant
 # proofs start first, since their longest proof has a wall-time limit.
-CI_LANES := "function bench-idle" "mutant-proofs bench-internal" \
+CI_LANES := "function bench-idle bench-skew" "mutant-proofs bench-internal" \
             "route-ci equiv-route scan-sim xcheck" "check-floorplan early"
 
 .PHONY: ci
