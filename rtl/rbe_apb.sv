@@ -253,6 +253,18 @@ module rbe_apb (
   assign cfg_next.res_en = ctrl_res_en;
   assign cfg_next.res_scale = ctrl_res_scale;
 
+  // ABORTED sets one edge after CORE_RESET rises, as BUSY and PENDING clear,
+  // so the read that first shows CORE_RESET takes it from the set condition.
+  logic    aborting;
+  events_t sticky_view;
+
+  assign aborting = core_reset && (pending || busy_view || start_take);
+
+  always_comb begin
+    sticky_view = sticky;
+    sticky_view.aborted = sticky.aborted || aborting;
+  end
+
   // Read data
   always_comb begin
     read_value = '0;
@@ -281,7 +293,7 @@ module rbe_apb (
         read_value[0] = busy_view && !core_reset;
         read_value[1] = pending && !core_reset;
         read_value[2] = core_reset;
-        read_value[15:8] = sticky;
+        read_value[15:8] = sticky_view;
       end
       INDEX_IRQ_ENABLE: begin
         read_value[15:8] = irq_enable;
@@ -461,7 +473,7 @@ module rbe_apb (
     sticky_set = '0;
     sticky_set.done = status_apply && status_word.done;
     sticky_set.taken = cfg_taken;
-    sticky_set.aborted = core_reset && (pending || busy_view || start_take);
+    sticky_set.aborted = aborting;
     sticky_set.load_in_strip = status_apply && status_word.load_in_strip;
     sticky_set.reserved_kind = status_apply && status_word.reserved_kind;
     sticky_set.malformed = status_apply && status_word.malformed;
