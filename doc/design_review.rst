@@ -241,9 +241,12 @@ carry their fixes, and every covering item has run and passed.
      - Each reset synchronizer's output passes through two ordinary flops of
        its domain, and the registers are reset from the last one, so
        assertion is timed like release and reaches every register in the same
-       cycle.
+       cycle. The asynchronous output drives the ``pready`` port alone, and
+       the APB register enables take a sampled copy of it.
      - ``test=corereset`` and ``test=apbreset``, each reset alone in
-       mid-traffic, and the four-state reset check (``make xcheck``)
+       mid-traffic, the four-state reset check (``make xcheck``), and START
+       and CHAIN writes cut by ``presetn`` on a netlist with skewed register
+       inputs (``make bench-skew``)
    * - R2
      - The two-cycle scan path carries a new bit every cycle, so the bit that
        the input retiming flop captures depends on the external delay. Below

@@ -597,9 +597,11 @@ still return 0, and one whose setup phase ends at the third edge after the
 rise still returns 1.
 
 While CORE_RESET is set, START is refused with ``pslverr``, PENDING is
-cleared, BUSY reads 0, and ABORTED sets if BUSY or PENDING was set. A core
-reset may also discard the DONE and events of a strip that ended shortly
-before it, and ABORTED then sets. A START whose setup phase ends at the edge
+cleared, BUSY reads 0, and ABORTED sets if BUSY or PENDING was set, so that
+it reads 1 in the first read that shows CORE_RESET. A core reset may also
+discard the DONE and events of a strip that ended shortly before it, and
+ABORTED then sets. Other events raised shortly before a core reset may be
+discarded as well. A START whose setup phase ends at the edge
 at which CORE_RESET sets is accepted without ``pslverr``, but it is dropped
 and sets ABORTED.
 
@@ -614,7 +616,8 @@ the release. A transfer started in the first cycle after the release waits for
 
 The core is not reset. A running strip finishes on its copied configuration
 and chain traffic goes on. A START in flight ends as `Concurrent requests`_
-states. The core keeps its ID copy until the next CHAIN write or core reset.
+states, and a CHAIN write in flight reaches the core's ID copy whole or not
+at all. The core keeps its ID copy until the next CHAIN write or core reset.
 A core reset with no CHAIN write since the APB reset fetches the reset value
 of CHAIN (ID_SET 0), after which every packet passes. The status snapshots go
 on, so BUSY and later events are seen again. Events that the core had already
