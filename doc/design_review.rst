@@ -691,5 +691,5 @@ run that covers each.
        idle value (``out_valid``, ``strip_done``, both ``bank_busy``, the 18
        chip enables).
      - ``tb/rbe_gate_check.sv`` in ``make bench-internal`` (12 runs) and
-       ``make bench-idle`` (7 runs); seen to fail with the busy term left
+       ``make bench-idle``; seen to fail with the busy term left
        out and with the quiet term and hold-off left out

@@ -29,7 +29,20 @@ CASES = [
     Case("reset_a", S(16, 16, 3, 3, res_en=True, res_scale=200), 306, 6, 3),
     Case("reset_b", S(16, 16, 3, 2, pw_relu=True), 307, 6, 3, reuse="reset_a",
          new_pointwise=True),
+    Case("abort_8x8k3", S(8, 8, 3, 4), 308, 6, 3),
+    Case("rewrite_64x64k3", S(64, 64, 3, 1), 309, 6, 3),
 ]
+
+# Scale words rewritten on the weights of rewrite_64x64k3, in the order the
+# bench runs them. The last number is the spacing in cycles of the last two
+# kernel-store writes, which the bench sets by holding TVALID low.
+REWRITE_SPACINGS = (2, 3, 4)
+for form in ("pair", "run"):
+    for address in (224, 480):
+        for spacing in REWRITE_SPACINGS:
+            CASES.append(Case(f"rewrite_{form}{address}_{spacing}", S(64, 64, 3, 1),
+                              310 + len(CASES), 6, 3, reuse="rewrite_64x64k3",
+                              rewrite=(form, address)))
 
 # scale_new keeps the kernel and pointwise words of scale_old and loads new
 # scale words only
@@ -99,6 +112,74 @@ def scale_case(case, memory, lanes):
 
 
 # ------------------------------------------------------------------------------
+# Scale words rewritten one or two at a time
+# ------------------------------------------------------------------------------
+
+def rewrite_case(case, memory, lanes):
+    """New S2 and N2 in the scale word at the case's address, S1 and N1 kept.
+
+    Form pair writes the word of the channel two above first, then the word
+    itself, as two packets of one word. Form run writes the bank from its
+    first word to the scale word in one packet, the kernel rows as they are.
+    """
+    rng = random.Random(case.seed)
+    strip = case.strip
+    form, address = case.options["rewrite"]
+    x = random_input(rng, strip, "uniform")
+    old = m.read_weights(memory["dwk"], memory["pww"], strip)
+    channel = 2 * (address % 256 - m.SCALE_BASE) + address // 256
+    targets = [channel + 2, channel] if form == "pair" else [channel]
+
+    # The final accumulators do not depend on S2 and N2. A new scale is drawn
+    # until its channel's outputs differ from those of the old one in every
+    # pixel of the first pixel group and in most of the others, because a
+    # stale staged scale may serve only the first group of a strip.
+    assert not strip.res_en
+    accumulators = {o: [] for o in targets}
+    for px in range(m.TILE_WIDTH):
+        a = [m.requantize(m.depthwise(x, old, strip, 0, px, c), old.s1[c], old.n1[c],
+                          strip.dw_relu) for c in range(strip.cin)]
+        for o in targets:
+            accumulators[o].append(sum(w * v for w, v in zip(old.pointwise[o], a)))
+    words = {}
+    changed = 1.0
+    for o in targets:
+        stale = [m.requantize(v, old.s2[o], old.n2[o], strip.pw_relu) for v in accumulators[o]]
+        for _ in range(1000):
+            s2 = rng.randint(1 << 14, 0xFFFF)
+            n2 = min(31, pick_shift(accumulators[o], s2, 100) + rng.randint(0, 1))
+            fresh = [m.requantize(v, s2, n2, strip.pw_relu) for v in accumulators[o]]
+            differ = sum(a != b for a, b in zip(fresh, stale)) / len(stale)
+            if differ > 0.5 and all(fresh[px] != stale[px] for px in range(lanes)):
+                break
+        else:
+            raise AssertionError(f"{case.name}: no new scale of channel {o} shows, "
+                                 f"accumulators {accumulators[o][:lanes]}, old {stale[:lanes]}")
+        changed = min(changed, differ)
+        word = m.scale_word(old.s1[o], old.n1[o], s2, n2)
+        words[m.scale_address(o)] = word | junk(rng, 11) << 21 | junk(rng, 11) << 53
+    if form == "pair":
+        packets = [(m.scale_address(o), [words[m.scale_address(o)]]) for o in targets]
+    else:
+        first = address - m.SCALE_BASE
+        packets = [(first, [memory["dwk"].read(a) for a in range(first, address)]
+                    + [words[address]])]
+    weight_beats = build_packets(rng, case.instance_id, m.KIND_KERNEL, packets)
+    for start, data in packets:
+        memory["dwk"].apply_load(start, data)
+
+    weights = m.read_weights(memory["dwk"], memory["pww"], strip)
+    saturations = []
+    out = m.compute_strip(x, weights, strip, saturations)
+    act_beats = m.activation_beats(x, strip, case.instance_id, packet_ends(rng, strip, False))
+    out_beats = m.output_beats(out, strip, lanes, case.out_dest)
+    config = [m.chain_word(case.instance_id, case.out_dest), strip.shape_word(),
+              strip.ctrl_word(), len(weight_beats), len(act_beats), len(out_beats),
+              0, 0, lanes, m.strip_events(saturations)]
+    return config, weight_beats, act_beats, out_beats, changed
+
+
+# ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
 
@@ -128,6 +209,10 @@ def main():
             memories[family] = {"dwk": m.MemoryPair(), "pww": m.MemoryPair()}
         if case.name in SCALE_BASE:
             config, weights, acts, out, changed = scale_case(case, memories[family], args.lanes)
+            note = f"changed={changed:.2f}"
+        elif "rewrite" in case.options:
+            config, weights, acts, out, changed = rewrite_case(case, memories[family],
+                                                               args.lanes)
             note = f"changed={changed:.2f}"
         else:
             config, weights, acts, out, stats = generate(case, memories[family], shared,

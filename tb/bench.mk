@@ -107,7 +107,7 @@ IDLE_DIR   := $(BUILD)/tb_idle
 IDLE_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/rbe_idle_tb.sv tb/rbe_sat_check.sv \
               tb/rbe_bank_check.sv tb/rbe_gate_check.sv
 IDLE_RUNS  := test=start test=load test=scales test=passthru test=config test=corereset \
-              test=apbreset
+              test=apbreset test=statusreset,seed=17 test=scalewrite
 
 $(IDLE_DIR)/obj/rbe_idle_tb: $(IDLE_FILES)
 	mkdir -p $(IDLE_DIR)
@@ -121,7 +121,7 @@ bench-idle: $(IDLE_DIR)/obj/rbe_idle_tb
 	@passed=0; failed=0; \
 	for run in $(IDLE_RUNS); do \
 	  log=$(IDLE_DIR)/$$run.log; start=$$(date +%s.%N); \
-	  $(IDLE_DIR)/obj/rbe_idle_tb +$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(IDLE_DIR)/obj/rbe_idle_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  bank=$$(grep "^bank check: [0-9]* conflict cycles" $$log); \
 	  gate=$$(grep "^gate check: [0-9]* closed cycles checked, [0-9]* open, [0-9]* in mode shift$$" $$log); \
@@ -156,7 +156,7 @@ bench-idle-ports: $(IDLE_PORTS_DIR)/obj/rbe_idle_tb
 	@passed=0; failed=0; \
 	for run in $(IDLE_RUNS); do \
 	  log=$(IDLE_PORTS_DIR)/$$run.log; \
-	  $(IDLE_PORTS_DIR)/obj/rbe_idle_tb +$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(IDLE_PORTS_DIR)/obj/rbe_idle_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
 	     && ! grep -q "BENCH FAIL\|^CASE .* FAIL" $$log && grep -q "^CASE .* PASS" $$log; then \
 	    passed=$$((passed + 1)); echo "$$run pass"; \

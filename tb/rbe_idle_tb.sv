@@ -122,6 +122,7 @@ module rbe_idle_tb;
   int    cycle = 0;
   int    pclk_cycle = 0;
   int    watchdog_cycles = 40000;
+  int    seed = 1;
 
   task automatic fail(input string message);
     $display("CASE %s FAIL: %s", case_name, message);
@@ -161,8 +162,13 @@ module rbe_idle_tb;
 
   localparam int PCLK_PERIOD_PS = 10000;
 
+  // A seed moves pclk by up to one period against clk
+  longint pclk_start_ps = 2900;
+
   initial begin
-    #2.9;
+    if ($value$plusargs("seed=%d", seed))
+      pclk_start_ps += next_random(32'(seed) ^ 32'h9E37_79B9) % PCLK_PERIOD_PS;
+    #(pclk_start_ps / 1000.0);
     forever #(PCLK_PERIOD_PS / 2000.0) pclk = ~pclk;
   end
 
@@ -206,6 +212,7 @@ module rbe_idle_tb;
   int gate_falls [$];
   int cfg_rises [$];
   int in_rises [$];
+  int kernel_writes [$];
 
 `ifdef RBE_INTERNAL
   localparam bit INTERNAL = 1'b1;
@@ -248,6 +255,8 @@ module rbe_idle_tb;
     end
     if (cfg === 1'b1 && cfg_before !== 1'b1)
       cfg_rises.push_back(cycle);
+    if (dut.dwk_write !== 2'b00)
+      kernel_writes.push_back(cycle);
     if (in === 1'b1 && in_before !== 1'b1)
       in_rises.push_back(cycle);
     gate_before = gate;
@@ -376,7 +385,8 @@ module rbe_idle_tb;
   // ------------------------------------------------------------------------------
 
   // A beat is offered at the first falling edge at which cycle has reached
-  // north_release, so that a packet can be placed on an exact cycle
+  // north_release, so that a packet can be placed on an exact cycle. Bits
+  // 75:73 of a queued beat hold the idle cycles that come before it.
   always @(negedge clk) begin
     beat_t beat;
     if (north_taken) begin
@@ -392,9 +402,15 @@ module rbe_idle_tb;
         north_wait--;
       else if (rst_n && cycle >= north_release && north_queue.size() > 0) begin
         beat = north_queue.pop_front();
-        {n_tlast, n_tuser, n_tdata} = beat[72:0];
-        n_tvalid = 1'b1;
-        north_offer = cycle;
+        if (beat[75:73] != 3'b000) begin
+          north_wait = int'(beat[75:73]) - 1;
+          beat[75:73] = 3'b000;
+          north_queue.push_front(beat);
+        end else begin
+          {n_tlast, n_tuser, n_tdata} = beat[72:0];
+          n_tvalid = 1'b1;
+          north_offer = cycle;
+        end
       end
     end
     if (!n_tvalid) begin
@@ -1325,7 +1341,7 @@ module rbe_idle_tb;
   endtask
 
   // ------------------------------------------------------------------------------
-  // Case 6: APB reset while idle and in mid-strip
+  // Case 7: APB reset while idle and in mid-strip
   // ------------------------------------------------------------------------------
 
   task automatic run_apbreset();
@@ -1385,23 +1401,262 @@ module rbe_idle_tb;
   endtask
 
   // ------------------------------------------------------------------------------
+  // Case 8: core reset of a busy strip at random moments
+  // ------------------------------------------------------------------------------
+
+  localparam int RESET_TRIALS = 60;
+  localparam int PARTIAL_BEATS = 10;
+
+  // Reset edges are kept 20 ps or more from every clock edge, so that no port
+  // check samples rst_n in the time step in which it changes
+  function automatic longint off_edges(input longint t);
+    longint half;
+    longint clk_phase;
+    longint pclk_phase;
+    half = longint'(clk_period * 500.0);
+    for (int i = 0; i < 8; i++) begin
+      clk_phase = t % half;
+      pclk_phase = (t - pclk_start_ps) % (PCLK_PERIOD_PS / 2);
+      if (clk_phase >= 20 && clk_phase <= half - 20 && pclk_phase >= 20
+          && pclk_phase <= PCLK_PERIOD_PS / 2 - 20)
+        break;
+      t += 41;
+    end
+    return t;
+  endfunction
+
+  longint reset_fall_ps;
+
+  task automatic random_core_reset(input longint delay_ps, input longint width_ps);
+    longint fall;
+    longint rise;
+    fall = off_edges(now_ps() + delay_ps);
+    reset_fall_ps = fall;
+    #((fall - now_ps()) / 1000.0);
+    core_reset_assert();
+    rise = off_edges(fall + width_ps);
+    #((rise - now_ps()) / 1000.0);
+    core_reset_release();
+  endtask
+
+  // Every trial is counted, and the case fails at its end if any missed
+  task automatic run_statusreset();
+    case_t       info;
+    beat_t       partial [PARTIAL_BEATS];
+    logic [31:0] data;
+    bit          pending_trial;
+    bit          busy_at_fall;
+    bit          reading;
+    longint      delay_ps;
+    longint      width_ps;
+    int          aborted_missed;
+    int          reset_reads;
+    int          busy_reads;
+    int          busy_reset_reads;
+    int          aborted_clear_reads;
+    int          busy_trials;
+    int          pending_trials;
+
+    watchdog_cycles = 200000;
+    read_case("abort_8x8k3", info);
+    set_chain(info.chain);
+    load_weights("abort_8x8k3", info);
+    run_strip("abort_8x8k3", info);
+    read_beats("abort_8x8k3", "acts", PARTIAL_BEATS);
+    for (int i = 0; i < PARTIAL_BEATS; i++)
+      partial[i] = scratch[i];
+
+    // The last beat sent closes its packet
+    partial[PARTIAL_BEATS - 1][72] = 1'b1;
+
+    // A strip taken and waiting for its input, reset while STATUS is read
+    // back to back
+    case_begin("status_reset");
+    aborted_missed = 0;
+    reset_reads = 0;
+    busy_reads = 0;
+    busy_reset_reads = 0;
+    aborted_clear_reads = 0;
+    busy_trials = 0;
+    pending_trials = 0;
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      pending_trial = trial % 2 == 1;
+      start_strip(info);
+      wait_status(TAKEN | PENDING, TAKEN, 40, "strip taken");
+      foreach (partial[i])
+        north_queue.push_back(partial[i]);
+      wait_north_drained(200);
+      check_reg(REG_STATUS, BUSY | TAKEN, STATUS_BITS);
+      busy_at_fall = 1'b1;
+      if (pending_trial) begin
+        write_reg(REG_START, 32'h1);
+        check_reg(REG_STATUS, BUSY | PENDING | TAKEN, STATUS_BITS);
+        pending_trials++;
+      end
+
+      delay_ps = main_pick(0, 80000);
+      width_ps = main_pick(5000, 155000);
+      reading = 1'b1;
+      reset_fall_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+      fork
+        begin
+          random_core_reset(delay_ps, width_ps);
+          wait_north_ready(150);
+          #150;
+          reading = 1'b0;
+        end
+        while (reading) begin
+          read_reg(REG_STATUS, data);
+
+          // A read ended before rst_n fell tells whether the strip was busy
+          if (now_ps() < reset_fall_ps)
+            busy_at_fall = (data & (BUSY | PENDING)) != 0;
+          if ((data & CORE_RESET) != 0) begin
+            reset_reads++;
+            if ((data & (BUSY | PENDING)) != 0) begin
+              busy_reads++;
+              $display("reset %0d: STATUS %h with CORE_RESET, rst_n low %0d ps", trial, data,
+                       width_ps);
+            end
+
+            // STATUS events are cleared only after the read that follows the
+            // release
+            if (busy_at_fall) begin
+              busy_reset_reads++;
+              if ((data & ABORTED) == 0) begin
+                aborted_clear_reads++;
+                $display("reset %0d: STATUS %h with CORE_RESET, ABORTED clear, %s, rst_n low %0d ps",
+                         trial, data, pending_trial ? "START pending" : "no START pending",
+                         width_ps);
+              end
+            end
+          end
+        end
+      join
+      if (busy_at_fall)
+        busy_trials++;
+
+      read_reg(REG_STATUS, data);
+      if ((data & STATUS_BITS & ~ABORTED) != TAKEN)
+        fail($sformatf("reset %0d: STATUS %h after the release, expected %h under mask %h",
+                       trial, data, TAKEN, STATUS_BITS & ~ABORTED));
+      if ((data & ABORTED) == 0) begin
+        aborted_missed++;
+        $display("reset %0d: STATUS %h after the release, ABORTED clear, %s, rst_n low %0d ps",
+                 trial, data, pending_trial ? "START pending" : "no START pending", width_ps);
+      end
+      write_reg(REG_STATUS, EVENTS);
+    end
+    $display("status_reset: %0d core resets (%0d with START pending), ABORTED clear after %0d, %0d reads with CORE_RESET, %0d of them with BUSY or PENDING",
+             RESET_TRIALS, pending_trials, aborted_missed, reset_reads, busy_reads);
+    $display("status_reset: %0d core resets of a busy strip, %0d reads with CORE_RESET after them, %0d of them with ABORTED clear",
+             busy_trials, busy_reset_reads, aborted_clear_reads);
+    if (reset_reads == 0)
+      fail("no STATUS read showed CORE_RESET");
+    if (aborted_missed != 0 || busy_reads != 0)
+      fail($sformatf("ABORTED clear after %0d of %0d core resets, BUSY or PENDING in %0d of %0d reads with CORE_RESET",
+                     aborted_missed, RESET_TRIALS, busy_reads, reset_reads));
+    if (busy_reset_reads == 0)
+      fail("no STATUS read showed CORE_RESET after a core reset of a busy strip");
+    if (aborted_clear_reads != 0)
+      fail($sformatf("ABORTED clear in %0d of %0d reads with CORE_RESET after a core reset of a busy strip",
+                     aborted_clear_reads, busy_reset_reads));
+
+    // The weights are kept and a whole strip follows
+    wait_idle(4000, "idle after the core resets");
+    run_strip("abort_8x8k3", info);
+    case_end();
+  endtask
+
+  // ------------------------------------------------------------------------------
+  // Case 9: scale words rewritten 2 to 4 cycles after a kernel write
+  // ------------------------------------------------------------------------------
+
+  // Form pair is two packets of one word, the word after the scale word first,
+  // form run one packet over the bank up to the scale word. The idle cycles go
+  // before the last packet's header or before the last word.
+  task automatic rewrite_scale(input string form, input int address, input int spacing);
+    case_t  info;
+    string  name;
+    beat_t  beat;
+    int     gap_beat;
+    int     gap;
+    int     words;
+    name = $sformatf("rewrite_%s%0d_%0d", form, address, spacing);
+    read_case(name, info);
+    wait_closed(16, 4000, "idle before the scale write");
+    read_beats(name, "weights", info.weights);
+    gap_beat = form == "pair" ? 2 : info.weights - 1;
+    gap = form == "pair" ? spacing - 2 : spacing - 1;
+    words = form == "pair" ? 2 : info.weights - 1;
+    kernel_writes.delete();
+    for (int i = 0; i < info.weights; i++) begin
+      beat = scratch[i];
+      if (i == gap_beat)
+        beat[75:73] = 3'(gap);
+      north_queue.push_back(beat);
+    end
+    wait_north_drained(2000);
+    if (INTERNAL) begin
+      if (kernel_writes.size() != words)
+        fail($sformatf("%s: %0d kernel-store writes for %0d words", name, kernel_writes.size(),
+                       words));
+      if (kernel_writes[words - 1] - kernel_writes[words - 2] != spacing)
+        fail($sformatf("%s: last two kernel-store writes in cycles %0d and %0d, not %0d apart",
+                       name, kernel_writes[words - 2], kernel_writes[words - 1], spacing));
+    end
+    wait_closed(32, 4000, "idle after the scale write");
+    run_strip(name, info);
+  endtask
+
+  task automatic run_scalewrite();
+    case_t base;
+    string forms [2] = '{"pair", "run"};
+    int    addresses [2] = '{224, 480};
+    watchdog_cycles = 200000;
+    read_case("rewrite_64x64k3", base);
+    set_chain(base.chain);
+    load_weights("rewrite_64x64k3", base);
+    run_strip("rewrite_64x64k3", base);
+
+    foreach (forms[f])
+      foreach (addresses[a]) begin
+        case_begin($sformatf("scale_%s_%0d", forms[f], addresses[a]));
+        for (int spacing = 2; spacing <= 4; spacing++)
+          rewrite_scale(forms[f], addresses[a], spacing);
+        case_end();
+      end
+  endtask
+
+  // ------------------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("seed=%d", seed)) begin
+      main_random = next_random(main_random ^ 32'(seed));
+      north_random = next_random(north_random ^ 32'(seed * 3));
+      south_random = next_random(south_random ^ 32'(seed * 7));
+      apb_random = next_random(apb_random ^ 32'(seed * 11));
+    end
 
     power_on_reset();
+    if ($test$plusargs("seed="))
+      $display("seed %0d, first pclk rising edge at %0d ps", seed,
+               pclk_start_ps + PCLK_PERIOD_PS / 2);
     case (test_name)
-      "start":     run_start();
-      "load":      run_load();
-      "scales":    run_scales();
-      "passthru":  run_passthru();
-      "config":    run_config();
-      "corereset": run_corereset();
-      "apbreset":  run_apbreset();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "start":       run_start();
+      "load":        run_load();
+      "scales":      run_scales();
+      "passthru":    run_passthru();
+      "config":      run_config();
+      "corereset":   run_corereset();
+      "apbreset":    run_apbreset();
+      "statusreset": run_statusreset();
+      "scalewrite":  run_scalewrite();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Nothing may be left in flight
