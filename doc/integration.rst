@@ -8,8 +8,8 @@ Design
 ======
 
 The rbe macro is one instance of the fused reparameterized block engine of
-the vision NPU, hardened in ASAP7. Release 1.4 runs at 1.5 GHz at SS
-(0.63 V, 100 C), as releases 1.3 and 1.3.1 do, where release 1.2 ran at
+the vision NPU, hardened in ASAP7. Release 1.4.1 runs at 1.5 GHz at SS
+(0.63 V, 100 C), as releases 1.3 to 1.4 do, where release 1.2 ran at
 1.4 GHz. Eight instances abut north to south in one column. The south chain
 port of each instance meets the north chain port of the instance below it
 at the shared edge, so the chain needs no wire of the chip. The clock,
@@ -22,17 +22,21 @@ Interface Specification, and the derivation of the outline, clock tree and
 power grid in the Scapolite-RBE Design Specification.
 
 Every figure names the run that made it, and the runs are listed in the Run
-record. These notes describe release 1.4 of the 1.5 GHz grade. Run 30 built
-it with one ``make signoff`` from a clean checkout and gave SIGNOFF PASS
-with every own check passing, and run 31 passed the release bars on that
-layout. Runs 26 and 29 built the same layout before. Its ``clk`` period is 666 ps. `Release 1.4`_ gives
-what changes for the chip against release 1.3.1, `Release 1.3.1`_ what
+record. These notes describe release 1.4.1 of the 1.5 GHz grade, which
+mends four RTL faults of release 1.4 on a new layout. Run 36 built it with
+one ``make signoff`` from a clean checkout. Its ``clk`` period is 666 ps.
+`Release 1.4.1`_ gives what changes for the chip against release 1.4 and
+the figures of its layout that differ from those below. Release 1.4 was
+built by run 30, which gave SIGNOFF PASS with every own check passing, and
+run 31 passed the release bars on that layout; runs 26 and 29 built the
+same layout before. `Release 1.4`_ gives what changes for the chip against
+release 1.3.1, `Release 1.3.1`_ what
 changed against release 1.3, and `Release 1.3`_ what changed against
 release 1.2. The outline, pins, pin order view and abstract are those that
 run 09 built for release 1.1 and that every later release keeps, so the
 figures of `Outline and pins`_ and `Abutment`_ marked run 09 hold for 1.4.
-The clock, IR, power, scan window and column timing figures come from run
-26 on the 1.4 layout, and a figure that names an earlier run was measured
+The clock, IR, power, scan window and column timing figures of the sections
+below come from run 26 on the 1.4 layout, and a figure that names an earlier run was measured
 on an earlier layout and not taken again. Release 1.0 (runs 07 and 08) had
 another outline, and its figures are not repeated here. A figure marked
 (est.) rests on the typical-only timing model of the SRAM macros or on the
@@ -786,11 +790,11 @@ missed setup by 69.7 ps on ``n_tready`` to ``s_tready``.
 Hand-off views
 ==============
 
-The hand-off views of release 1.4 are written by ``make views`` into
+The hand-off views of release 1.4.1 are written by ``make views`` into
 ``views/`` of the layout's build folder and are listed below. Every view of
-the hand-off comes from run 26, the first ``make signoff`` run from a clean
-checkout of release 1.4, and run 29 rebuilt them equal. The abstract and
-the pin order view equal those of releases 1.1 to 1.3.1.
+the hand-off comes from run 36, the ``make signoff`` run from a clean
+checkout of release 1.4.1. The abstract and the pin order view equal those
+of releases 1.1 to 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -888,6 +892,72 @@ models`_ gives. In mode shift the installed sta carries no rising ``clk``
 edge through a clock gate whose test enable is held high, so the shift
 comparison leaves out the registers behind a clock gate, nearly every
 register since release 1.4. The sign-off times them.
+
+Release 1.4.1
+=============
+
+Release 1.4.1 mends four faults of the release 1.4 RTL in the status
+crossing, the pointwise scale prefetch and the APB reset gate, with the
+ports, register map, cycles, outline, pins, pin order, M9 straps and abstract
+LEF of release 1.4. It is a new layout. Run 36 (``make signoff`` from a
+clean checkout of commit a578001) signs it off. The figures of the other
+sections that name runs 26 and 30 are those of release 1.4, and the table
+below gives release 1.4.1's own where the chip uses them.
+
+What changes for the chip
+-------------------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Change in release 1.4.1
+   * - Ports, registers, cycles
+     - none in the register map, VERSION (still 0x5242_0102) or the cycles
+       of a strip. STATUS shows BUSY and PENDING as 0 and ABORTED as 1 in
+       the first read that shows CORE_RESET, a core reset of a busy strip
+       always sets ABORTED, a scale word written during a scale fetch is
+       taken as written, and a START or CHAIN write cut by ``presetn``
+       reaches the core whole or not at all, as the Interface Specification
+       gives. Events reach STATUS one ``pclk`` cycle later than in 1.4,
+       within its 120 ns.
+   * - Outline, pins, abstract
+     - unchanged. The abstract equals 1.2's (run 36).
+   * - Clock arrivals
+     - the mean that the chip balances the column on moves from 233.4 to
+       245.0 ps at SS, as the table below gives.
+   * - Bumps
+     - the worst bump offsets of the column move to 49.20 µm for ``VDD``
+       and 29.52 µm for ``VSS``, where the sign-off feeds its IR check.
+   * - Liberty models, views
+     - rebuilt from the new layout (run 36).
+
+The figures of release 1.4.1 that the chip uses are listed below, from the
+own checks of run 36, against those of release 1.4. Clock arrivals are in
+the late analysis without derate, as `Insertion delay and skew`_ gives them,
+and the earliest sink in the early analysis.
+
+==============================================  ===========================  ===========================
+Figure                                          Release 1.4.1 (run 36)       Release 1.4 (run 26)
+==============================================  ===========================  ===========================
+``clk`` at SS: min, mean, max, skew             226.7, 245.0, 269.0, 42.3    221.6, 233.4, 257.0, 35.4
+``clk`` at SS: earliest, early analysis         218.6                        210.4
+``clk`` at TT: min, mean, max, skew             176.0, 189.3, 206.9, 30.9    171.5, 179.8, 196.4, 24.9
+``clk`` at FF: min, mean, max, skew             149.4, 160.1, 174.3, 24.9    144.6, 151.8, 163.9, 19.4
+``pclk`` at SS: sinks, min, mean, max           185, 60.1, 64.2, 65.3        177, 62.1, 65.6, 66.4
+Clock check at SS: latest arrival, skew         282.4 ps, 40.2 ps            269.8 ps, 34.2 ps
+Column timing: setup at SS, hold at FF          +132.3 ps, +24.5 ps          +119.6 ps, +20.2 ps
+Scan window at SS: ``scan_out`` setup slack     561.1 ps                     580.8 ps
+Static IR drop, ``VDD``, worst offset           1.03 %, 6.5 mV (est.)        1.11 %, 7.0 mV (est.)
+Static IR drop, ``VSS``, worst offset           0.88 %, 5.6 mV (est.)        0.90 %, 5.7 mV (est.)
+Power at SS, workload activity (est.)           70.34 mW, 111.7 mA           69.96 mW, 111.0 mA
+Column of eight instances (est.)                562.7 mW, 893 mA             559.7 mW, 888 mA
+Idle power (est.)                               31.73 mW                     31.55 mW
+Models against full timing, mode func, shift    0.55 ps, 3.17 ps             0.74 ps, 1.91 ps
+==============================================  ===========================  ===========================
 
 Release 1.4
 ===========

@@ -337,6 +337,46 @@ the figure was not measured.
      - --
      - LUP 0; rest not counted
      - --
+   * - 34
+     - 896d59d
+     - RTL mends tested; trial layout to GDS, sign-off slack and electrical
+       alone pass
+     - +8.6
+     - 0
+     - +9.0
+     - 0
+     - 0 router
+     - 75,204 synthesized
+   * - 35
+     - 3c0437f
+     - make signoff from a clean checkout, stopped after the own checks:
+       17 of 18, ir-sweep failed on the sources of the old offsets
+     - +12.6 (flow)
+     - 0
+     - +9.8 (flow)
+     - 0
+     - 0 router
+     - 75,208 synthesized
+   * - 36
+     - a578001
+     - make signoff from a clean checkout, SIGNOFF PASS, 18 of 18 own
+       checks; signs off release 1.4.1
+     - +17.6
+     - 0
+     - +9.6
+     - 0
+     - 0 router
+     - 14,208 cells, 11,470 macros
+   * - 37
+     - 0255351
+     - kit's deck over the whole 1.4.1 GDS in flat tiles, without its
+       latch-up rule; latch-up rule by tap distance
+     - --
+     - --
+     - --
+     - --
+     - 335,296 deck, all in stock rules; LUP 0
+     - --
 
 Records:
 
@@ -373,3 +413,7 @@ Records:
 * `Run 31: release bars on the release 1.4 layout <31_release_bars_1_4.rst>`_
 * `Run 32: kit's DRC deck over the whole die of 1.4 <32_drc_full_1_4.rst>`_
 * `Run 33: kit's DRC deck over the whole die of 1.4 in tiles <33_drc_full_tiled.rst>`_
+* `Run 34: benches and trial layouts of the RTL mends <34_rtl_mends_1_4.rst>`_
+* `Run 35: first sign-off run of the mended RTL <35_signoff_3c0437f.rst>`_
+* `Run 36: one-command sign-off of release 1.4.1 <36_release_1_4_1.rst>`_
+* `Run 37: kit's DRC deck over the whole die of 1.4.1 <37_drc_full_1_4_1.rst>`_
