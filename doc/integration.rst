@@ -900,7 +900,8 @@ Release 1.4.1 mends four faults of the release 1.4 RTL in the status
 crossing, the pointwise scale prefetch and the APB reset gate, with the
 ports, register map, cycles, outline, pins, pin order, M9 straps and abstract
 LEF of release 1.4. It is a new layout. Run 36 (``make signoff`` from a
-clean checkout of commit a578001) signs it off. The figures of the other
+clean checkout of commit a578001) signs it off with all 18 own checks
+passing, and run 38 passed the release bars on that layout (release true). The figures of the other
 sections that name runs 26 and 30 are those of release 1.4, and the table
 below gives release 1.4.1's own where the chip uses them.
 

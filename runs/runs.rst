@@ -377,6 +377,15 @@ the figure was not measured.
      - --
      - 335,296 deck, all in stock rules; LUP 0
      - --
+   * - 38
+     - 0255351
+     - release bars on run 36's layout, SIGNOFF PASS, release true
+     - +17.6
+     - 0
+     - +9.6
+     - 0
+     - 0 router
+     - 14,208 cells, 11,470 macros
 
 Records:
 
@@ -417,3 +426,4 @@ Records:
 * `Run 35: first sign-off run of the mended RTL <35_signoff_3c0437f.rst>`_
 * `Run 36: one-command sign-off of release 1.4.1 <36_release_1_4_1.rst>`_
 * `Run 37: kit's DRC deck over the whole die of 1.4.1 <37_drc_full_1_4_1.rst>`_
+* `Run 38: release bars on the release 1.4.1 layout <38_release_bars_1_4_1.rst>`_
